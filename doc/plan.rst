@@ -1,0 +1,382 @@
+Beaufort-PEC cluster specification
+==================================
+
+Beaufort-PEC is the eight-PE processing cluster of the image and graphics
+processor. Eight processing elements (PEs) stand in two rows of four. Each PE is
+one hardened tile, ``pec_tile``, placed eight times under the cluster top,
+``pec_cluster``. The top holds two row controllers with their 256x128 kernel
+SRAMs, four column controllers with their 256x64 column memories, the broadcast
+repeaters, the group stall register, a front end on two 128-bit network links
+and a 32-bit APB configuration slave. The chip carries eight clusters. The kit
+is ASAP7, the compute clock ``clk`` runs at 800 MHz and the APB clock ``pclk``
+at 200 MHz, asynchronous to it.
+
+The PE follows sections 2 and 3 of "Design and implementation of processing
+element of polymorphous array architecture for graphics and image processing"
+(instruction format, blocking and non-blocking neighbor access, four-stage
+pipeline). The front end, row and column controllers follow section 2 of
+"Design and implementation of SIMD controller for a shared-clock multithreading
+processor" (command packets, kernel index table, column memories). Ports,
+registers and packet formats are in the interface description
+(``doc/interface.rst``).
+
+Row 0 is the south row and row 1 the north row. Column 0 is the west column.
+The tile in row ``r`` and column ``c`` is ``u_tile_r<r>c<c>``.
+
+Instruction set
+---------------
+
+A bundle has 90 bits: the ALU slot in [89:45] and the MAC slot in [44:0]. Both
+slots have the 45-bit format of the PE reference, section 3.1.
+
+========== ====== ===================================================
+Field      Bits   Use
+========== ====== ===================================================
+``blk``    44     blocking flag for the slot's mailbox accesses
+``op``     43:38  opcode
+``dst``    37:27  destination address, or branch target for branches
+``srca``   26:16  source A address
+``srcb``   15:0   source B address, or a 16-bit immediate
+========== ====== ===================================================
+
+Operand addresses
+~~~~~~~~~~~~~~~~~
+
+Addresses are 11 bits. Source B uses its low 11 bits as an address unless the
+opcode takes an immediate, in which case all 16 bits are the immediate, sign
+extended to 32 bits.
+
+========= ======== ============================================== ==========================================
+Address   Name     Read                                           Write (ALU slot only)
+========= ======== ============================================== ==========================================
+0         ``MBN``  mailbox from the north neighbor                fills the north neighbor's mailbox from S
+1         ``MBE``  mailbox from the east neighbor                 fills the east neighbor's mailbox from W
+2         ``MBS``  mailbox from the south neighbor                fills the south neighbor's mailbox from N
+3         ``MBW``  mailbox from the west neighbor                 fills the west neighbor's mailbox from E
+4         ``COL``  column mailbox (words from the column memory)  sends a result word to the column memory
+5         ``SCL``  the bundle's scalar operand in SIMD mode, else 0   discarded
+6         ``ACC``  the thread's accumulator, before this bundle   discarded
+7         ``ID``   {26'b0, tile_row, tile_col[1:0], thread[2:0]}  discarded
+8 to 15   r0-r7    the thread's registers                         the thread's registers
+16 to 2047         0                                              discarded
+========= ======== ============================================== ==========================================
+
+Every thread has its own registers, accumulator and mailboxes. Thread ``t`` of
+a PE fills the mailboxes of thread ``t`` of its neighbors.
+
+ALU slot opcodes
+~~~~~~~~~~~~~~~~
+
+Opcode bit 5 selects the immediate form of source B for every ALU opcode. In
+the table, ``b`` is the operand or the sign-extended immediate. Shift amounts
+are ``b[4:0]``.
+
+====== ========== ==========================================================
+Code   Name       Result
+====== ========== ==========================================================
+0x00   ``NOP``    none
+0x01   ``ADD``    a + b
+0x02   ``SUB``    a - b
+0x03   ``AND``    a & b
+0x04   ``OR``     a | b
+0x05   ``XOR``    a ^ b
+0x06   ``SLL``    a << n
+0x07   ``SRL``    logical right shift of a by n, rounded half up
+0x08   ``SRA``    arithmetic right shift of a by n, rounded half up
+0x09   ``SLT``    1 if a < b as signed numbers, else 0
+0x0A   ``SLTU``   1 if a < b as unsigned numbers, else 0
+0x0B   ``MIN``    the smaller of a and b, signed
+0x0C   ``MAX``    the larger of a and b, signed
+0x0D   ``PACKB``  {16'b0, sat8(a), sat8(b)}
+0x0E   ``PACKH``  {sat16(a), sat16(b)}
+0x0F   ``LUI``    {b[15:0], 16'b0}
+0x10   ``BEQ``    branch to ``dst[3:0]`` if a == b
+0x11   ``BNE``    branch if a != b
+0x12   ``BLT``    branch if a < b, signed
+0x13   ``BGE``    branch if a >= b, signed
+0x14   ``JMP``    branch to ``dst[3:0]``
+0x15   ``HALT``   the thread stops
+====== ========== ==========================================================
+
+The rounded shifts give floor(a / 2^n + 1/2), computed without overflow, and
+return ``a`` for n = 0. ``sat8`` and ``sat16`` clamp a signed 32-bit value to
+the signed 8-bit or 16-bit range. All other arithmetic is two's complement and
+wraps. Any other opcode is a ``NOP``. Branches, ``JMP`` and ``HALT`` write no
+destination. In SIMD mode they have no effect, since the row controller owns
+the program counter.
+
+MAC slot opcodes
+~~~~~~~~~~~~~~~~
+
+The MAC slot multiplies ``a[15:0]`` and ``b[15:0]`` as signed 16-bit numbers.
+Opcode bit 5 again selects the immediate form of source B.
+
+====== ========= ===========================================================
+Code   Name      Effect
+====== ========= ===========================================================
+0x00   ``NOP``   none
+0x01   ``MUL``   acc = a16 * b16, and ``dst`` = acc
+0x02   ``MAC``   acc = acc + a16 * b16 (wrapping), and ``dst`` = acc
+0x03   ``MSU``   acc = acc - a16 * b16 (wrapping), and ``dst`` = acc
+====== ========= ===========================================================
+
+Any other opcode is a ``NOP``. The MAC slot writes only registers. A MAC slot
+destination outside 8 to 15 is discarded.
+
+Bundle semantics
+~~~~~~~~~~~~~~~~
+
+Both slots of a bundle read their sources before either writes. When both
+slots read one mailbox, the word is taken once and both get it. When both
+slots write one register, the MAC slot's value is kept. A bundle that makes a
+blocking access waits, whole, until every blocking access of the bundle can
+complete. A blocking read waits for its mailbox to be full, takes the word and
+empties it. A blocking write waits for the receiving mailbox to be empty and
+fills it. A non-blocking read of an empty mailbox returns the word last held
+there and leaves the mailbox empty. A non-blocking read of a full mailbox
+takes the word and empties it. A non-blocking write fills the mailbox and
+overwrites a word that is still there. The blocking flag of a slot applies to
+every mailbox address among that slot's sources and destination.
+
+A PE at the cluster edge has no neighbor on that side. An access toward a
+missing neighbor never blocks, its reads return 0 and its writes are
+discarded.
+
+PE pipeline and threads
+-----------------------
+
+The pipeline has four stages.
+
+===== ==========================================================================
+Stage Work
+===== ==========================================================================
+F     thread select and bundle fetch from the kernel buffer (MIMD), or intake of
+      the broadcast stream (SIMD)
+D     decode, register file read with bypass of the results being written
+E     ALU operation, branch resolution, mailbox reads and blocking decision,
+      MAC multiply
+W     register writes of both slots, MAC accumulate
+===== ==========================================================================
+
+Register writes and the accumulator update happen on the edge at which the
+bundle leaves W. Mailbox fills and empties happen on the edge at which the
+bundle leaves E. A fill toward a neighbor is held for one cycle in the
+sender's boundary register and lands in the neighbor's mailbox on the next
+edge. The sender counts a fill that is still in its boundary register as
+filling that mailbox, so a following blocking write of the same thread waits.
+Every access commits exactly once. When a fill and an empty of one mailbox
+fall on the same edge, the mailbox holds the new word and is full. A fill from
+a neighbor or from the column controller is always taken, whatever the
+receiving PE is doing.
+
+The register file holds ``NUM_THREADS`` x 8 registers of 32 bits in flops,
+with four read ports and two write ports. Results are bypassed from W to E and
+written through to D, so ALU results are visible to the next bundle. The MAC
+result is produced in W, so it is not bypassed to E (see the programming
+rules).
+
+MIMD mode
+~~~~~~~~~
+
+Each thread has a 4-bit program counter into the 16-bundle kernel buffer and a
+running flag. A thread starts on a thread-start command and stops on ``HALT``.
+Its program counter advances by one, modulo 16, after every bundle, or takes
+the branch target when a branch is taken.
+
+In every cycle, F picks the next ready thread after the last one issued, in
+round-robin order, and fetches its bundle. A thread is ready when it is
+running, it has no bundle in D or E, and every blocking access of its next
+bundle can complete now. For a read that means a full mailbox; for a write to a
+neighbor, an empty mailbox there and no fill of this thread in the sender's
+boundary register; for a result word, room in the column controller. Because a
+thread has at most one bundle in D or E and only that thread changes the flags
+that it waits on, an issued bundle never blocks. A thread that is not ready is
+skipped, and a PE in MIMD mode never stalls. With four threads ready, the PE
+issues one bundle every cycle. A thread issues at most once every three
+cycles.
+
+SIMD mode
+~~~~~~~~~
+
+A row plays a kernel from its kernel SRAM. Every PE of the row executes the
+broadcast bundles in thread 0's context, one bundle every cycle, and the other
+threads wait. The kernel starts with a control beat that puts the PE in SIMD
+mode and ends with one that returns it to MIMD mode. The PE stops issuing MIMD
+bundles when the first of them reaches F, and resumes when the second leaves E.
+Thread 0's program counter and running flag are kept across a kernel.
+
+Each kernel SRAM word holds a bundle in [89:0] and its scalar operand in
+[121:90]. Bits [127:122] are not used.
+
+Column mailbox
+~~~~~~~~~~~~~~
+
+Thread 0's column mailbox is a four-word FIFO, in both modes. Every other
+thread's column mailbox holds one word. The column controller refills them on
+credit, so it never sends a word that has no room. A read of ``COL`` takes the
+oldest word of the FIFO, and it is full while the FIFO holds a word.
+
+SIMD timing and the group stall
+-------------------------------
+
+The cycle of the kernel SRAM read is N. Every stage below is a register, and
+every tile sees the same latency.
+
+===== ============================ ==========================================
+Edge  Register                     Place
+===== ============================ ==========================================
+N     SRAM address captured        row controller
+N+1   broadcast source register    row controller
+N+2   broadcast repeater           top, beside the tile's pins
+N+3   port register P              tile, at its pins
+N+4   D stage                      tile decode
+===== ============================ ==========================================
+
+A bundle and its scalar operand so reach every tile's decode four cycles after
+the SRAM read, which is the figure that the compiler schedules against.
+
+Each tile moves its bundles through D, E and W whenever the bundle in E can
+complete, so a blocked access holds only the bundle that makes it and those
+behind it. Ahead of D the tile keeps an intake FIFO of three bundles, the port
+register P and two more. In normal flow it holds one bundle, in P. The tile
+raises ``stall_req``, a register at its boundary, whenever its intake holds
+two or more bundles after an edge. The top ORs the requests of the tiles of
+the rows that are playing into one register, ``stall_q``. During the cycle
+after ``stall_q`` rises, it reaches the enables of every broadcast stage of
+the playing rows (the row controller's address and source registers, the
+repeaters and each tile's intake), so that the stream stops on the second
+edge after ``stall_req``. The intake takes the one or two bundles that arrive
+in the meantime, and never more than three are held. The SRAM's own output
+cannot be held, so while ``stall_q`` is high the SRAM address pins take the
+address of the last read, and the SRAM reads the same word again.
+
+A tile whose intake has drained to one bundle drops ``stall_req``, and the
+stream resumes on the second edge after that. A tile that is not blocked
+drains its own backlog while the stream is stopped, so the tiles of a group
+can slip against each other by up to three bundles during a stall.
+
+``stall_q`` holds a row only while it plays. A row plays from the edge at
+which its kernel starts until every tile of the row has retired the kernel's
+last bundle, so a block on the last bundles of a kernel still stops the
+stream. Kernel-buffer loads, thread starts, kernel SRAM and index table writes
+and the next kernel of a row wait until it has stopped playing. A kernel run
+command that names both rows starts them on the same edge, and they form one
+group.
+
+The issue loop and the stall close within one and two cycles respectively.
+Their budgets are derived under `Timing budgets`_.
+
+Loading scheme
+--------------
+
+The front end receives command packets on the inbound link, one command at a
+time in arrival order, and sends response packets on the outbound link. The
+packet formats are in the interface description. A command that has to wait
+(a write to a playing row, say) holds the commands behind it, while the
+link's buffer takes beats until it is full and ``net_in_ready`` falls.
+
+Kernel SRAM writes, kernel-buffer loads and thread starts go to the row
+controller of their row. Kernel-buffer loads and thread starts travel as
+beats on the row's broadcast bus, in order with the row's other beats, and
+name the tiles of the row that take them.
+
+A kernel is an entry of the row's 16-entry kernel index table: a start
+address, a length of 1 to 256 words and a repeat count of 1 to 256. The row
+controller plays words ``start`` to ``start + length - 1`` (modulo 256), as
+many times as the repeat count, without a bubble between repeats. When the
+kernel has stopped playing on every row that the command named, the front end
+sends a completion response with the number of cycles that each row played,
+from its first SRAM read to its last, stalled cycles included.
+
+Column memories
+~~~~~~~~~~~~~~~
+
+Each column controller owns a 256x64 column memory. A row of it holds one
+32-bit word for each of the column's two PEs: [31:0] for the PE of row 0
+(lane 0) and [63:32] for the PE of row 1 (lane 1). The front end writes and
+reads whole rows. A stream command reads rows in turn and delivers each
+enabled lane's word to that PE's column mailbox of the named thread, as
+credit allows, so that one SRAM read serves both PEs of a column in the same
+cycle. A result word that a PE writes to ``COL`` goes to the next row of that
+PE's result area: the word stands in its own lane and the other lane of that
+row is written with zero.
+
+The SRAM has one port. In a cycle it serves, in this order of priority, a
+front-end access, a result write, a stream read. In SIMD mode a row of the
+column memory feeds both PEs of the column every cycle, so each PE can take a
+fresh word every cycle and the cluster sustains eight multiply-accumulates per
+cycle.
+
+APB slave
+~~~~~~~~~
+
+The APB slave runs on ``pclk``. Its own registers are in the ``pclk`` domain.
+Registers that the compute side uses are kept in ``clk``-domain registers
+and reached through a four-phase request and acknowledge handshake, so an
+access to them takes wait states. The register map is in the interface
+description.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``presetn`` the APB domain. Both
+assert asynchronously and release through two-flop synchronizers. Each reset
+is also synchronized into the other domain, and both halves of every crossing
+are reset by either reset. Every other flop has a synchronous reset, and the
+synchronized reset is ORed into the enable of every clock gate whose
+registers have a reset value. SRAM contents are not reset.
+
+========================= ======================================================
+Reset                     Effect
+========================= ======================================================
+``rst_n`` alone           Clears every tile (threads stopped, mailboxes empty,
+                          registers and accumulators zero), the row and column
+                          controllers, the front end and its link buffers, the
+                          index tables and the compute-domain APB registers.
+                          ``net_in_ready`` and ``net_out_valid`` are low while it
+                          is asserted. An APB access to a compute-domain register
+                          that is pending or arrives while ``rst_n`` is asserted,
+                          as seen in the ``pclk`` domain, completes with
+                          ``apb_pslverr``; ``pclk``-domain registers still work.
+``presetn`` alone         Clears the APB slave's registers and both halves of the
+                          APB crossing. A compute-domain register write that had
+                          not been acknowledged is either applied whole or not at
+                          all. Compute-domain state and traffic on the links go
+                          on. ``apb_pready`` is low while it is asserted.
+Both                      Everything above.
+========================= ======================================================
+
+After either reset ends, its ports take a transfer in the first cycle:
+``net_in_ready`` rises on the ``clk`` edge after the synchronized release,
+and the APB slave answers an access that starts on the first ``pclk`` edge
+after its synchronized release.
+
+Programming rules
+-----------------
+
+Software must keep these rules. The reference model rejects a program that
+breaks them.
+
+1. In SIMD mode, the bundle right after one whose MAC slot writes a register
+   must not read that register, nor ``ACC``. The value that it would read is
+   not defined.
+2. The PEs of a SIMD group can slip against each other by up to three bundles
+   during a stall. A word passed between PEs of a group needs blocking
+   accesses at both ends; the result of a non-blocking transfer inside a
+   group depends on timing.
+3. When both rows play as one group, a blocking access of bundle ``k`` in one
+   row may wait for a word written by bundle ``k`` of the other row only if
+   bundle ``k`` of that row does not itself wait for a word from this row.
+   Otherwise the word must come from an earlier bundle or from outside the
+   group. A two-way exchange within one bundle deadlocks, since a fill
+   commits only when its bundle leaves E.
+4. All column data, and all words from outside, on which a running kernel
+   depends must precede the next command for that row (kernel SRAM write,
+   index table write, kernel-buffer load, thread start or kernel run) on the
+   inbound link, since that command waits for the kernel to end and holds the
+   link behind it.
+5. A kernel-buffer entry must not be loaded while a thread of that PE can
+   fetch it.
+6. A thread's program must not read its column mailbox without a stream that
+   fills it; a blocking read of an empty mailbox that nothing fills waits
+   forever, as does a blocking write to a mailbox that nothing empties.
