@@ -201,8 +201,8 @@ SIMD mode
 A row plays a kernel from its kernel SRAM. Every PE of the row executes the
 broadcast bundles in thread 0's context, one bundle every cycle, and the other
 threads wait. The kernel starts with a control beat that puts the PE in SIMD
-mode and ends with one that returns it to MIMD mode. The PE stops issuing MIMD
-bundles when the first of them reaches F, and resumes when the second leaves E.
+mode and ends with one that returns it to MIMD mode. MIMD issue stops when the
+enter beat leaves the intake, and resumes when the leave beat leaves E.
 Thread 0's program counter and running flag are kept across a kernel.
 
 Each kernel SRAM word holds a bundle in [89:0] and its scalar operand in
@@ -380,3 +380,158 @@ breaks them.
 6. A thread's program must not read its column mailbox without a stream that
    fills it; a blocking read of an empty mailbox that nothing fills waits
    forever, as does a blocking write to a mailbox that nothing empties.
+
+Floorplan
+---------
+
+The tile is near-square at 62% utilization and routes on M1 to M6. At the
+planned 24,000 cells, about 3,000 um2 of cell area, the core is about
+4,900 um2, near 75 x 66 um. The final outline is set from the trial
+synthesis count at the chosen ``NUM_THREADS`` and stated at RTL freeze.
+
+============================= ================================================
+Tile edge                     Pins
+============================= ================================================
+South                         ``clk`` at the centre, ``rst_n``, ``bc_*``,
+                              ``stall``, ``stall_req``, ``busy_*``, ``col_*``,
+                              ``mb_s_*``, straps, ``scan_*``
+North                         ``mb_n_*``
+East                          ``mb_e_*``
+West                          ``mb_w_*``
+============================= ================================================
+
+The register file is the congestion hot spot at 62%. Its read multiplexers
+are placed between the register bits and the D-stage operand registers, and
+the kernel buffer sits beside the thread select so that the issue loop stays
+short.
+
+The cluster places the eight tiles in R0 as a 2 x 4 array with 8 um
+channels. The other units stand in three strips around the array.
+
+=============== =============================================================
+Region          Contents
+=============== =============================================================
+Tile array      2 x 4 tiles in R0, channels of 8 um between tiles
+West strip      kernel SRAMs K0 (south) and K1 (north) stacked in MY, pins
+                facing east, the row controllers beside them, the APB slave in
+                the south-west corner
+South strip     column memories M0 to M3 under their columns, the column
+                controllers, the front end under the middle columns, row 0's
+                repeaters under the row 0 tiles' south pins
+Central channel row 1's repeaters under the row 1 tiles' south pins,
+                ``stall_q`` at the centre
+=============== =============================================================
+
+With a tile of 75 x 66 um, the array is 4 x 75 + 3 x 8 = 324 um wide and
+2 x 66 + 8 = 140 um tall. The west strip takes the 16.7 um SRAMs and about
+16 um of controller logic, and the south strip the 42 um column memories and
+a few microns of logic. The cluster so comes to about 357 x 185 um, 1.93 to
+1, within the allowed 1.8 to 2.2. The two kernel SRAMs, 84 um tall each, fit
+the west strip's height. Row 0's north pins face row 1's south pins across
+the central channel, so the N and S mailboxes between the rows are short.
+
+=========================== ================================================ ======
+Cluster interface           Ports                                            Edge
+=========================== ================================================ ======
+Compute clock and reset     ``clk``, ``rst_n``                               south
+Inbound and outbound links  ``net_in_*``, ``net_out_*``                      south
+APB                         ``pclk``, ``presetn``, ``apb_*``                 west
+Scan                        ``scan_en``, ``scan_in``, ``scan_out``           north
+=========================== ================================================ ======
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge. The top builds a balanced
+tree to the eight tile clock pins, the six SRAMs and its own registers. The
+SRAM clock pins hang on the register tree and are not gated. ``pclk`` enters
+on the west edge and clocks only the APB slave.
+
+================================================= ============
+Item                                              Plan at SS
+================================================= ============
+Insertion inside a tile                           250 ps
+Insertion in the top, to a tile's clock pin       320 ps
+Insertion in all                                  570 ps
+Insertion of the link output registers            490 ps
+Skew inside a tile                                40 ps
+Skew across the cluster                           100 ps
+Arrival between neighbouring tiles                30 ps
+Arrival of ``stall_q`` against the tiles          50 ps
+================================================= ============
+
+The limit on insertion is 595 ps. The link output registers are placed at
+the south edge on a short branch, because a launch at the full 570 ps leaves
+1,250 - 550 - 40 - 570 x 1.05 = 61 ps for the flop and the output path, less
+than the 105 ps that a flop-to-pin path needs with its derate. At 490 ps
+the same sum leaves 146 ps.
+
+Pipeline groups, the register file's write groups, the kernel buffer, the
+mailboxes and the repeaters are clock gated with the kit's ICG cell, whose
+test enable is ``scan_en``.
+
+Timing budgets
+--------------
+
+Setup is met at SS, 0.63 V, 100 C, and hold at SS and FF, with 40 ps setup
+and 10 ps hold uncertainty and 5% OCV. The SRAMs have a typical view only,
+so they take a 10% derate, and every figure that rests on them is an
+estimate. Times below are from the mean clock arrival at the registers, at
+the slow corner.
+
+========================================================= ===================
+Path                                                      Budget
+========================================================= ===================
+Tile flop to ``stall_req`` or a mailbox flag pin          100 ps
+``stall_req`` pins through the OR to ``stall_q``          one cycle, 300 ps
+                                                          to spare
+``stall_q`` to each tile's ``stall`` pin, the repeaters   350 ps
+and the SRAM address pins
+Tile ``stall`` pin to every intake enable, clock-gate     450 ps
+setup and early clock included
+Neighbour flag at this tile's pin                         160 ps
+Flag pin through thread select to the D register, setup   800 ps
+included
+Network links, on the south edge                          500 ps in, 550 ps
+                                                          out
+APB, on the west edge                                     2.25 ns each way
+========================================================= ===================
+
+The two cross-tile paths are checked with derate, uncertainty, OCV and the
+spread of clock arrivals counted. The issue loop takes
+(160 + 800) x 1.05 + 40 + 42 + 30 = 1,120 ps, and the stall's second cycle
+(350 + 450) x 1.05 + 40 + 40 + 50 + 60 = 1,030 ps, against 1,250 ps. Every
+cross-tile path is registered at the tile boundary on at least one side.
+
+Power
+-----
+
+The tile uses M1 to M6 for signals and its grid, with power pins on M6. The
+top routes signals up to M7 and carries power on M8 and M9, reaching the
+tiles' M6 pins through M7. The static IR-drop limit of 3% per rail is shared
+out between the levels, because their drops add: 1% inside a tile and 2% in
+the top grid, at the typical corner. Each 256x64 SRAM is taken at 4 mW and
+each 256x128 SRAM at 7 mW.
+
+The top's grid is fed at the chip's bump sites, not over every strap. The
+bumps stand on a 40 um grid over the cluster, VDD and VSS in alternate
+columns, and each lands on the M9 straps under a 16 um pad. The sign-off
+configuration of the cluster names these points as the grid's sources.
+
+Threshold voltages
+------------------
+
+Flops and clock buffers are LVT. Logic is mapped to LVT and RVT, with SLVT
+cells only where a path needs them, at most 25% of the cells at each level
+and over the cluster.
+
+Scan
+----
+
+Scan chains hold at most 400 flops and never mix clocks. A tile holds about
+4,000 flops at four threads, so with 10% spare it needs
+4,000 x 1.1 / 400 = 11 chains, planned as twelve on ``scan_in[11:0]`` and
+``scan_out[11:0]``. Every tile chain is brought out to the cluster's own scan
+ports, and the top adds twelve chains for its own flops, one of them for the
+``pclk`` domain. No chain ends on a synchronizer's first stage. ASAP7's scan
+flops have only an inverted output, so the chains invert between cells.

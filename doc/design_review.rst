@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. They worked concrete cases through it and reported only faults that
+they could show. The table keeps each fault, its fix and the test or run that
+covers it. Rows S1 to S5 come from a second reading of the plan and the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The whole group froze two edges after a tile's request, with the blocked
+       bundle held in E. With a stream of blocking reads from one mailbox, a
+       younger bundle that waited for an older one's empty kept the group
+       frozen and the cluster hung. Two consecutive blocked reads read one word
+       twice or hung.
+     - Each tile moves its own bundles when the bundle in E can complete. The
+       group stall stops only the broadcast stream, and a three-bundle intake
+       FIFO absorbs the two edges of latency.
+     - Pipeline model (consecutive blocked bundles, release into a new stall,
+       three-read stream); bench run of back-to-back blocked SIMD reads
+   * - R2
+     - high
+     - A row passing words east in lockstep deadlocked: each write found the
+       east mailbox full with the word that the east tile's read of the same
+       bundle was about to take, and the freeze stopped that read.
+     - As R1. Fills and empties commit when the bundle leaves E, and an empty
+       and a fill on one edge leave the new word.
+     - Pipeline model (lockstep east); bench run of a SIMD shift along a row
+   * - R3
+     - high
+     - The stall's second cycle used 1,230 to 1,263 ps of 1,250 with derate,
+       uncertainty, OCV and the clock gate's early clock counted.
+     - Budgets of 350 ps to the tile pin and 450 ps inside the tile, ``stall_q``
+       copies per row allowed, ``stall_q`` clocked within 50 ps of the tiles:
+       1,030 ps.
+     - Flat timing at SS and FF with extracted parasitics, naming the stall
+       path's two cycles
+   * - R4
+     - high
+     - The issue loop (neighbour flag at 200 ps, 900 ps of thread select) used
+       1,237 ps before setup and failed by up to 120 ps with the allowed skew
+       between tiles.
+     - Readiness precomputed so that the neighbour flag enters last, flag at
+       the pin by 160 ps, 800 ps to the D register, neighbouring tiles clocked
+       within 30 ps: 1,120 ps.
+     - Flat timing at SS and FF naming the issue loop; skew at the tile port
+       registers
+   * - R5
+     - medium
+     - A SIMD kernel fed from the column memory got one word per PE every four
+       cycles, two MACs per cycle for the cluster.
+     - Thread 0's column mailbox is a four-word FIFO refilled on credit, and a
+       column memory row holds a word for each of the column's two PEs.
+     - Bench workload streaming column data at eight MACs per cycle
+   * - R6
+     - medium
+     - The stall also disabled the mailboxes' clock gates, so a word that
+       arrived during a stall was lost and the stall never ended.
+     - Fills are always taken. The stall reaches only the broadcast stream and
+       the tile's intake.
+     - Bench run with a fill arriving during a group stall
+   * - R7
+     - medium
+     - ``stall_q`` held both rows whatever they did, so a MIMD row's load took
+       the same beat again on every stalled cycle, and a kernel SRAM write
+       during a stall went to the last read address.
+     - ``stall_q`` holds a row only while it plays, and loads and writes for a
+       row wait until its kernel ends. A programming rule bounds waits between
+       the rows of a group.
+     - Bench run: row 0 SIMD with stalls while row 1 in MIMD is loaded
+   * - R8
+     - medium
+     - Ten chains of 400 flops hold 4,000 flops, and the tile needs over 4,000
+       at five threads.
+     - Chain count derived from the flop count with 10% spare, twelve per tile.
+     - Scan shift simulation through every chain; floorplan check on chain
+       lengths
+   * - R9
+     - medium
+     - A reset of one domain alone broke the APB crossing: a pending request
+       was replayed into reset state, or a toggle handshake saw a false
+       request.
+     - Each reset is synchronized into both domains, both halves of every
+       crossing are reset by either reset, the crossing is a four-phase
+       handshake, and compute-side configuration lives in ``clk``-domain
+       registers.
+     - Bench runs of each reset alone in mid-traffic, with an access in the
+       first cycle after each reset ends
+   * - R10
+     - medium
+     - With synchronous reset only, flops behind a closed clock gate kept their
+       power-up value, so thread select and ``stall_req`` were unknown after
+       reset.
+     - The synchronized reset is ORed into the enable of every clock gate
+       whose registers reset.
+     - Four-state reset simulation in which no control output is unknown
+   * - R11
+     - medium
+     - Sign-off adds ``macro_mw`` to each SRAM's own power, so 4 and 7 mW
+       counted each SRAM 2.3 mW high.
+     - ``macro_mw`` of 1.7 and 4.7 mW, SRAM clocks not gated.
+     - Sign-off power and IR runs of the cluster
+   * - R12
+     - medium
+     - The locked cell counts of 48,000 and 28,000 are twice the estimates.
+     - Not changed. The figure only catches a gross error; the tile's size is
+       set by trial synthesis and ``NUM_THREADS``.
+     - Trial synthesis cell counts in the run records
+   * - S1
+     - high
+     - A tile blocks on bundle L-5 just as the sequencer reads the last bundle
+       L. ``stall_q`` rises when the row controller has finished reading, so a
+       row that stops playing at its last read lets the repeater move on while
+       the intakes are stopped, and L is lost.
+     - A row plays until every tile of the row has retired the kernel's last
+       bundle, and ``stall_q`` holds it until then. Loads, writes and the next
+       kernel wait for that.
+     - Pipeline model (block on the last bundles); bench case blocking at the
+       end of a kernel
+   * - S2
+     - high
+     - Both rows play. Bundle k of each row writes to the other row and reads
+       from it, both blocking. Neither fill commits before its bundle leaves
+       E, so both rows wait for ever, although the first plan's rule allowed
+       the case.
+     - Programming rule 3 allows a same-bundle wait only one way. The reference
+       model rejects the two-way case.
+     - Pipeline model (two-way exchange deadlocks); reference model test
+   * - S3
+     - high
+     - A row's next kernel write sits at the head of the inbound link behind
+       part of the column data that the running kernel needs. The write waits
+       for the kernel, the kernel waits for the data, and the link backs up.
+     - Programming rule 4: data that a running kernel needs precede the row's
+       next command on the link. The reference model rejects the other order.
+     - Bench case sending loads and column data during a running kernel;
+       reference model test
+   * - S4
+     - medium
+     - PE0 passes words to PE1 with non-blocking writes while PE1 blocks on its
+       column mailbox. PE0 drains its backlog and overwrites the first word
+       before PE1 reads it, so the result depends on timing.
+     - The specification states that the PEs of a group slip during a stall,
+       and programming rule 2 asks for blocking accesses at both ends of a
+       transfer inside a group. The reference model rejects the other case.
+     - Reference model test
+   * - S5
+     - medium
+     - With the top's registers balanced to the tiles at 570 ps, a link output
+       launched at 570 x 1.05 = 599 ps has 61 ps left for the flop and the
+       pin against the 550 ps output delay, and misses by about 44 ps.
+     - The link output registers are placed at the south edge on a branch of
+       at most 490 ps, within the 100 ps cluster skew.
+     - Clock plan in the specification; sign-off timing of the cluster's
+       outputs
