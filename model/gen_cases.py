@@ -118,6 +118,222 @@ def build_smoke_simd():
     return link
 
 
+# isa coverage in mimd
+
+EDGE_OPERANDS = [0, 1, 2, 0xFFFFFFFF, 0x7FFFFFFF, 0x80000000, 0x7F, 0x80, 0xFFFFFF80, 0xFFFFFF7F,
+                 0x7FFF, 0x8000, 0xFFFF8000, 0xFFFF7FFF, 0xFFFF, 0x10000, 31, 32, 33, 0xAAAAAAAA]
+
+LOOP_HEAD = ["or! r7, col, #0", "or! r0, col, #0", "or! r1, col, #0"]
+LOOP_TAIL = ["add r7, r7, #-1", "bne r7, @16, {1}", "halt"]
+
+ISA_BODIES = {
+    (0, 0): ["add! col, r0, r1 | mul r2, r0, r1", "sub! col, r0, r1 | mac r3, r0, r1",
+             "and! col, r0, r1 | msu r4, r0, r1", "or! col, r0, r1", "xor! col, r0, r1",
+             "sll! col, r0, r1", "srl! col, r0, r1", "sra! col, r0, r1 | mac r3, r1, r1",
+             "slt! col, r0, r1", "sltu! col, acc, r0"],
+    (0, 1): ["min! col, r0, r1 | mul r2, r0, #-32768", "max! col, r0, r1 | mac r3, r1, #0x7fff",
+             "packb! col, r0, r1 | msu r4, r0, #-1", "packh! col, r0, r1", "lui! col, r1",
+             "or! col, r2, #0", "or! col, r3, #0", "or! col, r4, #0 | mac r5, r0, #0x8000",
+             "or! col, acc, #0", "packb! col, r1, r0"],
+    (0, 2): ["add! col, r0, #-1", "sub! col, r0, #0x8000", "and! col, r0, #0x7fff",
+             "or! col, r0, #0x8000 | msu r2, r1, r0", "xor! col, r0, #-1", "sll! col, r0, #31",
+             "srl! col, r0, #1", "sra! col, r0, #1 | mac r3, r0, r0", "slt! col, r0, #-1",
+             "sltu! col, r2, #-1"],
+    (0, 3): ["min! col, r0, #0x8000", "max! col, r0, #0x7fff", "packb! col, r0, #-200",
+             "packh! col, r0, #-32768 | mul r2, r1, #2", "lui! col, #0x8001", "sll! col, r1, #16",
+             "srl! col, r0, #31", "sra! col, r0, #31 | msu r4, r1, #0x7fff", "srl! col, r0, #0",
+             "sra! col, r1, #32"],
+    (1, 2): ["or! col, id, #0 | mac r3, r0, r1", "add! col, scl, r0 | msu @16, r1, #-3",
+             "add! col, r0, @2047 | x04 r6, r0, r1", "add acc, r0, #1 | mac col, r0, r1",
+             "or! col, acc, #0 | x24 r6, r0, #5", "add r6, r0, #3 | mac @1000, r1, r1",
+             "x16 r6, r1, r1 | mul r5, r0, r1", "x3f r6, r1, #1", "add r5, r1, #1 | mul r5, r0, r1",
+             "xor! col, r6, r5"],
+    (1, 3): ["sub! col, r1, r0", "sll! col, r1, r0", "srl! col, r1, r0", "sra! col, r1, r0",
+             "packh! col, r1, r0 | mul r2, r1, r0", "slt! col, r1, r0", "sltu! col, r1, r0",
+             "min! col, r1, r0", "max! col, r1, r0 | msu r2, r0, r0", "add! col, r2, acc"],
+}
+
+
+def branch_body(immediates):
+    body = []
+    for bit, (name, operand) in enumerate(zip(["beq", "bne", "blt", "bge"], immediates)):
+        body.append(f"{name} r0, {operand}, {{{5 + 2 * bit}}}")
+        body.append(f"or r5, r5, #{1 << bit}")
+    body.append("or! col, r5, #0")
+    return body
+
+
+ISA_BRANCH_BODIES = {
+    (1, 0): branch_body(["r1", "r1", "r1", "r1"]),
+    (1, 1): branch_body(["#-1", "#0x7fff", "#-32768", "#0"]),
+}
+
+
+def relocate(lines, offset):
+    """Fills {n} entry references with entries moved by offset, modulo 16."""
+    return [line.format(*[(offset + entry) % 16 for entry in range(16)]) for line in lines]
+
+
+def isa_program(position, offset):
+    if position in ISA_BRANCH_BODIES:
+        head = list(LOOP_HEAD)
+        head[1] = "or! r0, col, #0 | mul r5, @16, @16"
+        lines = head + ISA_BRANCH_BODIES[position] + LOOP_TAIL
+    else:
+        lines = LOOP_HEAD + ISA_BODIES[position] + LOOP_TAIL
+    assert len(lines) <= 16, position
+    bundles = program(relocate(lines, offset))
+    return bundles, sum(1 for line in lines if "! col," in line.split("|")[0])
+
+
+def isa_operands(rng, count, equal_share):
+    pairs = []
+    for _ in range(count):
+        a = rng.choice(EDGE_OPERANDS) if rng.random() < 0.6 else rng.getrandbits(32)
+        if rng.random() < equal_share:
+            b = a
+        else:
+            b = rng.choice(EDGE_OPERANDS) if rng.random() < 0.6 else rng.getrandbits(32)
+        pairs.append((a, b))
+    return pairs
+
+
+@case("isa_mimd")
+def build_isa_mimd():
+    rng = random.Random(2)
+    link = Link()
+    pairs = 11
+    lane_base = [0x00, 0x70]
+    stream_base = 0xE0
+
+    for thread in (NUM_THREADS, 7):
+        link.thread_start(0, 0xF, thread, 0)
+        link.thread_start(1, 0xF, thread, 3)
+    link.status()
+    link.fence()
+
+    for thread in range(NUM_THREADS):
+        offset = (5 * thread) % 16
+        results = {}
+        for row in range(2):
+            for column in range(4):
+                bundles, per_pass = isa_program((row, column), offset)
+                link.kbuf_load(row, 1 << column, offset, bundles)
+                results[(row, column)] = per_pass * pairs
+        for column in range(4):
+            lanes = [isa_operands(rng, pairs, 0.25 if column < 2 else 0.05) for _ in range(2)]
+            words = [[pairs] + [value for pair in lane for value in pair] for lane in lanes]
+            rows = [low | high << 32 for low, high in zip(*words)]
+            link.col_write(1 << column, stream_base, rows)
+            for lane in range(2):
+                link.col_result(column, 1 << lane, lane_base[lane])
+        link.col_stream(0xF, 3, thread, stream_base, 1 + 2 * pairs)
+        link.thread_start(0, 0xF, thread, offset)
+        link.thread_start(1, 0xF, thread, offset)
+        link.fence()
+        for column in range(4):
+            for lane in range(2):
+                link.col_read(column, lane_base[lane], results[(lane, column)])
+    link.fence()
+    return link
+
+
+# mimd mailbox traffic
+
+MAILBOX_NAMES = {0: "mbn", 1: "mbe", 2: "mbs", 3: "mbw"}
+DUMP = ["or col, r0, #0", "xor! col, r5, r4", "halt"]
+DUMP_PC = 13
+
+
+def traffic_program(horizontal, vertical, iterations):
+    """Each thread sends toward horizontal and vertical and answers the neighbours on the far sides.
+
+    The horizontal pair is non-blocking when vertical is north or south of row 0's view
+    given by nonblocking_horizontal; the replies are re-read without blocking once taken.
+    """
+    opposite = {0: 2, 2: 0, 1: 3, 3: 1}
+    h_send, v_send = MAILBOX_NAMES[horizontal], MAILBOX_NAMES[vertical]
+    h_answer, v_answer = MAILBOX_NAMES[opposite[horizontal]], MAILBOX_NAMES[opposite[vertical]]
+    nonblocking_horizontal = horizontal == 1
+    hb = "" if nonblocking_horizontal else "!"
+    vb = "!" if nonblocking_horizontal else ""
+    reread = h_send if nonblocking_horizontal else v_send
+    lines = [
+        f"or r7, @16, #{iterations}",
+        f"add{hb} {h_send}, r0, id",
+        f"add{vb} {v_send}, r0, #1",
+        f"add! r1, {h_answer}, #0",
+        f"add{hb} {h_answer}, r1, #0x10",
+        f"add! r2, {v_answer}, #0",
+        f"add{vb} {v_answer}, r2, #0x20",
+        f"add! r3, {h_send}, #0 | mac! r5, {h_send}, #3",
+        f"add! r4, {v_send}, r3",
+        f"add r0, {reread}, r4",
+        "add r7, r7, #-1",
+        "bne r7, @16, 1",
+        "halt",
+    ]
+    return program(lines + DUMP)
+
+
+def fill_program():
+    return program(["add mbe, id, #1", "add mbe, id, #2", "add mbn, id, #3", "add mbs, id, #4",
+                    "add mbw, id, #5", "halt"])
+
+
+def drain_program():
+    lines = ["or r1, mbw, #0", "add r2, mbw, r1", "or! r3, mbs, #0", "sub r4, mbn, r3",
+             "add r0, mbe, r4 | mac r5, mbe, r2", "halt"]
+    return program(lines + [""] * (DUMP_PC - len(lines)) + DUMP)
+
+
+@case("mailbox_mimd")
+def build_mailbox_mimd():
+    link = Link()
+    lane_base = [0x00, 0x80]
+    for column in range(4):
+        for lane in range(2):
+            link.col_result(column, 1 << lane, lane_base[lane])
+    dumps = 0
+
+    def dump_all():
+        nonlocal dumps
+        for thread in range(NUM_THREADS):
+            for row in range(2):
+                link.thread_start(row, 0xF, thread, DUMP_PC)
+            link.fence()
+            dumps += 1
+
+    for horizontal, vertical, iterations in [(1, 0, 6), (3, 2, 5)]:
+        for row in range(2):
+            link.kbuf_load(row, 0xF, 0, traffic_program(horizontal, vertical, iterations))
+        for thread in range(NUM_THREADS):
+            for row in range(2):
+                link.thread_start(row, 0xF, thread, 0)
+        link.fence()
+        dump_all()
+
+    for row in range(2):
+        link.kbuf_load(row, 0xF, 0, fill_program())
+    for thread in range(NUM_THREADS):
+        for row in range(2):
+            link.thread_start(row, 0xF, thread, 0)
+    link.fence()
+    for row in range(2):
+        link.kbuf_load(row, 0xF, 0, drain_program())
+    for thread in range(NUM_THREADS):
+        for row in range(2):
+            link.thread_start(row, 0xF, thread, 0)
+    link.fence()
+    dump_all()
+
+    for column in range(4):
+        for lane in range(2):
+            link.col_read(column, lane_base[lane], 2 * dumps)
+    link.fence()
+    return link
+
+
 # case files
 
 def hex_file(words, comment):
