@@ -1,0 +1,58 @@
+# synthesis with gatesyn, equivalence with eqcheck
+
+TILE_SYNTH ?= build/pec_tile/synth
+CLUSTER_SYNTH ?= build/pec_cluster/synth
+RTL_SOURCES := $(wildcard rtl/*.sv)
+comma := ,
+space := $(eval) $(eval)
+
+# a copy of the package with another NUM_THREADS, for trial synthesis
+PACKAGE ?=
+# the hardened tile's slow view, once layout has written it
+TILE_LIB ?=
+
+.PHONY: synth-tile synth-cluster eqcheck-tile
+
+synth-tile: $(TILE_SYNTH)/pec_tile.v
+
+synth-cluster: $(CLUSTER_SYNTH)/pec_cluster.v
+
+$(TILE_SYNTH)/pec_tile.v: tools/synth.tcl designs/pec_tile.json constraints/pec_tile_func.sdc $(RTL_SOURCES) $(PACKAGE)
+	mkdir -p $(TILE_SYNTH)
+	gatesyn tools/synth.tcl pec_tile $(TILE_SYNTH) $(PACKAGE) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(TILE_SYNTH)/synth.log
+
+$(CLUSTER_SYNTH)/pec_cluster.v: tools/synth.tcl designs/pec_cluster.json constraints/pec_cluster_func.sdc $(RTL_SOURCES) $(TILE_LIB)
+	mkdir -p $(CLUSTER_SYNTH)
+	gatesyn tools/synth.tcl pec_cluster $(CLUSTER_SYNTH) "" $(TILE_LIB) > $(CLUSTER_SYNTH)/synth.log 2>&1 || { tail -20 $(CLUSTER_SYNTH)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(CLUSTER_SYNTH)/synth.log
+
+# eqcheck refuses paths through links (build is one) and inputs in its own
+# folder, so the job runs in the real folder with its inputs one level down
+TILE_EQCHECK ?= build/pec_tile/eqcheck
+EQCHECK_NETLIST ?= $(TILE_SYNTH)/pec_tile.v
+ASAP7_CELLS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQCHECK_LIBS = $(wildcard $(ASAP7_CELLS)/asap7sc7p5t_*_[LR]VT_SS_nldm_211120.lib.gz $(ASAP7_CELLS)/asap7sc7p5t_INVBUF_[LR]VT_SS_nldm_220122.lib.gz) \
+	$(ASAP7_CELLS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+eqcheck-tile: $(EQCHECK_NETLIST)
+	rm -rf $(TILE_EQCHECK)
+	mkdir -p $(TILE_EQCHECK)/in
+	cp -r $(EQCHECK_NETLIST) $(TILE_SYNTH)/reference.v $(TILE_SYNTH)/reference.v.boxes $(TILE_SYNTH)/stages $(TILE_EQCHECK)/in/
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/$(notdir $(EQCHECK_NETLIST))', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'pec_tile'"; \
+	  echo "verilog_design2_top: 'pec_tile'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQCHECK_LIBS:%='%')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(TILE_EQCHECK)/job.yaml
+	folder=$$(realpath $(TILE_EQCHECK)); cd $$folder && eqcheck --config job.yaml > verdict.txt 2>&1; status=$$?; \
+	  grep -h 'Verdict' $$folder/verdict.txt; exit $$status
