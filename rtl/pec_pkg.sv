@@ -76,4 +76,59 @@ package pec_pkg;
   parameter logic [3:0] CMD_STATUS = 4'hA;
   parameter logic [3:0] CMD_FENCE = 4'hB;
 
+  // tile mailbox indices
+  parameter int MB_N = 0;
+  parameter int MB_E = 1;
+  parameter int MB_S = 2;
+  parameter int MB_W = 3;
+  parameter int MB_COL = 4;
+  parameter int MAILBOXES = 5;
+
+  parameter int KBUF_ENTRIES = 16;
+  parameter int COL_FIFO_DEPTH = 4;
+
+  // one-hot mailbox of an operand address, zero for any other address
+  function automatic logic [MAILBOXES-1:0] mailbox_select(logic [10:0] address);
+    logic [MAILBOXES-1:0] select;
+    select = '0;
+    if (address[10:3] == 8'd0 && address[2:0] <= 3'd4) begin
+      select[address[2:0]] = 1'b1;
+    end
+    return select;
+  endfunction
+
+  function automatic logic alu_uses_a(logic [4:0] code);
+    return (code >= ALU_ADD && code <= ALU_PACKH) || (code >= ALU_BEQ && code <= ALU_BGE);
+  endfunction
+
+  function automatic logic alu_uses_b(logic [4:0] code);
+    return code >= ALU_ADD && code <= ALU_BGE;
+  endfunction
+
+  function automatic logic alu_writes(logic [4:0] code);
+    return code >= ALU_ADD && code <= ALU_LUI;
+  endfunction
+
+  function automatic logic mac_active(logic [4:0] code);
+    return code >= MAC_MUL && code <= MAC_MSU;
+  endfunction
+
+  // decoded bundle held in E
+  typedef struct packed {
+    logic [4:0]           alu_code;
+    logic                 alu_block;
+    logic                 alu_register;
+    logic [2:0]           alu_index;
+    logic [MAILBOXES-1:0] alu_mailbox;
+    logic [3:0]           alu_target;
+    logic [MAILBOXES-1:0] alu_a_mailbox;
+    logic [MAILBOXES-1:0] alu_b_mailbox;
+    logic [4:0]           mac_code;
+    logic                 mac_block;
+    logic                 mac_register;
+    logic [2:0]           mac_index;
+    logic [MAILBOXES-1:0] mac_a_mailbox;
+    logic [MAILBOXES-1:0] mac_b_mailbox;
+  } tile_control_t;
+
 endpackage
