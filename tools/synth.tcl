@@ -33,7 +33,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set channel [open designs/$top.json]
 set description [read $channel]
 close $channel
-regexp -lineanchor {^\s*"files":\s*\[([^\]]*)\]} $description -> names
+if {![regexp -lineanchor {^\s*"files":\s*\[([^\]]*)\]} $description -> names]} {
+    error "designs/$top.json has no files list at the start of a line"
+}
 set sources [regexp -all -inline {[^",\s]+} $names]
 if {$package ne ""} {
     set sources [lmap source $sources { expr {$source eq "rtl/pec_pkg.sv" ? $package : $source} }]
