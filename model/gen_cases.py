@@ -334,6 +334,171 @@ def build_mailbox_mimd():
     return link
 
 
+# simd with stalls
+
+def feeder_program(words):
+    """Thread 0 sends words south slowly; threads 1 to 3 pass a ring east and leave one word south."""
+    return program([
+        f"or r7, @16, #{words}",
+        "add r0, r0, id",
+        "xor r0, r0, #0x55",
+        "sll r1, r0, #3",
+        "add! mbs, r1, r7",
+        "add r7, r7, #-1",
+        "bne r7, @16, 1",
+        "halt",
+        "or r7, @16, #5",
+        "add! mbe, r7, id",
+        "add! r0, mbw, r0",
+        "add r7, r7, #-1",
+        "bne r7, @16, 9",
+        "add! mbs, r0, id",
+        "halt",
+    ])
+
+
+@case("simd_stall")
+def build_simd_stall():
+    rng = random.Random(3)
+    link = Link()
+    kernel = [kernel_word(asm("add! mbe, mbw, scl | mac! r0, mbw, #1"), rng.randrange(1, 1000)) for _ in range(8)]
+    kernel += [kernel_word(asm("add! r1, r1, col"), rng.getrandbits(32)) for _ in range(16)]
+    kernel += [kernel_word(asm("add! r2, mbn, r2")) for _ in range(8)]
+    kernel += [kernel_word(asm("add! col, r0, acc")), kernel_word(asm("add! col, r1, #0")),
+               kernel_word(asm("xor! col, mbn, r2"))]
+    link.ksram_write(0, 0x30, kernel)
+    link.index_write(0, 7, 0x30, len(kernel), 1)
+    link.kbuf_load(0, 0xF, 0, program(["add! col, mbn, id", "halt"]))
+    for column in range(4):
+        link.col_result(column, 1, 0x80)
+    link.kernel_run(1, 7, 0)
+    link.status()
+
+    link.kbuf_load(1, 0xF, 0, feeder_program(9))
+    link.thread_start(1, 0xF, 0, 0)
+    for thread in range(1, NUM_THREADS):
+        link.thread_start(1, 0xF, thread, 8)
+    data = [rng.getrandbits(32) | rng.getrandbits(32) << 32 for _ in range(16)]
+    link.col_write(0xF, 0x00, data)
+    link.col_stream(0xF, 1, 0, 0x00, 16)
+    link.fence()
+
+    for thread in range(1, NUM_THREADS):
+        link.thread_start(0, 0xF, thread, 0)
+        link.fence()
+    for column in range(4):
+        link.col_read(column, 0x80, 3 + NUM_THREADS - 1)
+    link.fence()
+    return link
+
+
+@case("simd_group")
+def build_simd_group():
+    rng = random.Random(4)
+    link = Link()
+    length, repeat = 16, 8
+    row0 = [kernel_word(asm("add! mbn, scl, id | mac! r0, col, scl"), rng.getrandbits(16))]
+    row0 += [kernel_word(asm("| mac! r0, col, scl"), rng.getrandbits(32))]
+    row0 += [kernel_word(asm("add! r2, mbn, r2 | msu! r0, col, scl"), rng.getrandbits(32))]
+    row0 += [kernel_word(asm("| mac! r3, col, scl"), rng.getrandbits(32)) for _ in range(length - 3)]
+    row1 = [kernel_word(asm("add! r1, mbs, r1 | mac! r0, col, scl"), rng.getrandbits(32))]
+    row1 += [kernel_word(asm("add! mbs, r1, #1 | mac! r0, col, scl"), rng.getrandbits(32))]
+    row1 += [kernel_word(asm("xor r4, r4, scl | mac! r3, col, scl"), rng.getrandbits(32)) for _ in range(length - 2)]
+    collect = [kernel_word(asm("add! col, acc, #0")), kernel_word(asm("add! col, r1, r2")),
+               kernel_word(asm("add! col, r3, r4"))]
+    for row, words in ((0, row0), (1, row1)):
+        link.ksram_write(row, 0, words + collect)
+        link.index_write(row, 2, 0, length, repeat)
+        link.index_write(row, 3, length, len(collect), 1)
+    for column in range(4):
+        link.col_result(column, 1, 0x10)
+        link.col_result(column, 2, 0x20)
+    link.kernel_run(3, 2, 2)
+    link.status()
+    for column in range(4):
+        data = [rng.getrandbits(32) | rng.getrandbits(32) << 32 for _ in range(length * repeat)]
+        link.col_write(1 << column, 0x80, data)
+    link.col_stream(0xF, 3, 0, 0x80, length * repeat)
+    link.kernel_run(3, 3, 3)
+    link.fence()
+    for column in range(4):
+        link.col_read(column, 0x10, 3)
+        link.col_read(column, 0x20, 3)
+    link.fence()
+    return link
+
+
+# loading and collection
+
+@case("loading")
+def build_loading():
+    rng = random.Random(5)
+    link = Link()
+    link.raw(0xC << 124 | 0x21 << 112 | 3 << 96)
+    link.col_write(0xF, 0xFC, [rng.getrandbits(64) for _ in range(8)])
+    link.col_write(0b1010, 0x01, [rng.getrandbits(64) for _ in range(2)])
+    link.col_write(0xF, 0x40, [])
+    link.raw(0)
+    link.col_read(0, 0xFC, 8)
+    link.col_read(1, 0xFC, 8)
+    link.col_read(3, 0x00, 4)
+    link.col_read(2, 0x10, 0)
+    link.raw(0xF << 124 | 0x5A << 112)
+    link.status()
+
+    filler = "add! col, r0, #0x99"
+    row0_program = program(["add! col, r0, #0x98"] * 2 + ["halt"] + [filler] * 13
+                           + ["or r0, id, #0x700", "add! col, r0, #1"])
+    link.kbuf_load(0, 0b0101, 3, row0_program)
+    link.kbuf_load(0, 0b0101, 8, [])
+    link.kbuf_load(1, 0b0011, 14, program(["add! r0, col, #0", "add! r0, col, r0", "sll! r1, col, #1", "jmp 2"]))
+    link.kbuf_load(1, 0b0011, 2, program(["add! r0, r0, col", "add! r0, r0, col", "add! col, r0, r1", "halt"]))
+    link.kbuf_load(0, 0b1000, 0, program(["add! r0, col, #0", "add! col, r0, col", "halt"]))
+    for column in range(4):
+        link.col_result(column, 1, 0x80)
+        link.col_result(column, 2, 0x90)
+    link.col_write(0b1000, 0x60, [rng.getrandbits(64) for _ in range(2)])
+    link.col_stream(0b1000, 1, 3, 0x60, 2)
+    link.thread_start(1, 0b0011, 2, 14)
+    link.status()
+    link.col_stream(0b0011, 2, 2, 0xFD, 5)
+    link.col_stream(0b0100, 3, 1, 0x00, 0)
+    link.thread_start(0, 0b1000, 3, 0)
+    link.thread_start(0, 0b0101, 1, 3)
+    link.fence()
+    link.status()
+
+    row0 = [kernel_word(asm("add r0, r0, scl"), rng.getrandbits(32)),
+            kernel_word(asm("| mac r3, scl, scl"), rng.getrandbits(32)),
+            kernel_word(asm("add! col, r0, id"), rng.getrandbits(32))]
+    row1 = [kernel_word(asm("sub r0, r0, scl"), rng.getrandbits(32)),
+            kernel_word(asm("xor r1, r1, scl"), rng.getrandbits(32)),
+            kernel_word(asm("add! col, r0, r1"), rng.getrandbits(32)),
+            kernel_word(asm("nop"), rng.getrandbits(32))]
+    link.ksram_write(0, 0x10, row0)
+    link.ksram_write(1, 0xFE, row1)
+    link.ksram_write(0, 0x20, [])
+    link.index_write(0, 5, 0x10, 3, 2)
+    link.index_write(1, 9, 0x20, 1, 1)
+    link.index_write(1, 9, 0xFE, 4, 3)
+    for column in range(4):
+        link.col_result(column, 1, 0xFE)
+        link.col_result(column, 2, 0x10)
+    link.kernel_run(3, 5, 9)
+    link.fence()
+    for column in range(4):
+        link.col_read(column, 0xFE, 2)
+        link.col_read(column, 0x10, 3)
+    link.col_read(0, 0x80, 1)
+    link.col_read(2, 0x80, 1)
+    link.col_read(3, 0x80, 1)
+    link.col_read(0, 0x90, 1)
+    link.col_read(1, 0x90, 1)
+    link.status()
+    link.fence()
+    return link
+
+
 # case files
 
 def hex_file(words, comment):

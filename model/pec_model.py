@@ -787,6 +787,8 @@ class Cluster:
         if cmd == CMD_KERNEL_RUN:
             return not any(self.row_busy(r) for r in range(ROWS) if command.rows >> r & 1)
         if cmd == CMD_COL_STREAM:
+            if command.count == 0 or command.lanes == 0 or command.thread >= NUM_THREADS:
+                return True
             return not any(self.streams[c] for c in range(COLUMNS) if command.tiles >> c & 1)
         if cmd == CMD_FENCE:
             return self.quiescent()
