@@ -246,11 +246,9 @@ DUMP_PC = 13
 
 
 def traffic_program(horizontal, vertical, iterations):
-    """Each thread sends toward horizontal and vertical and answers the neighbours on the far sides.
-
-    The horizontal pair is non-blocking when vertical is north or south of row 0's view
-    given by nonblocking_horizontal; the replies are re-read without blocking once taken.
-    """
+    """Every thread sends toward horizontal and vertical and answers the neighbours on the far sides."""
+    # the horizontal pair goes without blocking when it points east, the vertical pair otherwise;
+    # each is safe because the previous word was answered before the next one is sent
     opposite = {0: 2, 2: 0, 1: 3, 3: 1}
     h_send, v_send = MAILBOX_NAMES[horizontal], MAILBOX_NAMES[vertical]
     h_answer, v_answer = MAILBOX_NAMES[opposite[horizontal]], MAILBOX_NAMES[opposite[vertical]]
@@ -283,7 +281,8 @@ def fill_program():
 
 def drain_program():
     lines = ["or r1, mbw, #0", "add r2, mbw, r1", "or! r3, mbs, #0", "sub r4, mbn, r3",
-             "add r0, mbe, r4 | mac r5, mbe, r2", "halt"]
+             "add r0, mbe, r4 | mac r5, mbe, r2", "add scl, r0, #1", "add id, r0, #2",
+             "add @2047, r0, #3 | mul @9, r1, r1", "x1f r0, r0, #4", "add r0, r0, @0xf809", "halt"]
     return program(lines + [""] * (DUMP_PC - len(lines)) + DUMP)
 
 

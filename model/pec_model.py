@@ -489,7 +489,6 @@ class Tile:
         self.play = None
         self.played = 0
         self.blocked = None
-        self.round_robin = 0
 
     @property
     def name(self):

@@ -421,3 +421,49 @@ def test_unwritten_rows_are_rejected():
     link.fence()
     with pytest.raises(ProgramError):
         m.run(link.beats)
+
+
+def test_register_source_b_uses_low_eleven_bits():
+    bundle = m.encode_bundle(m.encode_slot(m.ALU_CODE["add"], m.R0 + 1, m.R0, 0xF808))
+    link = Link()
+    link.kbuf_load(0, 1, 0, [asm("or r0, @16, #21"), bundle, asm("halt")])
+    link.thread_start(0, 1, 0, 0)
+    link.fence()
+    assert m.run(link.beats).cluster.tiles[0][0].threads[0].regs[1] == 42
+
+
+def test_workload_matches_a_direct_sum():
+    import gen_cases
+
+    link = gen_cases.build_workload()
+    commands = m.parse_commands(link.beats)
+    kernels = {c.row: c.payload for c in commands if c.cmd == m.CMD_KSRAM_WRITE and c.count == 256}
+    columns = {c.tiles.bit_length() - 1: c.payload for c in commands if c.cmd == m.CMD_COL_WRITE}
+    stream = next(c for c in commands if c.cmd == m.CMD_COL_STREAM)
+    result = m.run(link.beats, policies=[m.POLICIES[0]])
+    assert result.macs == 8 * stream.count
+    for row in range(2):
+        for column in range(4):
+            acc = checksum = 0
+            for i in range(stream.count):
+                word = kernels[row][i % 256]
+                bundle = m.decode(word & ((1 << 90) - 1))
+                operand = columns[column][i % 256] >> (32 * row) & m.MASK32
+                product = m.signed16(operand) * m.signed16(word >> 90)
+                acc = acc + product if bundle.mac.code == 2 else acc - product
+                checksum = {1: checksum + operand, 2: checksum - operand, 5: checksum ^ operand}[bundle.alu.code]
+            expected = [acc & m.MASK32, checksum & m.MASK32]
+            memory = result.cluster.colmem[column]
+            assert [memory[2 * row + i] >> (32 * row) & m.MASK32 for i in range(2)] == expected
+
+
+def test_response_racing_a_kernel_completion_is_rejected():
+    link = Link()
+    link.ksram_write(0, 0, [kernel_word(asm("add r0, scl, #1"), 2)])
+    link.index_write(0, 0, 0, 1, 1)
+    link.col_write(1, 0, [5])
+    link.kernel_run(1, 0, 0)
+    link.col_read(0, 0, 1)
+    link.fence()
+    with pytest.raises(TimingError):
+        m.run(link.beats)
