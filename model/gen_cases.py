@@ -371,7 +371,6 @@ def build_simd_stall():
     for column in range(4):
         link.col_result(column, 1, 0x80)
     link.kernel_run(1, 7, 0)
-    link.status()
 
     link.kbuf_load(1, 0xF, 0, feeder_program(9))
     link.thread_start(1, 0xF, 0, 0)
