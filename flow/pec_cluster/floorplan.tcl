@@ -1,0 +1,279 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $::env(TILE_LEF)
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_verilog $::env(CLUSTER_NETLIST)
+link_design pec_cluster
+read_sdc $::env(CLUSTER_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc up {value step} {
+  return [format %.3f [expr {ceil($value / $step - 1e-6) * $step}]]
+}
+
+proc down {value step} {
+  return [format %.3f [expr {floor($value / $step + 1e-6) * $step}]]
+}
+
+proc cells_named {pattern} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc cell_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc blocks_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# block sizes
+set tile_master [$db findMaster pec_tile]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set kernel_master [$db findMaster fakeram_256x128]
+set kernel_width [microns [$kernel_master getWidth]]
+set kernel_height [microns [$kernel_master getHeight]]
+set memory_master [$db findMaster fakeram_256x64]
+set memory_width [microns [$memory_master getWidth]]
+set memory_height [microns [$memory_master getHeight]]
+
+# margins
+set edge 1.08
+set halo 1.08
+set channel 7.68
+set pin_gap 7.68
+set pitch 0.192
+
+# row controller band sized for the larger controller at half density
+set rowctl_area 0.0
+foreach r {0 1} {
+  set area [cell_area [cells_named "u_rowctl${r}\[./\]*"]]
+  if {$area == 0.0} {
+    utl::warn FLW 1 "no cells found for row controller $r"
+  }
+  set rowctl_area [expr {max($rowctl_area, $area)}]
+}
+set row_band [up [expr {max(8.0, $rowctl_area / (0.5 * $kernel_height)) + 2 * $halo}] $pitch]
+
+# die from the tile array, the west strip and the south strip
+set west_strip [expr {$edge + $kernel_width + $row_band}]
+set step_x [up [expr {$tile_width + $channel}] $pitch]
+set step_y [up [expr {$tile_height + $channel}] $pitch]
+for {set c 0} {$c < 4} {incr c} {
+  set tile_x($c) [up [expr {$west_strip + $c * $step_x}] $pitch]
+}
+set tile_y(0) [up [expr {$edge + $memory_height + $pin_gap}] $pitch]
+set tile_y(1) [format %.3f [expr {$tile_y(0) + $step_y}]]
+set channel_x [expr {$step_x - $tile_width}]
+set channel_y [expr {$step_y - $tile_height}]
+if {$channel_x > 8.0 || $channel_y > 8.0} {
+  utl::error FLW 2 "channels of $channel_x and $channel_y um exceed 8 um"
+}
+
+set core_width [up [expr {$tile_x(3) + $tile_width - $edge}] 0.216]
+set core_height [up [expr {$tile_y(1) + $tile_height - $edge}] 0.27]
+set die_width [expr {$core_width + 2 * $edge}]
+set die_height [expr {$core_height + 2 * $edge}]
+set aspect [expr {$die_width / $die_height}]
+utl::report [format "die %.3f x %.3f um, aspect %.3f, tile %.3f x %.3f um, channels %.3f and %.3f um, row band %.3f um" \
+  $die_width $die_height $aspect $tile_width $tile_height $channel_x $channel_y $row_band]
+if {$aspect < 1.8 || $aspect > 2.2} {
+  utl::error FLW 3 "aspect ratio $aspect is outside 1.8 to 2.2"
+}
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $edge $edge [expr {$die_width - $edge}] [expr {$die_height - $edge}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# tiles
+foreach name [blocks_of pec_tile] {
+  if {![regexp {r([01])c([0-3])$} $name -> r c]} {
+    utl::error FLW 4 "tile $name is not named by row and column"
+  }
+  place_macro -macro_name $name -location [list $tile_x($c) $tile_y($r)] -orientation R0 -exact
+}
+
+# kernel SRAMs stacked in the west strip, pins facing east
+set kernels [blocks_of fakeram_256x128]
+set kernel_x [up $edge $pitch]
+set kernel_y(1) [down [expr {$die_height - $edge - $kernel_height}] $pitch]
+set kernel_y(0) [down [expr {$kernel_y(1) - $halo - $kernel_height}] $pitch]
+foreach r {0 1} {
+  place_macro -macro_name [lindex $kernels $r] -location [list $kernel_x $kernel_y($r)] -orientation MY -exact
+}
+
+# column memories under their columns, pins facing the front end
+set memories [blocks_of fakeram_256x64]
+set memory_y [up $edge $pitch]
+foreach c {0 1 2 3} {
+  if {$c < 2} {
+    set x $tile_x($c)
+    set orient MY
+  } else {
+    set x [down [expr {$tile_x($c) + $tile_width - $memory_width}] $pitch]
+    set orient R0
+  }
+  set memory_x($c) $x
+  place_macro -macro_name [lindex $memories $c] -location [list $x $memory_y] -orientation $orient -exact
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# pins by interface and edge
+set front_west [expr {$memory_x(1) + $memory_width + 2 * $halo}]
+set front_east [expr {$memory_x(2) - 2 * $halo}]
+set clock_x [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names rst_n \
+  -region bottom:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
+set_io_pin_constraint -pin_names [get_ports {net_in_valid net_in_ready net_in_data*}] \
+  -region bottom:$front_west-[expr {$clock_x - 2}]
+set_io_pin_constraint -pin_names [get_ports {net_out_valid net_out_ready net_out_data*}] \
+  -region bottom:[expr {$clock_x + 2}]-$front_east
+set_io_pin_constraint -pin_names [get_ports {pclk presetn apb_*}] \
+  -region left:$edge-[expr {$kernel_y(0) - $halo}]
+
+# scan ports above the column whose tiles they serve; the top's own chains are spread over all four
+set_io_pin_constraint -pin_names scan_en -region top:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
+for {set c 0} {$c < 4} {incr c} {
+  set ports {}
+  foreach r {0 1} {
+    for {set k 0} {$k < 12} {incr k} {
+      set chain [expr {12 * (4 * $r + $c) + $k}]
+      lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  for {set k 0} {$k < 3} {incr k} {
+    set chain [expr {96 + 3 * $c + $k}]
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set_io_pin_constraint -pin_names [get_ports $ports] \
+    -region top:[expr {$tile_x($c) + 1}]-[expr {$tile_x($c) + $tile_width - 1}]
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# fences where the data flow wants cells
+proc fence {name boxes cells} {
+  set region [odb::dbRegion_create $::block $name]
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+  foreach inst $cells {
+    if {[$inst getRegion] ne "NULL"} {
+      utl::warn FLW 6 "[$inst getName] is already fenced in [[$inst getRegion] getName]"
+      continue
+    }
+    $region addInst $inst
+  }
+  set used [cell_area $cells]
+  utl::report [format "fence %-10s %4d cells, %7.1f um2 in %7.1f um2 (%.0f%%)" \
+    $name [llength $cells] $used $area [expr {100 * $used / $area}]]
+  if {[llength $cells] == 0} {
+    utl::warn FLW 5 "fence $name has no cells"
+  }
+}
+
+proc registers_behind {pins} {
+  set cells {}
+  foreach inst [get_fanin -to $pins -startpoints_only -only_cells] {
+    set name [get_full_name $inst]
+    if {$name eq ""} {
+      continue
+    }
+    set db_inst [$::block findInst $name]
+    if {[[$db_inst getMaster] isSequential]} {
+      lappend cells $db_inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# repeaters beside each tile's broadcast pins: row 0 above the column memories, row 1 in the central channel
+set band_y(0) [list [expr {$memory_y + $memory_height + $halo}] [expr {$tile_y(0) - $halo}]]
+set band_y(1) [list [expr {$tile_y(0) + $tile_height + $halo}] [expr {$tile_y(1) - $halo}]]
+foreach name [blocks_of pec_tile] {
+  regexp {r([01])c([0-3])$} $name -> r c
+  set low $tile_width
+  set high 0.0
+  foreach mterm [$tile_master getMTerms] {
+    if {[string match bc_* [$mterm getName]]} {
+      set box [$mterm getBBox]
+      set low [expr {min($low, [microns [$box xMin]])}]
+      set high [expr {max($high, [microns [$box xMax]])}]
+    }
+  }
+  set x1 [expr {max($tile_x($c), $tile_x($c) + $low - 2)}]
+  set x2 [expr {min($tile_x($c) + $tile_width, $tile_x($c) + $high + 2)}]
+  fence repeater_r${r}c${c} [list [list $x1 {*}[lindex $band_y($r) 0] $x2 [lindex $band_y($r) 1]]] \
+    [registers_behind [get_pins $name/bc_*]]
+}
+
+# stall_q at the crossing of the central channel and the middle column channel
+fence stall [list [list [expr {$tile_x(2) - $channel_x}] [lindex $band_y(1) 0] $tile_x(2) [lindex $band_y(1) 1]]] \
+  [registers_behind [get_pins */stall]]
+
+# link output registers along the south edge, between the middle column memories
+fence link [list [list $front_west $edge $front_east [expr {$edge + 16 * 0.27}]]] \
+  [registers_behind [get_ports {net_out_valid net_out_data* net_in_ready}]]
+
+# apb slave in the south-west corner
+set apb_cells {}
+foreach inst [all_registers -clock pclk -cells] {
+  lappend apb_cells [$block findInst [get_full_name $inst]]
+}
+fence apb [list [list $edge $edge [expr {$tile_x(0) - $halo}] [expr {$kernel_y(0) - $halo}]]] $apb_cells
+
+# row controllers beside their kernel SRAMs
+foreach r {0 1} {
+  fence rowctl$r [list [list [expr {$kernel_x + $kernel_width + $halo}] $kernel_y($r) \
+    [expr {$tile_x(0) - $halo}] [expr {$kernel_y($r) + $kernel_height}]]] \
+    [cells_named "u_rowctl${r}\[./\]*"]
+}
+
+write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
