@@ -109,8 +109,11 @@ effect, but ``COL_READ`` still responds. Any other command code sets bit 0 of
 Responses
 ---------
 
-A response is a header beat with the command's ``cmd`` and ``tag``, followed
-by ``count`` beats for ``COL_READ``.
+Only ``KERNEL_RUN``, ``COL_READ``, ``STATUS`` and ``FENCE`` send a
+response. A response is a header beat with the command's ``cmd`` and ``tag``,
+followed by ``count`` beats for ``COL_READ``. A ``KERNEL_RUN`` that names no
+row responds at once with zero counts. The completion of a kernel run may come
+before or after the responses of later commands, so a ``FENCE`` orders them.
 
 ================ ===========================================================
 Response         Contents
@@ -119,8 +122,9 @@ Response         Contents
                  played, 0 for a row not named
 ``COL_READ``     ``count`` in [111:96]; each following beat holds a row in
                  [63:0] and zero in [127:64]
-``STATUS``       [7:0] a bit for each tile with a running thread (bit
-                 ``4 * r + c``), [9:8] rows playing, [13:10] columns with an
+``STATUS``       [7:0] a bit for each tile with a thread whose running
+                 flag is set (bit ``4 * r + c``; a playing kernel's bundles do
+                 not set it), [9:8] rows playing, [13:10] columns with an
                  active stream
 ``FENCE``        header only
 ================ ===========================================================

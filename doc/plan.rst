@@ -102,8 +102,12 @@ The rounded shifts give floor(a / 2^n + 1/2), computed without overflow, and
 return ``a`` for n = 0. ``sat8`` and ``sat16`` clamp a signed 32-bit value to
 the signed 8-bit or 16-bit range. All other arithmetic is two's complement and
 wraps. Any other opcode is a ``NOP``. Branches, ``JMP`` and ``HALT`` write no
-destination. In SIMD mode they have no effect, since the row controller owns
-the program counter.
+destination. In SIMD mode they act as ``NOP`` and read no operand, since the
+row controller owns the program counter.
+
+An opcode reads only the operands that its result uses. ``LUI`` reads source
+B alone, and ``JMP``, ``HALT``, ``NOP`` and the unlisted opcodes read none, so
+their fields never touch a mailbox.
 
 MAC slot opcodes
 ~~~~~~~~~~~~~~~~
@@ -132,8 +136,9 @@ slots write one register, the MAC slot's value is kept. A bundle that makes a
 blocking access waits, whole, until every blocking access of the bundle can
 complete. A blocking read waits for its mailbox to be full, takes the word and
 empties it. A blocking write waits for the receiving mailbox to be empty and
-fills it. A non-blocking read of an empty mailbox returns the word last held
-there and leaves the mailbox empty. A non-blocking read of a full mailbox
+fills it. A non-blocking read of an empty mailbox (or of an empty thread-0
+column FIFO) returns the newest word it held, which is zero after reset, and
+leaves the mailbox empty. A non-blocking read of a full mailbox
 takes the word and empties it. A non-blocking write fills the mailbox and
 overwrites a word that is still there. The blocking flag of a slot applies to
 every mailbox address among that slot's sources and destination.
@@ -297,8 +302,11 @@ Each column controller owns a 256x64 column memory. A row of it holds one
 reads whole rows. A stream command reads rows in turn and delivers each
 enabled lane's word to that PE's column mailbox of the named thread, as
 credit allows, so that one SRAM read serves both PEs of a column in the same
-cycle. A result word that a PE writes to ``COL`` goes to the next row of that
-PE's result area: the word stands in its own lane and the other lane of that
+cycle. A stream delivers a row to both enabled lanes together, once both have
+room, and stays active until its last row has been delivered. A stream with a
+zero count, no lane, or a thread beyond the PE's threads has no effect and
+does not wait. A result word that a PE writes to ``COL`` goes to the next
+row of that PE's result area: the word stands in its own lane and the other lane of that
 row is written with zero.
 
 The SRAM has one port. In a cycle it serves, in this order of priority, a
@@ -329,8 +337,9 @@ registers have a reset value. SRAM contents are not reset.
 ========================= ======================================================
 Reset                     Effect
 ========================= ======================================================
-``rst_n`` alone           Clears every tile (threads stopped, mailboxes empty,
-                          registers and accumulators zero), the row and column
+``rst_n`` alone           Clears every tile (threads stopped, mailboxes empty
+                          with zero words, registers and accumulators zero;
+                          the kernel buffer is not defined until loaded), the row and column
                           controllers, the front end and its link buffers, the
                           index tables and the compute-domain APB registers.
                           ``net_in_ready`` and ``net_out_valid`` are low while it
@@ -357,9 +366,9 @@ Programming rules
 Software must keep these rules. The reference model rejects a program that
 breaks them.
 
-1. In SIMD mode, the bundle right after one whose MAC slot writes a register
-   must not read that register, nor ``ACC``. The value that it would read is
-   not defined.
+1. In SIMD mode, the bundle right after one whose MAC slot executes
+   ``MUL``, ``MAC`` or ``MSU`` must not read ``ACC``, nor the register that
+   the MAC slot writes. The value that it would read is not defined.
 2. The PEs of a SIMD group can slip against each other by up to three bundles
    during a stall. A word passed between PEs of a group needs blocking
    accesses at both ends; the result of a non-blocking transfer inside a
@@ -377,7 +386,13 @@ breaks them.
    link behind it.
 5. A kernel-buffer entry must not be loaded while a thread of that PE can
    fetch it.
-6. A thread's program must not read its column mailbox without a stream that
+6. A blocking access of bundle ``k`` in a group must never wait for a word
+   written by a later bundle of the group. Rows started by different
+   ``KERNEL_RUN`` commands must not pass words to each other while both play.
+7. Result words need blocking writes, unless the PE is known to have no
+   result word pending, because a non-blocking result write that finds no
+   room is dropped.
+8. A thread's program must not read its column mailbox without a stream that
    fills it; a blocking read of an empty mailbox that nothing fills waits
    forever, as does a blocking write to a mailbox that nothing empties.
 
