@@ -175,7 +175,17 @@ module pec_colctl
   end
 
   // delivery registers toward the tiles
-  assign delivery_enable = read_q || col_in_valid != 2'b00 || !rst_n;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      col_in_valid <= '0;
+      col_in_thread <= '0;
+    end else begin
+      col_in_valid <= {2{read_q}} & lanes_q;
+      col_in_thread <= {2{thread_q}};
+    end
+  end
+
+  assign delivery_enable = read_q || !rst_n;
 
   pec_clkgate u_delivery_gate (
     .clk(clk),
@@ -186,12 +196,8 @@ module pec_colctl
 
   always_ff @(posedge delivery_clk) begin
     if (!rst_n) begin
-      col_in_valid <= '0;
-      col_in_thread <= '0;
       col_in_data <= '0;
     end else begin
-      col_in_valid <= {2{read_q}} & lanes_q;
-      col_in_thread <= {2{thread_q}};
       col_in_data <= sram_rdata;
     end
   end
