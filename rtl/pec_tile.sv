@@ -70,7 +70,6 @@ module pec_tile
   logic                   simd_mode;
   logic                   simd_mode_next;
 
-  logic                   take;
   logic                   intake_pop;
   logic                   head_valid;
   logic [1:0]             head_op;
@@ -79,6 +78,7 @@ module pec_tile
   logic                   intake_occupied_next;
   logic                   head_to_decode;
   logic                   head_leave;
+  logic                   head_enter;
   logic                   head_load;
   logic                   head_start;
   logic [NUM_THREADS-1:0] head_start_thread;
@@ -133,7 +133,6 @@ module pec_tile
     .bc_scalar(bc_scalar),
     .stall(stall),
     .pop(intake_pop),
-    .take(take),
     .head_valid(head_valid),
     .head_op(head_op),
     .head_bundle(head_bundle),
@@ -168,9 +167,9 @@ module pec_tile
   assign start_apply = head_start && !start_wait;
   assign intake_pop = head_to_decode ? d_free : head_valid && !start_wait;
 
-  // mode
-  assign simd_mode_next = (take && bc_op == BC_CONTROL && bc_scalar[31:28] == CTL_ENTER_SIMD)
-                       || (simd_mode && !(e_fire && e_leave));
+  // mode, from the enter beat leaving the intake to the leave beat leaving E
+  assign head_enter = head_valid && head_op == BC_CONTROL && head_scalar[31:28] == CTL_ENTER_SIMD;
+  assign simd_mode_next = head_enter || (simd_mode && !(e_fire && e_leave));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

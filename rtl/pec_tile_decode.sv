@@ -22,6 +22,7 @@ module pec_tile_decode
   logic [44:0]          mac_slot;
   logic [4:0]           alu_code;
   logic [4:0]           mac_code;
+  logic                 alu_reads;
   logic [31:0]          masked_scalar;
   logic [31:0]          id;
   logic [10:0]          address [4];
@@ -43,8 +44,10 @@ module pec_tile_decode
   assign address[1] = alu_slot[10:0];
   assign address[2] = mac_slot[26:16];
   assign address[3] = mac_slot[10:0];
-  assign used[0] = alu_uses_a(alu_code);
-  assign used[1] = alu_uses_b(alu_code);
+  // branches have no effect in SIMD mode and read nothing
+  assign alu_reads = !(simd && alu_code >= ALU_BEQ);
+  assign used[0] = alu_reads && alu_uses_a(alu_code);
+  assign used[1] = alu_reads && alu_uses_b(alu_code);
   assign used[2] = mac_active(mac_code);
   assign used[3] = mac_active(mac_code);
   assign immediate[0] = 1'b0;

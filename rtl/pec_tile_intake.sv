@@ -9,7 +9,6 @@ module pec_tile_intake
   input  logic [SCALAR_BITS-1:0] bc_scalar,
   input  logic                   stall,
   input  logic                   pop,
-  output logic                   take,
   output logic                   head_valid,
   output logic [1:0]             head_op,
   output logic [BUNDLE_BITS-1:0] head_bundle,
@@ -20,6 +19,7 @@ module pec_tile_intake
 
   localparam int BEAT_BITS = 2 + BUNDLE_BITS + SCALAR_BITS;
 
+  logic                 take;
   logic [BEAT_BITS-1:0] port_beat;
   logic                 port_valid;
   logic [BEAT_BITS-1:0] skid_beat0;
