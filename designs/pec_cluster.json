@@ -1,0 +1,16 @@
+{
+  "top": "pec_cluster",
+  "files": ["rtl/pec_pkg.sv", "rtl/pec_clkgate.sv", "rtl/pec_tile_alu.sv", "rtl/pec_tile_colbox.sv", "rtl/pec_tile_operand.sv", "rtl/pec_tile_decode.sv", "rtl/pec_tile_intake.sv", "rtl/pec_tile_kbuf.sv", "rtl/pec_tile_mac.sv", "rtl/pec_tile_mailbox.sv", "rtl/pec_tile_regfile.sv", "rtl/pec_tile_threads.sv", "rtl/pec_tile.sv", "rtl/pec_sync.sv", "rtl/pec_reset_sync.sv", "rtl/pec_sram_256x128.sv", "rtl/pec_sram_256x64.sv", "rtl/pec_handshake_request.sv", "rtl/pec_handshake_response.sv", "rtl/pec_apb.sv", "rtl/pec_bcast_rep.sv", "rtl/pec_stall.sv", "rtl/pec_rowctl.sv", "rtl/pec_colctl.sv", "rtl/pec_link_in.sv", "rtl/pec_link_out.sv", "rtl/pec_frontend.sv", "rtl/pec_cluster.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}, {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {"top": "pec_cluster_tb", "files": ["tb/pec_cluster_tb.sv"], "data": ["tests/cases"], "plusargs": ["+test=workload"], "seconds": 40},
+  "spec": "doc/plan.rst",
+  "model": "model/pec_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "pec_tile"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/pec_cluster_func.sdc"]},
+  "goal": {"figure": "bench_simd_macs_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Design and implementation of processing element of polymorphous array architecture for graphics and image processing, sections 2 and 3", "Design and implementation of SIMD controller for a shared-clock multithreading processor, section 2"]}
+}

@@ -1,0 +1,95 @@
+include = "signoff/pec_cluster.limits.toml"
+design = "designs/pec_cluster.json"
+
+[files]
+synth = "build/pec_cluster/synth/pec_cluster.v"
+def = "build/pec_cluster/6_final.def"
+gds = "build/pec_cluster/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pec_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pec_cluster_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "pec_tile"
+lef = "build/pec_cluster/tile_views/pec_tile.lef"
+gds = "build/pec_tile/results/asap7/pec_tile/base/6_final.gds"
+lib = { slow = "build/pec_cluster/tile_views/pec_tile_slow.lib", typical = "build/pec_cluster/tile_views/pec_tile_typical.lib", fast = "build/pec_cluster/tile_views/pec_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# drivers and loads that the integration sees, and the scan and shift-mode budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "net_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_clk.stage1", "u_reset_clk.stage2", "u_reset_pclk.stage1", "u_reset_pclk.stage2"]
+reason = "the compute reset asserts at once and releases through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_preset_clk.stage1", "u_preset_clk.stage2", "u_preset_pclk.stage1", "u_preset_pclk.stage2"]
+reason = "the APB reset asserts at once and releases through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_request.req_q", "u_apb.u_response.ack_q"]
+reason = "request and acknowledge of the four-phase handshake between the APB slave and the compute-domain registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frontend.threads_q", "u_rowctl0.playing_q", "u_rowctl1.playing_q"]
+reason = "STATUS register bits, each synchronized alone into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.target_q", "u_apb.write_q", "u_apb.row_q", "u_apb.index_q", "u_apb.wdata_q"]
+reason = "request fields held steady while the request is up; the compute side reads them only when the synchronized request fires"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.rdata_q"]
+reason = "read data held steady while the acknowledge is up; the APB side takes it only when the synchronized acknowledge completes the access"
