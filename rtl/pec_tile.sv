@@ -81,7 +81,9 @@ module pec_tile
   logic                   head_enter;
   logic                   head_load;
   logic                   head_start;
+  logic                   head_start_any;
   logic [NUM_THREADS-1:0] head_start_thread;
+  logic [NUM_THREADS-1:0] start_hold;
   logic                   start_wait;
   logic                   start_apply;
 
@@ -103,7 +105,9 @@ module pec_tile
   logic [2:0]             e_thread;
   logic [NUM_THREADS-1:0] e_thread_select;
   tile_control_t          e_control;
-  logic [31:0]            e_operand [4];
+  logic [31:0]            e_operand [2];
+  logic [15:0]            e_mac_operand [2];
+  logic [MAILBOXES*NUM_THREADS-1:0] e_mac_source [2];
   logic [3:0]             e_bypass;
   logic                   e_valid_next;
   logic                   e_block;
@@ -153,17 +157,20 @@ module pec_tile
   assign head_leave = head_op == BC_CONTROL && head_scalar[31:28] == CTL_LEAVE_SIMD;
   assign head_to_decode = head_valid && (head_op == BC_BUNDLE || head_leave);
   assign head_load = head_valid && head_op == BC_LOAD && head_scalar[5'd24 + 5'(tile_col)];
-  assign head_start = head_valid && head_op == BC_CONTROL && head_scalar[31:28] == CTL_THREAD_START
-                   && head_scalar[5'd24 + 5'(tile_col)] && head_scalar[22:20] < 3'(NUM_THREADS);
+  assign head_start_any = head_valid && head_op == BC_CONTROL && head_scalar[31:28] == CTL_THREAD_START;
+  assign head_start = head_start_any && head_scalar[5'd24 + 5'(tile_col)] && head_scalar[22:20] < 3'(NUM_THREADS);
 
+  // the thread of a pending start does not issue, whatever the mask, to keep
+  // the straps out of the issue loop
   always_comb begin
     for (int t = 0; t < NUM_THREADS; t++) begin
+      start_hold[t] = head_start_any && head_scalar[22:20] == 3'(t);
       head_start_thread[t] = head_start && head_scalar[22:20] == 3'(t);
     end
   end
 
   // a start waits until its thread has no bundle in D or E
-  assign start_wait = (head_start_thread & thread_busy) != '0;
+  assign start_wait = (start_hold & thread_busy) != '0;
   assign start_apply = head_start && !start_wait;
   assign intake_pop = head_to_decode ? d_free : head_valid && !start_wait;
 
@@ -183,12 +190,13 @@ module pec_tile
   logic [KBUF_ENTRIES-1:0] fetch_select;
   logic [BUNDLE_BITS-1:0]  fetch_bundle;
   logic [MAILBOXES-1:0]    wait_read [KBUF_ENTRIES];
-  logic [MAILBOXES-1:0]    wait_write [KBUF_ENTRIES];
+  logic [2:0]              wait_write [KBUF_ENTRIES];
 
   pec_tile_kbuf u_kbuf (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .present(present),
     .load(head_load),
     .load_entry(head_scalar[3:0]),
     .load_bundle(head_bundle),
@@ -201,6 +209,7 @@ module pec_tile
   // mailboxes
   logic [NUM_THREADS-1:0] mailbox_full [MAILBOXES];
   logic [31:0]            mailbox_word [MAILBOXES];
+  logic [31:0]            mailbox_words [MAILBOXES][NUM_THREADS];
   logic [MAILBOXES-1:0]   mailbox_empty;
   logic                   fill_in_valid [4];
   logic [2:0]             fill_in_thread [4];
@@ -239,14 +248,10 @@ module pec_tile
       .empty(mailbox_empty[d]),
       .thread(e_thread_select),
       .full(mailbox_full[d]),
-      .word(mailbox_word[d])
+      .word(mailbox_word[d]),
+      .words(mailbox_words[d])
     );
 
-    always_comb begin
-      for (int t = 0; t < NUM_THREADS; t++) begin
-        fill_pending[d][t] = fill_out_valid[d] && fill_out_thread[d] == 3'(t);
-      end
-    end
   end
 
   assign mb_n_full = mailbox_full[MB_N];
@@ -265,6 +270,7 @@ module pec_tile
     .thread(e_thread_select),
     .full(mailbox_full[MB_COL]),
     .word(mailbox_word[MB_COL]),
+    .words(mailbox_words[MB_COL]),
     .credit_valid(col_credit_valid),
     .credit_thread(col_credit_thread)
   );
@@ -316,17 +322,18 @@ module pec_tile
   );
 
   // execute operands: mailbox words, then the W result, then the value from D
-  logic [31:0]          held_operand [4];
-  logic [31:0]          operand [4];
-  logic [MAILBOXES-1:0] operand_mailbox [4];
+  logic [31:0]                      held_operand [2];
+  logic [31:0]                      operand [2];
+  logic [MAILBOXES-1:0]             operand_mailbox [2];
+  logic [MAILBOXES*NUM_THREADS-1:0] d_mac_source [2];
+  logic [15:0]                      held_mac_operand [2];
+  logic [15:0]                      mac_operand [2];
 
   assign operand_mailbox[0] = e_control.alu_a_mailbox;
   assign operand_mailbox[1] = e_control.alu_b_mailbox;
-  assign operand_mailbox[2] = e_control.mac_a_mailbox;
-  assign operand_mailbox[3] = e_control.mac_b_mailbox;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 2; p++) begin
       held_operand[p] = e_bypass[p] ? w_alu_result : e_operand[p];
       operand[p] = '0;
       for (int m = 0; m < MAILBOXES; m++) begin
@@ -334,6 +341,32 @@ module pec_tile
       end
       if (operand_mailbox[p] == '0) begin
         operand[p] = held_operand[p];
+      end
+    end
+  end
+
+  // the multiplier path is the longest in E, so its mailbox and thread select
+  // are combined in D into one-hot bits that each pick a single word
+  always_comb begin
+    for (int m = 0; m < MAILBOXES; m++) begin
+      for (int t = 0; t < NUM_THREADS; t++) begin
+        d_mac_source[0][m*NUM_THREADS+t] = d_control.mac_a_mailbox[m] && d_thread_select[t];
+        d_mac_source[1][m*NUM_THREADS+t] = d_control.mac_b_mailbox[m] && d_thread_select[t];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      held_mac_operand[q] = e_bypass[q+2] ? w_alu_result[15:0] : e_mac_operand[q];
+      mac_operand[q] = '0;
+      for (int m = 0; m < MAILBOXES; m++) begin
+        for (int t = 0; t < NUM_THREADS; t++) begin
+          mac_operand[q] = mac_operand[q] | (mailbox_words[m][t][15:0] & {16{e_mac_source[q][m*NUM_THREADS+t]}});
+        end
+      end
+      if (e_mac_source[q] == '0) begin
+        mac_operand[q] = held_mac_operand[q];
       end
     end
   end
@@ -356,8 +389,8 @@ module pec_tile
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .multiplicand(operand[2][15:0]),
-    .multiplier(operand[3][15:0]),
+    .multiplicand(mac_operand[0]),
+    .multiplier(mac_operand[1]),
     .product(product),
     .accumulate_code(w_mac_code),
     .accumulate_thread(w_thread_select),
@@ -425,14 +458,13 @@ module pec_tile
     .rst_n(rst_n),
     .wait_read(wait_read),
     .wait_write(wait_write),
-    .present(present),
     .mailbox_full(mailbox_full),
     .fill_pending(fill_pending),
     .result_pending(result_pending),
     .neighbor_full(neighbor_full),
     .col_out_full(col_out_full),
     .thread_busy(thread_busy),
-    .start_hold(head_start_thread),
+    .start_hold(start_hold),
     .issue_enable(issue_enable),
     .update(thread_update),
     .update_thread(e_thread_select),
@@ -518,13 +550,16 @@ module pec_tile
       e_thread_select <= '0;
       e_control <= '0;
       e_bypass <= '0;
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 2; p++) begin
         e_operand[p] <= '0;
+        e_mac_operand[p] <= '0;
+        e_mac_source[p] <= '0;
       end
     end else if (e_hold) begin
       e_bypass <= '0;
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 2; p++) begin
         e_operand[p] <= held_operand[p];
+        e_mac_operand[p] <= held_mac_operand[p];
       end
     end else begin
       e_valid <= e_valid_next;
@@ -534,8 +569,10 @@ module pec_tile
       e_thread_select <= d_thread_select;
       e_control <= d_control;
       e_bypass <= d_bypass;
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 2; p++) begin
         e_operand[p] <= d_operand[p];
+        e_mac_operand[p] <= d_operand[p+2][15:0];
+        e_mac_source[p] <= d_mac_source[p];
       end
     end
   end
@@ -574,10 +611,14 @@ module pec_tile
     end
   end
 
-  // outgoing fills, one boundary register per direction
+  // outgoing fills, one boundary register per direction, kept inverted like
+  // the mailbox flags for the same pin budget
   for (genvar d = 0; d < 4; d++) begin : g_fill_out
-    logic send;
-    logic data_clk;
+    logic        send;
+    logic        data_clk;
+    logic        valid_n;
+    logic [2:0]  thread_n;
+    logic [31:0] data_n;
 
     assign send = e_fire && e_control.alu_mailbox[d];
 
@@ -590,27 +631,31 @@ module pec_tile
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        fill_out_valid[d] <= 1'b0;
+        valid_n <= 1'b1;
       end else begin
-        fill_out_valid[d] <= send;
+        valid_n <= !send;
       end
     end
-
-    logic [2:0]  thread;
-    logic [31:0] data;
 
     always_ff @(posedge data_clk) begin
       if (!rst_n) begin
-        thread <= '0;
-        data <= '0;
+        thread_n <= '1;
+        data_n <= '1;
       end else begin
-        thread <= e_thread;
-        data <= alu_result;
+        thread_n <= ~e_thread;
+        data_n <= ~alu_result;
       end
     end
 
-    assign fill_out_thread[d] = thread;
-    assign fill_out_data[d] = data;
+    assign fill_out_valid[d] = !valid_n;
+    assign fill_out_thread[d] = ~thread_n;
+    assign fill_out_data[d] = ~data_n;
+
+    always_comb begin
+      for (int t = 0; t < NUM_THREADS; t++) begin
+        fill_pending[d][t] = !valid_n && thread_n == ~3'(t);
+      end
+    end
   end
 
   assign mb_n_out_valid = fill_out_valid[MB_N];

@@ -11,6 +11,7 @@ module pec_tile_colbox
   input  logic [NUM_THREADS-1:0] thread,
   output logic [NUM_THREADS-1:0] full,
   output logic [31:0]            word,
+  output logic [31:0]            words [NUM_THREADS],
   output logic                   credit_valid,
   output logic [2:0]             credit_thread
 );
@@ -23,6 +24,8 @@ module pec_tile_colbox
   logic [COL_FIFO_DEPTH-1:0] fifo_write;
   logic [COL_FIFO_DEPTH-1:0] fifo_shift;
   logic [31:0]               single [NUM_THREADS];
+
+  assign words = single;
   logic [NUM_THREADS-1:0]    taken;
   logic [2:0]                taken_index;
 

@@ -22,6 +22,7 @@ module pec_tile_intake
   logic                 take;
   logic [BEAT_BITS-1:0] port_beat;
   logic                 port_valid;
+  logic                 stall_req_n;
   logic [BEAT_BITS-1:0] skid_beat0;
   logic [BEAT_BITS-1:0] skid_beat1;
   logic [1:0]           skid_count;
@@ -118,17 +119,19 @@ module pec_tile_intake
     end
   end
 
-  // occupancy and stall request
+  // occupancy and stall request, the request kept inverted for its pin budget
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
       skid_count <= 2'd0;
-      stall_req <= 1'b0;
+      stall_req_n <= 1'b1;
     end else begin
       port_valid <= port_valid_next;
       skid_count <= skid_count_next;
-      stall_req <= count_next >= 2'd2;
+      stall_req_n <= count_next < 2'd2;
     end
   end
+
+  assign stall_req = !stall_req_n;
 
 endmodule

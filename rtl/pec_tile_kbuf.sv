@@ -4,13 +4,14 @@ module pec_tile_kbuf
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic [3:0]             present,
   input  logic                   load,
   input  logic [3:0]             load_entry,
   input  logic [BUNDLE_BITS-1:0] load_bundle,
   input  logic [KBUF_ENTRIES-1:0] fetch_select,
   output logic [BUNDLE_BITS-1:0] fetch_bundle,
   output logic [MAILBOXES-1:0]   wait_read [KBUF_ENTRIES],
-  output logic [MAILBOXES-1:0]   wait_write [KBUF_ENTRIES]
+  output logic [2:0]             wait_write [KBUF_ENTRIES]
 );
 
   logic [BUNDLE_BITS-1:0] entry [KBUF_ENTRIES];
@@ -19,8 +20,10 @@ module pec_tile_kbuf
   logic [4:0]           mac_code;
   logic [MAILBOXES-1:0] load_read;
   logic [MAILBOXES-1:0] load_write;
+  logic [2:0]           load_write_code;
 
-  // blocking accesses of the loaded bundle, kept beside it for thread select
+  // blocking accesses of the loaded bundle, kept beside it for thread select,
+  // without those toward a missing neighbor
   assign alu_code = load_bundle[87:83];
   assign mac_code = load_bundle[42:38];
 
@@ -44,6 +47,18 @@ module pec_tile_kbuf
         load_read = load_read | mailbox_select(load_bundle[10:0]);
       end
     end
+    load_read = load_read & {1'b1, present};
+    load_write = load_write & {1'b1, present};
+  end
+
+  // a bundle writes at most one mailbox, kept as its number plus one
+  always_comb begin
+    load_write_code = 3'd0;
+    for (int m = 0; m < MAILBOXES; m++) begin
+      if (load_write[m]) begin
+        load_write_code = 3'(m + 1);
+      end
+    end
   end
 
   // entries
@@ -52,7 +67,7 @@ module pec_tile_kbuf
     logic                   entry_clk;
     logic [BUNDLE_BITS-1:0] bundle;
     logic [MAILBOXES-1:0]   reads;
-    logic [MAILBOXES-1:0]   writes;
+    logic [2:0]             writes;
 
     assign write = load && load_entry == 4'(e);
 
@@ -71,7 +86,7 @@ module pec_tile_kbuf
       end else begin
         bundle <= load_bundle;
         reads <= load_read;
-        writes <= load_write;
+        writes <= load_write_code;
       end
     end
 

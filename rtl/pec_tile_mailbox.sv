@@ -10,11 +10,19 @@ module pec_tile_mailbox
   input  logic                   empty,
   input  logic [NUM_THREADS-1:0] thread,
   output logic [NUM_THREADS-1:0] full,
-  output logic [31:0]            word
+  output logic [31:0]            word,
+  output logic [31:0]            words [NUM_THREADS]
 );
 
   logic [31:0]            data [NUM_THREADS];
+
+  assign words = data;
   logic [NUM_THREADS-1:0] hit;
+  logic [NUM_THREADS-1:0] vacant;
+
+  // the flags drive pins with a tight budget, so they are kept inverted and
+  // the flop's inverting output reaches the pin without a gate
+  assign full = ~vacant;
 
   for (genvar t = 0; t < NUM_THREADS; t++) begin : g_thread
     assign hit[t] = fill && fill_thread == 3'(t);
@@ -42,11 +50,11 @@ module pec_tile_mailbox
     // a fill on the edge of an empty leaves the new word
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        full[t] <= 1'b0;
+        vacant[t] <= 1'b1;
       end else if (hit[t]) begin
-        full[t] <= 1'b1;
+        vacant[t] <= 1'b0;
       end else if (empty && thread[t]) begin
-        full[t] <= 1'b0;
+        vacant[t] <= 1'b1;
       end
     end
   end

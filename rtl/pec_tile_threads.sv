@@ -4,8 +4,7 @@ module pec_tile_threads
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [MAILBOXES-1:0]    wait_read [KBUF_ENTRIES],
-  input  logic [MAILBOXES-1:0]    wait_write [KBUF_ENTRIES],
-  input  logic [3:0]              present,
+  input  logic [2:0]              wait_write [KBUF_ENTRIES],
   input  logic [NUM_THREADS-1:0]  mailbox_full [MAILBOXES],
   input  logic [NUM_THREADS-1:0]  fill_pending [4],
   input  logic                    result_pending,
@@ -32,6 +31,7 @@ module pec_tile_threads
   logic [3:0]              pc [NUM_THREADS];
   logic [KBUF_ENTRIES-1:0] pc_select [NUM_THREADS];
   logic [MAILBOXES-1:0]    need_read [NUM_THREADS];
+  logic [2:0]              write_code [NUM_THREADS];
   logic [MAILBOXES-1:0]    need_write [NUM_THREADS];
   logic [NUM_THREADS-1:0]  early_ready;
   logic [NUM_THREADS-1:0]  late_block;
@@ -48,13 +48,14 @@ module pec_tile_threads
       pc_select[t] = '0;
       pc_select[t][pc[t]] = 1'b1;
       need_read[t] = '0;
-      need_write[t] = '0;
+      write_code[t] = '0;
       for (int e = 0; e < KBUF_ENTRIES; e++) begin
         need_read[t] = need_read[t] | (wait_read[e] & {MAILBOXES{pc_select[t][e]}});
-        need_write[t] = need_write[t] | (wait_write[e] & {MAILBOXES{pc_select[t][e]}});
+        write_code[t] = write_code[t] | (wait_write[e] & {3{pc_select[t][e]}});
       end
-      need_read[t][3:0] = need_read[t][3:0] & present;
-      need_write[t][3:0] = need_write[t][3:0] & present;
+      for (int m = 0; m < MAILBOXES; m++) begin
+        need_write[t][m] = write_code[t] == 3'(m + 1);
+      end
     end
   end
 
