@@ -32,16 +32,6 @@ proc down {value step} {
   return [format %.3f [expr {floor($value / $step + 1e-6) * $step}]]
 }
 
-proc cells_named {pattern} {
-  set cells {}
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
-
 proc cell_area {cells} {
   set area 0.0
   foreach inst $cells {
@@ -79,16 +69,8 @@ set channel 7.68
 set pin_gap 7.68
 set pitch 0.192
 
-# row controller band sized for the larger controller at half density
-set rowctl_area 0.0
-foreach r {0 1} {
-  set area [cell_area [cells_named "u_rowctl${r}\[./\]*"]]
-  if {$area == 0.0} {
-    utl::warn FLW 1 "no cells found for row controller $r"
-  }
-  set rowctl_area [expr {max($rowctl_area, $area)}]
-}
-set row_band [up [expr {max(8.0, $rowctl_area / (0.5 * $kernel_height)) + 2 * $halo}] $pitch]
+# room beside the kernel SRAM pins for the row controllers' address and source registers
+set row_band [up [expr {8.0 + 2 * $halo}] $pitch]
 
 # die from the tile array, the west strip and the south strip
 set west_strip [expr {$edge + $kernel_width + $row_band}]
@@ -193,7 +175,7 @@ for {set c 0} {$c < 4} {incr c} {
   set_io_pin_constraint -pin_names [get_ports $ports] \
     -region top:[expr {$tile_x($c) + 1}]-[expr {$tile_x($c) + $tile_width - 1}]
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 4 -min_distance_in_tracks
 
 # fences where the data flow wants cells
 proc fence {name boxes cells} {
@@ -254,9 +236,18 @@ foreach name [blocks_of pec_tile] {
     [registers_behind [get_pins $name/bc_*]]
 }
 
-# stall_q at the crossing of the central channel and the middle column channel
-fence stall [list [list [expr {$tile_x(2) - $channel_x}] [lindex $band_y(1) 0] $tile_x(2) [lindex $band_y(1) 1]]] \
-  [registers_behind [get_pins */stall]]
+# stall_q for each row where the middle column channel meets that row's repeaters: row 1's at
+# the centre, row 0's in the band under row 0, whose tiles take their stall pin on the south edge
+foreach r {0 1} {
+  set row_pins {}
+  foreach name [blocks_of pec_tile] {
+    if {[string match *r${r}c* $name]} {
+      lappend row_pins $name/stall
+    }
+  }
+  fence stall_r$r [list [list [expr {$tile_x(2) - $channel_x}] [lindex $band_y($r) 0] $tile_x(2) [lindex $band_y($r) 1]]] \
+    [registers_behind [get_pins $row_pins]]
+}
 
 # link output registers along the south edge, between the middle column memories
 fence link [list [list $front_west $edge $front_east [expr {$edge + 16 * 0.27}]]] \
@@ -268,12 +259,5 @@ foreach inst [all_registers -clock pclk -cells] {
   lappend apb_cells [$block findInst [get_full_name $inst]]
 }
 fence apb [list [list $edge $edge [expr {$tile_x(0) - $halo}] [expr {$kernel_y(0) - $halo}]]] $apb_cells
-
-# row controllers beside their kernel SRAMs
-foreach r {0 1} {
-  fence rowctl$r [list [list [expr {$kernel_x + $kernel_width + $halo}] $kernel_y($r) \
-    [expr {$tile_x(0) - $halo}] [expr {$kernel_y($r) + $kernel_height}]]] \
-    [cells_named "u_rowctl${r}\[./\]*"]
-}
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb

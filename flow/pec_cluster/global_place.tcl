@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(RESULTS_DIR)/2_3_pdn.odb
 read_sdc $::env(CLUSTER_SDC)
+source [file join [file dirname [info script]] budgets.tcl]
 
 source $platform/setRC.tcl
 # the tree will be built on M5, not at the platform's average clock wire

@@ -131,11 +131,16 @@ foreach clock $clocks {
     set order [concat [lsort -integer -decreasing -index 1 [lrange $slab 0 [expr {$half - 1}]]] \
       [lsort -integer -increasing -index 1 [lrange $slab $half end]]]
     set order [lmap entry $order {lindex $entry 2}]
-    # no chain may end on the first stage of a synchronizer
-    set last [expr {[llength $order] - 1}]
-    if {[string match *stage1* [[lindex $order $last] getName]]} {
-      set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
+    # no chain may end on the first stage of a synchronizer: the last flop that is none goes to the end
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match *stage1* [[lindex $order $last] getName]]} {
+        break
+      }
     }
+    if {$last < 0} {
+      utl::error FLW 14 "chain of $clock holds only synchronizer first stages"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     set chain [expr {$first + $i}]
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $order {

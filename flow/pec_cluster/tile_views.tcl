@@ -8,7 +8,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-set name [string tolower $corner]
+set name [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name pec_tile_$name -cell_name pec_tile $::env(TILE_VIEWS)/pec_tile_$name.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/pec_tile.lef
