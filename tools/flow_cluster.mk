@@ -4,9 +4,10 @@ CLUSTER_FLOW := flow/pec_cluster
 CLUSTER_BUILD := build/pec_cluster
 CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/pec_cluster.v
 CLUSTER_SDC ?= constraints/pec_cluster_func.sdc
-CLUSTER_TILE_VIEWS ?= $(CLUSTER_BUILD)/tile_views
+# where the sign-off configuration reads the hardened tile
+CLUSTER_TILE_VIEWS ?= build/pec_tile/views
 CLUSTER_TILE_LEF ?= $(CLUSTER_TILE_VIEWS)/pec_tile.lef
-CLUSTER_TILE_LIB ?= $(CLUSTER_TILE_VIEWS)/pec_tile_ss.lib
+CLUSTER_TILE_LIB ?= $(CLUSTER_TILE_VIEWS)/pec_tile_slow.lib
 CLUSTER_THREADS ?= 4
 CLUSTER_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 
@@ -20,17 +21,23 @@ CLUSTER_COMMON = $(CLUSTER_FLOW)/libraries.tcl $(CLUSTER_SDC) $(CLUSTER_TILE_LIB
 # views of the placed tile, one corner a session, so that the fast view keeps its own clock-to-output
 CLUSTER_TILE_DB ?= build/pec_tile/results/asap7/pec_tile/base/3_place.odb
 CLUSTER_TILE_SDC ?= constraints/pec_tile_func.sdc
-tile-views-cluster: $(CLUSTER_TILE_VIEWS)/pec_tile.lef $(CLUSTER_TILE_VIEWS)/pec_tile_ff.lib
+CLUSTER_VIEW_RUN = PLATFORM_DIR=$(CLUSTER_PLATFORM) TILE_DB=$(CLUSTER_TILE_DB) TILE_SDC=$(CLUSTER_TILE_SDC) \
+  TILE_VIEWS=$(CLUSTER_TILE_VIEWS) laypnr -exit -no_splash -threads $(CLUSTER_THREADS)
+tile-views-cluster: $(CLUSTER_TILE_VIEWS)/pec_tile.lef $(CLUSTER_TILE_VIEWS)/pec_tile_typical.lib \
+  $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
 
-$(CLUSTER_TILE_VIEWS)/pec_tile.lef $(CLUSTER_TILE_VIEWS)/pec_tile_ss.lib &: $(CLUSTER_FLOW)/tile_views.tcl $(CLUSTER_TILE_DB) $(CLUSTER_TILE_SDC)
+$(CLUSTER_TILE_VIEWS)/pec_tile.lef $(CLUSTER_TILE_VIEWS)/pec_tile_slow.lib &: $(CLUSTER_FLOW)/tile_views.tcl \
+    $(CLUSTER_TILE_DB) $(CLUSTER_TILE_SDC)
 	mkdir -p $(CLUSTER_TILE_VIEWS) $(CLUSTER_BUILD)/logs
-	CORNER=SS PLATFORM_DIR=$(CLUSTER_PLATFORM) TILE_DB=$(CLUSTER_TILE_DB) TILE_SDC=$(CLUSTER_TILE_SDC) TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
-	  laypnr -exit -no_splash -threads $(CLUSTER_THREADS) -log $(CLUSTER_BUILD)/logs/tile_views_ss.log $<
+	CORNER=SS $(CLUSTER_VIEW_RUN) -log $(CLUSTER_BUILD)/logs/tile_views_slow.log $<
 
-$(CLUSTER_TILE_VIEWS)/pec_tile_ff.lib: $(CLUSTER_FLOW)/tile_views.tcl $(CLUSTER_TILE_DB) $(CLUSTER_TILE_SDC)
+$(CLUSTER_TILE_VIEWS)/pec_tile_typical.lib: $(CLUSTER_FLOW)/tile_views.tcl $(CLUSTER_TILE_DB) $(CLUSTER_TILE_SDC)
 	mkdir -p $(CLUSTER_TILE_VIEWS) $(CLUSTER_BUILD)/logs
-	CORNER=FF PLATFORM_DIR=$(CLUSTER_PLATFORM) TILE_DB=$(CLUSTER_TILE_DB) TILE_SDC=$(CLUSTER_TILE_SDC) TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
-	  laypnr -exit -no_splash -threads $(CLUSTER_THREADS) -log $(CLUSTER_BUILD)/logs/tile_views_ff.log $<
+	CORNER=TT $(CLUSTER_VIEW_RUN) -log $(CLUSTER_BUILD)/logs/tile_views_typical.log $<
+
+$(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib: $(CLUSTER_FLOW)/tile_views.tcl $(CLUSTER_TILE_DB) $(CLUSTER_TILE_SDC)
+	mkdir -p $(CLUSTER_TILE_VIEWS) $(CLUSTER_BUILD)/logs
+	CORNER=FF $(CLUSTER_VIEW_RUN) -log $(CLUSTER_BUILD)/logs/tile_views_fast.log $<
 
 floorplan-cluster: $(CLUSTER_BUILD)/2_1_floorplan.odb
 pdn-cluster: $(CLUSTER_BUILD)/2_3_pdn.odb
@@ -48,7 +55,7 @@ $(CLUSTER_BUILD)/2_3_pdn.odb: $(CLUSTER_FLOW)/pdn.tcl $(CLUSTER_BUILD)/2_2_scan_
 	$(CLUSTER_PNR) -log $(CLUSTER_BUILD)/logs/2_3_pdn.log $<
 
 $(CLUSTER_BUILD)/3_1_global_place.odb: $(CLUSTER_FLOW)/global_place.tcl $(CLUSTER_FLOW)/scan_stitch.tcl \
-    $(CLUSTER_BUILD)/2_3_pdn.odb
+    $(CLUSTER_FLOW)/budgets.tcl $(CLUSTER_BUILD)/2_3_pdn.odb
 	$(CLUSTER_PNR) -log $(CLUSTER_BUILD)/logs/3_1_global_place.log $<
 
 $(CLUSTER_BUILD)/3_place.def: $(CLUSTER_FLOW)/detail_place.tcl $(CLUSTER_BUILD)/3_1_global_place.odb
