@@ -58,7 +58,7 @@ found the difference (exit 1).
 Worst paths
 -----------
 
-At every thread count the latest paths in the estimate are the registered
+Line numbers below are those of commit 07bc87c. At every thread count the latest paths in the estimate are the registered
 outputs with the 100 ps budget, the mailbox flags and fills, which miss by 13
 to 17 ps. OpenSTA on the four-thread netlist, with ideal clocks and no wires::
 
@@ -126,11 +126,39 @@ The recommendation by the cell count is ``NUM_THREADS = 5``, with
 twelve-chain interface and the planned outline are to stay, four threads is
 the largest count that fits them.
 
+After the pin registers were inverted
+-------------------------------------
+
+Commit bdafb42 stored the mailbox flags inverted, so that a flop's inverted
+output drives each flag pin with no inverter, and shortened the multiplier and
+issue paths. The runs were repeated on it (from commit dfe6d65), and the
+netlists that layout takes now come from that run.
+
+=============================================== ========== ==========
+Four threads                                    07bc87c    bdafb42
+=============================================== ========== ==========
+Cells                                           14,512     14,497
+Flops                                           4,466      4,474
+Area (um2)                                      2,468      2,491
+Estimate, worst slack (ps)                      -14        -22
+Estimate, latest internal path (ps)             +8         +0.3
+OpenSTA, flop to flag pin (of 105 ps)           77.5       73.7
+OpenSTA, neighbour flag to D (of 840 ps)        594        600
+OpenSTA, ``stall`` to the intake (of 473 ps)    271        266
+=============================================== ========== ==========
+
+At two, three and five threads the tile now has 11,328, 12,889 and 16,374
+cells with 3,532, 4,003 and 4,945 flops, so the choice above stands. The
+latest estimated paths are still the flag pins, now a DFFHQNx2 alone at
+87 ps, against 65 ps that the estimate leaves after its port buffer. The
+latest path to the intake now ends at a clock gate's enable
+(``u_intake.u_skid0_gate``), with 165 ps to spare. The four-thread netlist
+was proved equal to its RTL again, and the cluster's counts did not change.
+
 Not checked
 -----------
 
 Timing here rests on the synthesis estimate and on OpenSTA without wires.
 Neither has a clock tree, scan or parasitics. The SLVT share is zero only
 until layout repair, which may add SLVT cells. The equivalence proof covers
-the four-thread netlist alone. The counts of the other runs were not
-repeated after the RTL changes that followed commit 07bc87c.
+the four-thread netlists alone.
