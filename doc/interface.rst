@@ -39,8 +39,8 @@ high. A sender keeps valid and data steady until the beat is taken, and
 raises valid without waiting for ready. The cluster drives ``net_in_ready``
 from a register and ``net_out_valid`` and ``net_out_data`` from registers.
 
-Scan chains 0 to 95 are the tiles' (chain ``12 * (4 * r + c) + k`` is chain
-``k`` of ``u_tile_r<r>c<c>``), and chains 96 to 107 are the top's own.
+Scan chains 0 to 111 are the tiles' (chain ``14 * (4 * r + c) + k`` is chain
+``k`` of ``u_tile_r<r>c<c>``), and chains 112 to 123 are the top's own.
 ``scan_out`` is zero until the chains are stitched after synthesis.
 
 Command packets

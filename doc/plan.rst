@@ -183,7 +183,9 @@ rules).
 MIMD mode
 ~~~~~~~~~
 
-Each thread has a 4-bit program counter into the 16-bundle kernel buffer and a
+The PE has ``NUM_THREADS`` threads, five in this design, the count that the
+trial synthesis set within the accepted 2 to 5. Each thread has a 4-bit
+program counter into the 16-bundle kernel buffer and a
 running flag. A thread starts on a thread-start command and stops on ``HALT``.
 Its program counter advances by one, modulo 16, after every bundle, or takes
 the branch target when a branch is taken.
@@ -196,8 +198,8 @@ neighbor, an empty mailbox there and no fill of this thread in the sender's
 boundary register; for a result word, room in the column controller. Because a
 thread has at most one bundle in D or E and only that thread changes the flags
 that it waits on, an issued bundle never blocks. A thread that is not ready is
-skipped, and a PE in MIMD mode never stalls. With four threads ready, the PE
-issues one bundle every cycle. A thread issues at most once every three
+skipped, and a PE in MIMD mode never stalls. With three or more threads ready,
+the PE can issue one bundle every cycle. A thread issues at most once every three
 cycles.
 
 SIMD mode
@@ -399,10 +401,13 @@ breaks them.
 Floorplan
 ---------
 
-The tile is near-square at 62% utilization and routes on M1 to M6. At the
-planned 24,000 cells, about 3,000 um2 of cell area, the core is about
-4,900 um2, near 75 x 66 um. The final outline is set from the trial
-synthesis count at the chosen ``NUM_THREADS`` and stated at RTL freeze.
+The tile is near-square at 62% utilization and routes on M1 to M6. The
+trial synthesis gave 16,068 cells and 2,750 um2 at five threads, the count
+nearest the planned 24,000 cells (the kit's cells are larger than the
+estimate assumed, so the plan's area was reached with fewer of them). Scan,
+the clock tree and repair add about 20% to the area, so the cells take about
+3,300 um2 and the core about 5,400 um2 at 62%, near 78 x 70 um. The final
+outline is stated at RTL freeze.
 
 ============================= ================================================
 Tile edge                     Pins
@@ -437,10 +442,10 @@ Central channel row 1's repeaters under the row 1 tiles' south pins,
                 ``stall_q`` at the centre
 =============== =============================================================
 
-With a tile of 75 x 66 um, the array is 4 x 75 + 3 x 8 = 324 um wide and
-2 x 66 + 8 = 140 um tall. The west strip takes the 16.7 um SRAMs and about
+With a tile of 78 x 70 um, the array is 4 x 78 + 3 x 8 = 336 um wide and
+2 x 70 + 8 = 148 um tall. The west strip takes the 16.7 um SRAMs and about
 16 um of controller logic, and the south strip the 42 um column memories and
-a few microns of logic. The cluster so comes to about 357 x 185 um, 1.93 to
+a few microns of logic. The cluster so comes to about 369 x 193 um, 1.91 to
 1, within the allowed 1.8 to 2.2. The two kernel SRAMs, 84 um tall each, fit
 the west strip's height. Row 0's north pins face row 1's south pins across
 the central channel, so the N and S mailboxes between the rows are short.
@@ -543,10 +548,11 @@ and over the cluster.
 Scan
 ----
 
-Scan chains hold at most 400 flops and never mix clocks. A tile holds about
-4,000 flops at four threads, so with 10% spare it needs
-4,000 x 1.1 / 400 = 11 chains, planned as twelve on ``scan_in[11:0]`` and
-``scan_out[11:0]``. Every tile chain is brought out to the cluster's own scan
-ports, and the top adds twelve chains for its own flops, one of them for the
-``pclk`` domain. No chain ends on a synchronizer's first stage. ASAP7's scan
+Scan chains hold at most 400 flops and never mix clocks. At five threads a
+tile holds 4,927 flops (trial synthesis record), so with 10% spare it needs
+4,927 x 1.1 / 400 = 13.5 chains, set at fourteen on ``scan_in[13:0]`` and
+``scan_out[13:0]``, 352 flops each. Every tile chain is brought out to the
+cluster's own scan ports. The top's own 4,106 flops need
+4,106 x 1.1 / 400 = 11.3 chains, set at twelve, one of them for the ``pclk``
+domain, so the cluster has 124 scan ports each way. No chain ends on a synchronizer's first stage. ASAP7's scan
 flops have only an inverted output, so the chains invert between cells.

@@ -1,10 +1,10 @@
 package pec_pkg;
 
   // threads per PE, set from the trial synthesis counts
-  parameter int NUM_THREADS = 4;
+  parameter int NUM_THREADS = 5;
 
   parameter int THREAD_BITS = 3;
-  parameter int TILE_SCAN_CHAINS = 12;
+  parameter int TILE_SCAN_CHAINS = 14;
   parameter int TOP_SCAN_CHAINS = 12;
   parameter int CLUSTER_SCAN_CHAINS = 8 * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
