@@ -54,7 +54,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# the gate cell inside every pec_clkgate, kept even where its enable is constant
+set_dont_touch [get_cells -hierarchical *u_icg]
 
 synthesize -effort high -stages $out/stages
 
