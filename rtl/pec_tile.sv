@@ -125,6 +125,7 @@ module pec_tile
   logic [2:0]             w_mac_index;
   logic [31:0]            w_product;
   logic                   w_valid_next;
+  logic                   thread_bundles_next;
   logic                   w_clk;
 
   // broadcast intake
@@ -194,7 +195,6 @@ module pec_tile
 
   pec_tile_kbuf u_kbuf (
     .clk(clk),
-    .rst_n(rst_n),
     .scan_en(scan_en),
     .present(present),
     .load(head_load),
@@ -700,14 +700,17 @@ module pec_tile
     end
   end
 
-  // status
+  // status, where broadcast bundles do not count as thread work
+  assign thread_bundles_next = issue || (d_hold && !d_simd) || (e_hold && !e_simd)
+                            || (!e_hold && d_valid && !d_simd) || (e_fire && !e_simd);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_simd <= 1'b0;
       busy_threads <= 1'b0;
     end else begin
       busy_simd <= simd_mode_next || intake_occupied_next;
-      busy_threads <= running_next || d_valid_next || e_valid_next || w_valid_next;
+      busy_threads <= running_next || thread_bundles_next;
     end
   end
 

@@ -2,7 +2,6 @@ module pec_tile_kbuf
   import pec_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic [3:0]             present,
   input  logic                   load,
@@ -73,21 +72,16 @@ module pec_tile_kbuf
 
     pec_clkgate u_gate (
       .clk(clk),
-      .enable(write || !rst_n),
+      .enable(write),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
+    // entries are not reset, a thread only fetches what was loaded
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        bundle <= '0;
-        reads <= '0;
-        writes <= '0;
-      end else begin
-        bundle <= load_bundle;
-        reads <= load_read;
-        writes <= load_write_code;
-      end
+      bundle <= load_bundle;
+      reads <= load_read;
+      writes <= load_write_code;
     end
 
     assign entry[e] = bundle;
