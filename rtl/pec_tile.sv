@@ -124,6 +124,8 @@ module pec_tile
   logic                   w_mac_register;
   logic [2:0]             w_mac_index;
   logic [31:0]            w_product;
+  logic [31:0]            product;
+  logic [31:0]            accumulator_next;
   logic                   w_valid_next;
   logic                   thread_bundles_next;
   logic                   w_clk;
@@ -381,9 +383,6 @@ module pec_tile
     .result(alu_result),
     .taken(alu_taken)
   );
-
-  logic [31:0] product;
-  logic [31:0] accumulator_next;
 
   pec_tile_mac u_mac (
     .clk(clk),
