@@ -6,6 +6,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $::env(TILE_LEF)
+
 source [file join [file dirname [info script]] libraries.tcl]
 
 read_verilog $::env(CLUSTER_NETLIST)
@@ -113,6 +114,10 @@ foreach name [blocks_of pec_tile] {
 
 # kernel SRAMs stacked in the west strip, pins facing east
 set kernels [blocks_of fakeram_256x128]
+set memories [blocks_of fakeram_256x64]
+if {[llength [blocks_of pec_tile]] != 8 || [llength $kernels] != 2 || [llength $memories] != 4} {
+  utl::error FLW 7 "expected 8 tiles, 2 kernel SRAMs and 4 column memories"
+}
 set kernel_x [up $edge $pitch]
 set kernel_y(1) [down [expr {$die_height - $edge - $kernel_height}] $pitch]
 set kernel_y(0) [down [expr {$kernel_y(1) - $halo - $kernel_height}] $pitch]
@@ -121,7 +126,6 @@ foreach r {0 1} {
 }
 
 # column memories under their columns, pins facing the front end
-set memories [blocks_of fakeram_256x64]
 set memory_y [up $edge $pitch]
 foreach c {0 1 2 3} {
   if {$c < 2} {

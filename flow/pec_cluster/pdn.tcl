@@ -54,5 +54,7 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -volta
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $::env(RESULTS_DIR)/2_3_pdn.odb

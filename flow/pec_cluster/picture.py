@@ -78,4 +78,4 @@ for kind, colour in colours.items():
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ['PICTURE'], 1200, 680)
+view.save_image(os.environ['PICTURE'], 900, 510)
