@@ -2,7 +2,7 @@
 
 CLUSTER_FLOW := flow/pec_cluster
 CLUSTER_BUILD := build/pec_cluster
-CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/synth/pec_cluster.v
+CLUSTER_NETLIST ?= build/pec_cluster/synth/pec_cluster.v
 CLUSTER_SDC ?= constraints/pec_cluster_func.sdc
 # where the sign-off configuration reads the hardened tile
 CLUSTER_TILE_VIEWS ?= build/pec_tile/views
