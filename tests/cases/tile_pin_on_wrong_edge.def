@@ -1,3 +1,4 @@
+# small tile: eight scan flops on one chain, with mb_n_in_valid on the south edge instead of the north
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

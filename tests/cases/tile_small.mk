@@ -1,3 +1,4 @@
+# settings of the small tile in tile_pin_on_wrong_edge.def
 export TILE_UTILIZATION = 62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
