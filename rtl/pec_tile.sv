@@ -253,7 +253,6 @@ module pec_tile
       .word(mailbox_word[d]),
       .words(mailbox_words[d])
     );
-
   end
 
   assign mb_n_full = mailbox_full[MB_N];

@@ -134,4 +134,7 @@ module pec_tile_intake
 
   assign stall_req = !stall_req_n;
 
+  // the group stall stops the stream in time, so a beat never finds all three entries taken
+  assert property (@(posedge clk) disable iff (!rst_n) !(port_spill && spill_slot == 2'd2));
+
 endmodule
