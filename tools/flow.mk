@@ -23,8 +23,8 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # each stage database that is older than its own scripts is removed, so the flow restarts there
 TILE_STAGES = \
-	1_synth:$(TILE_RESULTS)/1_2_yosys.v,$(TILE_RESULTS)/1_2_yosys.sdc \
-	2_1_floorplan:$(TILE_FLOW)/config.mk,$(TILE_FLOW)/floorplan.tcl,$(TILE_FLOW)/scan_swap.tcl \
+	1_synth:$(TILE_RESULTS)/1_2_yosys.v,$(TILE_RESULTS)/1_2_yosys.sdc,$(TILE_FLOW)/config.mk \
+	2_1_floorplan:$(TILE_FLOW)/floorplan.tcl,$(TILE_FLOW)/scan_swap.tcl \
 	2_4_floorplan_pdn:$(TILE_FLOW)/pdn.tcl \
 	3_2_place_iop:$(TILE_FLOW)/pins.tcl \
 	3_3_place_gp:$(TILE_FLOW)/global_place.tcl,$(TILE_FLOW)/scan_stitch.tcl,$(TILE_FLOW)/check_setup.tcl \
@@ -49,6 +49,7 @@ tile-stale: $(TILE_NETLIST) $(TILE_SDC)
 # read_sdc only warns of a name that matches nothing (STA-0349 to STA-0366) or an empty list (STA-047x)
 gpl-tile: tile-stale
 	$(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb
+	@test -f $(TILE_LOGS)/1_synth.log || { echo "no log of the stage that reads the constraints"; exit 1; }
 	@if grep -E 'STA-03(49|51|61|63|66)|STA-047[0-9]' $(TILE_LOGS)/1_synth.log; then \
 	  echo "constraints name objects that the tile does not have"; exit 1; \
 	fi
