@@ -131,8 +131,7 @@ After the pin registers were inverted
 
 Commit bdafb42 stored the mailbox flags inverted, so that a flop's inverted
 output drives each flag pin with no inverter, and shortened the multiplier and
-issue paths. The runs were repeated on it (from commit dfe6d65), and the
-netlists that layout takes now come from that run.
+issue paths. The runs were repeated on it (from commit dfe6d65).
 
 =============================================== ========== ==========
 Four threads                                    07bc87c    bdafb42
@@ -154,6 +153,13 @@ latest estimated paths are still the flag pins, now a DFFHQNx2 alone at
 latest path to the intake now ends at a clock gate's enable
 (``u_intake.u_skid0_gate``), with 165 ps to spare. The four-thread netlist
 was proved equal to its RTL again, and the cluster's counts did not change.
+
+Five threads and fourteen chains were then adopted (commit ac2d49e). The
+netlists that layout takes come from commit ced177e: the tile has 16,355
+cells, 4,945 flops (353 a chain) and 2,775 um2, its estimate misses by 21 ps
+at the flag pins, and it was proved equal to its RTL. The cluster's own logic
+has 12,855 cells and 4,114 flops, and its estimate meets the clock with 3 ps
+to spare.
 
 Not checked
 -----------
