@@ -162,19 +162,25 @@ set_io_pin_constraint -pin_names [get_ports {net_out_valid net_out_ready net_out
 set_io_pin_constraint -pin_names [get_ports {pclk presetn apb_*}] \
   -region left:$edge-[expr {$kernel_y(0) - $halo}]
 
-# scan ports above the column whose tiles they serve; the top's own chains are spread over all four
+# scan ports above the column whose tiles they serve; the top's own chains follow the tiles' and
+# are spread over all four columns
+set tile_chains [llength [lsearch -all -regexp [lmap mterm [$tile_master getMTerms] {$mterm getName}] {^scan_in\[}]]
+set top_first [expr {8 * $tile_chains}]
+set top_chains [expr {[llength [get_ports scan_in*]] - $top_first}]
 set_io_pin_constraint -pin_names scan_en -region top:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
 for {set c 0} {$c < 4} {incr c} {
   set ports {}
   foreach r {0 1} {
-    for {set k 0} {$k < 12} {incr k} {
-      set chain [expr {12 * (4 * $r + $c) + $k}]
+    for {set k 0} {$k < $tile_chains} {incr k} {
+      set chain [expr {$tile_chains * (4 * $r + $c) + $k}]
       lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
   }
-  for {set k 0} {$k < 3} {incr k} {
-    set chain [expr {96 + 3 * $c + $k}]
-    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  for {set k 0} {$k < $top_chains} {incr k} {
+    if {4 * $k / $top_chains == $c} {
+      set chain [expr {$top_first + $k}]
+      lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
   }
   set_io_pin_constraint -pin_names [get_ports $ports] \
     -region top:[expr {$tile_x($c) + 1}]-[expr {$tile_x($c) + $tile_width - 1}]

@@ -68,10 +68,13 @@ foreach inst [$block getInsts] {
     lappend tiles $inst
   }
 }
+set tile_chains [llength [lsearch -all -regexp [lmap mterm [[[lindex $tiles 0] getMaster] getMTerms] {$mterm getName}] {^scan_in\[}]]
+set top_first [expr {8 * $tile_chains}]
+set top_chains [expr {[llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in\[}]] - $top_first}]
 foreach inst $tiles {
   regexp {r([01])c([0-3])$} [$inst getName] -> r c
-  for {set k 0} {$k < 12} {incr k} {
-    set chain [expr {12 * (4 * $r + $c) + $k}]
+  for {set k 0} {$k < $tile_chains} {incr k} {
+    set chain [expr {$tile_chains * (4 * $r + $c) + $k}]
     set scan_in [$inst findITerm "scan_in\[$k\]"]
     set net [port_net "scan_in\[$chain\]"]
     if {[$scan_in getNet] ne $net} {
@@ -95,9 +98,9 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock $inst
 }
 
-# one chain for each 400 flops of pclk, the rest of the top's twelve for clk, west to east
-set first 96
-set chains_left 12
+# one chain for each 400 flops of pclk, the rest of the top's own for clk, west to east
+set first $top_first
+set chains_left $top_chains
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain clock flops head tail"
 set clocks [lsort [dict keys $domains]]
@@ -113,7 +116,7 @@ foreach clock $clocks {
   }
   incr chains_left -$count
   if {$chains_left < 0} {
-    utl::error FLW 11 "the top's flops need more than twelve chains"
+    utl::error FLW 11 "the top's flops need more than its $top_chains chains"
   }
   set by_x {}
   foreach flop $flops {
