@@ -5,7 +5,7 @@ CLUSTER_BUILD := build/pec_cluster
 CLUSTER_NETLIST ?= build/pec_cluster/synth/pec_cluster.v
 CLUSTER_SDC ?= constraints/pec_cluster_func.sdc
 # where the sign-off configuration reads the hardened tile
-CLUSTER_TILE_VIEWS ?= build/pec_tile/views
+CLUSTER_TILE_VIEWS ?= build/pec_cluster/tile_views
 CLUSTER_TILE_LEF ?= $(CLUSTER_TILE_VIEWS)/pec_tile.lef
 CLUSTER_TILE_LIB ?= $(CLUSTER_TILE_VIEWS)/pec_tile_slow.lib
 CLUSTER_THREADS ?= 4
