@@ -14,6 +14,13 @@ sdc = ["constraints/pec_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/pec_tile_shift.sdc"]
 
+# the cluster's SRAMs, which the tile's bench simulates around it
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
