@@ -1,8 +1,7 @@
-# The stall's second cycle is shared with the tiles. The top is held to its own 350 ps from
-# stall_q to the tiles' stall pins, the repeaters' enables and the kernel SRAMs' address pins,
-# so that the tiles keep their 450 ps whatever their present views ask. Each bound is the
-# budget plus what the endpoint's own check takes, so it limits the arrival at the pin. These
-# bounds steer placement and repair only; sign-off times the constraints as written.
+# The top is held to its 350 ps share of the stall's second cycle at the tiles' stall pins, the
+# repeaters' enables and the kernel SRAMs' address pins, so that the tiles keep their 450 ps whatever
+# their present views ask. Each bound adds the pin's own check, so it limits the arrival at the pin;
+# sign-off still times the constraints as written.
 set tiles [get_cells -filter "ref_name == pec_tile"]
 set stall_pins [get_pins -of_objects $tiles -filter "lib_pin_name == stall"]
 set stall_registers {}
