@@ -176,9 +176,9 @@ module pec_cluster_tb;
     gap_burst = 1 + next_random(random_state) % 6;
     stall_burst = 1 + next_random(random_state) % 24;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = 100000;
+      watchdog_cycles = 20000;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
-      timeout_us = 1000;
+      timeout_us = 300;
     pclk_offset = clk_period / 4.0 + (next_random(random_state) % 4) * (clk_period / 2.0);
   endfunction
 
@@ -889,7 +889,8 @@ module pec_cluster_tb;
     $display("presetn asserted at %0.3f ns in case %s: %0d of %0d inbound and %0d of %0d outbound beats moved",
              $realtime, first_name, u_source.taken, u_source.beat_count, u_sink.received, u_sink.beat_count);
     pclk_edges(3 + next_random(random_state) % 8);
-    if (background_active)
+    stop_background();
+    if (apb_psel !== 1'b0)
       report_error("presetn: the apb access in flight was not ended");
     wait_random_phase(1);
     presetn = 1'b1;
@@ -932,6 +933,130 @@ module pec_cluster_tb;
   function automatic logic [127:0] column_row(input logic [31:0] lane0, input logic [31:0] lane1);
     return {64'd0, lane1, lane0};
   endfunction
+
+  // requests that meet on a row, an index entry or the outbound link
+  function automatic logic [127:0] kernel_word(input logic [44:0] alu);
+    return {38'd0, make_bundle(alu, '0)};
+  endfunction
+
+  task automatic wait_sent();
+    while (!u_source.done() && !run_over)
+      @(posedge clk);
+  endtask
+
+  task automatic run_meet();
+    logic [127:0] mask;
+    logic [127:0] row1_mask;
+    logic [31:0] status;
+    int unsigned polls;
+    int long_beat;
+    int short_beat;
+    int again_beat;
+    string where;
+
+    where = "meet";
+    u_source.clear("meet");
+    u_sink.clear("meet");
+    current_case.name = "meet";
+    current_case.unknown_commands = 0;
+    configure_links(1, 9);
+    u_sink.start();
+    u_source.start(0);
+    commands_sent = 0;
+    mask = '1;
+    mask[31:0] = '0;
+    row1_mask = '1;
+    row1_mask[63:32] = '0;
+
+    // result areas: row 0 PEs at 0x50, row 1 PEs at 0x60
+    for (int c = 0; c < 4; c++) begin
+      send_command(make_header(CMD_COL_RESULT, 8'(2 * c), .addr(8'h50), .lanes(2'b01), .column(c[1:0])));
+      send_command(make_header(CMD_COL_RESULT, 8'(2 * c + 1), .addr(8'h60), .lanes(2'b10), .column(c[1:0])));
+    end
+
+    // row 0: r2 += 1 four times from 0x20, r2 to COL at 0x24; row 1: r2 += 3 twice from 0x30, COL at 0x32
+    send_command(make_header(CMD_KSRAM_WRITE, 8'h10, .count(5), .addr(8'h20), .row(1'b0)));
+    for (int i = 0; i < 4; i++)
+      u_source.push(kernel_word(make_slot(0, 6'h21, 11'd10, 11'd10, 16'd1)));
+    u_source.push(kernel_word(make_slot(1, 6'h21, 11'd4, 11'd10, 16'd0)));
+    send_command(make_header(CMD_KSRAM_WRITE, 8'h11, .count(3), .addr(8'h30), .row(1'b1)));
+    for (int i = 0; i < 2; i++)
+      u_source.push(kernel_word(make_slot(0, 6'h21, 11'd10, 11'd10, 16'd3)));
+    u_source.push(kernel_word(make_slot(1, 6'h21, 11'd4, 11'd10, 16'd0)));
+    send_command(make_header(CMD_KSRAM_WRITE, 8'h12, .count(0), .addr(8'h20), .row(1'b0)));
+    send_command(make_header(CMD_INDEX_WRITE, 8'h13, .index0(4'd5), .row(1'b0), .entry(24'hFF_0320)));
+    send_command(make_header(CMD_INDEX_WRITE, 8'h14, .index0(4'd6), .row(1'b0), .entry(24'h00_0024)));
+    send_command(make_header(CMD_INDEX_WRITE, 8'h15, .index0(4'd2), .row(1'b1), .entry(24'h00_0130)));
+    send_command(make_header(CMD_INDEX_WRITE, 8'h16, .index0(4'd3), .row(1'b1), .entry(24'h00_0032)));
+
+    // a long kernel on row 0, played under back pressure
+    send_command(make_header(CMD_KERNEL_RUN, 8'h20, .index0(4'd5), .rows(2'b01)));
+    send_command(make_header(CMD_COL_READ, 8'h21, .count(0), .addr(8'h50), .column(2'd1)));
+    u_sink.push(make_response(CMD_COL_READ, 8'h21), '1);
+    wait_sent();
+    u_sink.hold(300);
+
+    status = '0;
+    polls = 0;
+    while (status[10] != 1'b1 && polls < 40) begin
+      apb_read_value(REG_STATUS, where, status);
+      polls++;
+    end
+    if (status[11:10] != 2'b01)
+      report_error($sformatf("meet: STATUS reads %h after %0d polls, expected row 0 playing", status, polls));
+
+    // the playing kernel keeps the entry it started with
+    apb_expect(1, entry_address(0, 4'd5), 32'h0000_0020, '0, '0, 0, where);
+    apb_expect(0, entry_address(0, 4'd5), '0, 32'h0000_0020, '1, 0, where);
+
+    // row 1 starts at once beside the playing row and finishes first
+    send_command(make_header(CMD_STATUS, 8'h22));
+    u_sink.push(make_response(CMD_STATUS, 8'h22) | 128'h100, '1);
+    send_command(make_header(CMD_KERNEL_RUN, 8'h23, .index1(4'd2), .rows(2'b10)));
+    u_sink.push(make_response(CMD_KERNEL_RUN, 8'h23), row1_mask);
+    short_beat = int'(u_sink.beat_count) - 1;
+    send_command(make_header(CMD_KERNEL_RUN, 8'h24, .index1(4'd3), .rows(2'b10)));
+    u_sink.push(make_response(CMD_KERNEL_RUN, 8'h24), row1_mask);
+
+    // these wait for row 0; the SRAM write must not reach the playing kernel
+    send_command(make_header(CMD_KSRAM_WRITE, 8'h25, .count(1), .addr(8'h21), .row(1'b0)));
+    u_source.push(kernel_word(make_slot(0, 6'h21, 11'd10, 11'd10, 16'd100)));
+    u_sink.push(make_response(CMD_KERNEL_RUN, 8'h20), mask);
+    long_beat = int'(u_sink.beat_count) - 1;
+    send_command(make_header(CMD_KERNEL_RUN, 8'h26, .index0(4'd5), .rows(2'b01)));
+    u_sink.push(make_response(CMD_KERNEL_RUN, 8'h26), mask);
+    again_beat = int'(u_sink.beat_count) - 1;
+    send_command(make_header(CMD_KERNEL_RUN, 8'h27, .index0(4'd6), .rows(2'b01)));
+    u_sink.push(make_response(CMD_KERNEL_RUN, 8'h27), mask);
+    send_command(make_header(CMD_FENCE, 8'h28));
+    u_sink.push(make_response(CMD_FENCE, 8'h28), '1);
+
+    // row 0 PEs: 4 x 256 + 1; row 1 PEs: 3 + 3
+    for (int c = 0; c < 4; c++) begin
+      send_command(make_header(CMD_COL_READ, 8'(8'h30 + c), .count(1), .addr(8'h50), .column(c[1:0])));
+      u_sink.push(make_response(CMD_COL_READ, 8'(8'h30 + c)) | (128'd1 << 96), '1);
+      u_sink.push(column_row(32'd1025, 32'd0), '1);
+      send_command(make_header(CMD_COL_READ, 8'(8'h34 + c), .count(1), .addr(8'h60), .column(c[1:0])));
+      u_sink.push(make_response(CMD_COL_READ, 8'(8'h34 + c)) | (128'd1 << 96), '1);
+      u_sink.push(column_row(32'd0, 32'd6), '1);
+    end
+    send_command(make_header(CMD_FENCE, 8'h38));
+    u_sink.push(make_response(CMD_FENCE, 8'h38), '1);
+    drain_links("meet");
+
+    if (u_sink.received == u_sink.beat_count) begin
+      if (u_sink.received_beats[long_beat][31:0] < 1023 || u_sink.received_beats[long_beat][31:0] > 1040)
+        report_error($sformatf("meet: row 0 played %0d cycles for 1024 bundles under back pressure",
+                               u_sink.received_beats[long_beat][31:0]));
+      if (u_sink.received_beats[short_beat][63:32] > 16)
+        report_error($sformatf("meet: row 1 played %0d cycles for 2 bundles", u_sink.received_beats[short_beat][63:32]));
+      if (u_sink.received_beats[again_beat][31:0] > 16)
+        report_error($sformatf("meet: row 0 played %0d cycles for the entry rewritten over apb",
+                               u_sink.received_beats[again_beat][31:0]));
+    end
+    apb_expect(0, REG_CMDCNT, '0, commands_sent, '1, 0, where);
+    apb_expect(0, REG_STATUS, '0, 32'h0, '1, 0, where);
+  endtask
 
   task automatic run_apb();
     logic [31:0] patterns [7];
@@ -1137,6 +1262,7 @@ module pec_cluster_tb;
       "cases": run_cases();
       "resets": run_resets();
       "apb": run_apb();
+      "meet": run_meet();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     if (u_checker.resets_checked == 0)

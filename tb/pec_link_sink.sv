@@ -128,6 +128,10 @@ module pec_link_sink (
     running = 1;
   endtask
 
+  task automatic hold(input int unsigned cycles);
+    stall_left = cycles;
+  endtask
+
   function automatic bit done();
     return received >= beat_count;
   endfunction
