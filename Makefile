@@ -1,5 +1,45 @@
-# fragments are added as each part of the flow lands
+# every result is rebuilt from committed files; build/ holds all outputs
 -include model/model.mk
--include tools/tools.mk
--include tools/flow.mk
--include flow/flow.mk
+include tools/tools.mk
+include tools/flow.mk
+include tools/flow_cluster.mk
+include flow/flow.mk
+
+STEP = scripts/ci_step.sh
+
+.PHONY: ci ci-clean cases-check model-test function-cluster function-tile early-tile early-cluster
+
+# the checks that run on every landing
+ci: ci-clean
+	$(STEP) cases-check $(MAKE) --no-print-directory cases-check
+	$(STEP) model-test $(MAKE) --no-print-directory model-test
+	$(STEP) function-cluster $(MAKE) --no-print-directory function-cluster
+	$(STEP) function-tile $(MAKE) --no-print-directory function-tile
+	$(STEP) place-tile $(MAKE) --no-print-directory place-tile
+	$(STEP) check-floorplan $(MAKE) --no-print-directory check-floorplan
+	$(STEP) check-floorplan-fails $(MAKE) --no-print-directory check-floorplan-fails
+	$(STEP) equiv-tile-placed $(MAKE) --no-print-directory equiv-tile-placed
+	$(STEP) early-tile $(MAKE) --no-print-directory early-tile
+	$(STEP) early-cluster $(MAKE) --no-print-directory early-cluster
+	scripts/ci_summary.sh
+
+ci-clean:
+	rm -f build/ci/results.txt
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_pec_model.py
+
+function-cluster:
+	signoff run signoff/pec_cluster.toml --only lock,design,bench --out build/ci/function_cluster
+
+function-tile:
+	signoff run signoff/pec_tile.toml --only lock,design,bench --out build/ci/function_tile
+
+early-tile: place-tile
+	signoff run signoff/pec_tile.toml --early $(TILE_PLACED) --out build/ci/early_tile
+
+early-cluster: synth-cluster
+	signoff run signoff/pec_cluster.toml --early $(CLUSTER_SYNTH)/pec_cluster.v --out build/ci/early_cluster
