@@ -207,7 +207,7 @@ Port                         Dir    Width    Use
 ``bc_bundle``                in     90       bundle, or kernel-buffer data
 ``bc_scalar``                in     32       scalar operand, or load and control fields
 ``stall``                    in     1        group stall, ``stall_q``
-``stall_req``                out    1        this tile's intake holds two or more bundles
+``stall_req``                out    1        this tile's intake holds two or more beats
 ``busy_simd``                out    1        in SIMD mode, or holding a broadcast beat
 ``busy_threads``             out    1        a thread runs or a bundle is in the pipeline
 ``mb_<d>_out_valid``         out    1        fill toward neighbor ``d`` (n, e, s, w)

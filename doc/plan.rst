@@ -195,7 +195,9 @@ round-robin order, and fetches its bundle. A thread is ready when it is
 running, it has no bundle in D or E, and every blocking access of its next
 bundle can complete now. For a read that means a full mailbox; for a write to a
 neighbor, an empty mailbox there and no fill of this thread in the sender's
-boundary register; for a result word, room in the column controller. Because a
+boundary register; for a result word, ``col_out_full`` low, no result word in the PE's own
+boundary register, and no bundle of any thread that writes ``COL`` in D or
+E. Because a
 thread has at most one bundle in D or E and only that thread changes the flags
 that it waits on, an issued bundle never blocks. A thread that is not ready is
 skipped, and a PE in MIMD mode never stalls. With three or more threads ready,
@@ -211,6 +213,12 @@ threads wait. The kernel starts with a control beat that puts the PE in SIMD
 mode and ends with one that returns it to MIMD mode. MIMD issue stops when the
 enter beat leaves the intake, and resumes when the leave beat leaves E.
 Thread 0's program counter and running flag are kept across a kernel.
+
+A thread start for a thread that has a bundle in D or E waits in the intake
+until that bundle leaves E. The bundle completes as issued, and then the PC
+and the running flag are set. A bundle beat that arrives outside SIMD mode
+runs in thread 0's context, and a control beat of an unknown kind is
+dropped.
 
 Each kernel SRAM word holds a bundle in [89:0] and its scalar operand in
 [121:90]. Bits [127:122] are not used.
@@ -247,7 +255,7 @@ complete, so a blocked access holds only the bundle that makes it and those
 behind it. Ahead of D the tile keeps an intake FIFO of three bundles, the port
 register P and two more. In normal flow it holds one bundle, in P. The tile
 raises ``stall_req``, a register at its boundary, whenever its intake holds
-two or more bundles after an edge. The top ORs the requests of the tiles of
+two or more beats after an edge. The top ORs the requests of the tiles of
 the rows that are playing into one register, ``stall_q``. During the cycle
 after ``stall_q`` rises, it reaches the enables of every broadcast stage of
 the playing rows (the row controller's address and source registers, the
