@@ -1,0 +1,224 @@
+Runs
+====
+
+Each row is a run that decided something. Its record is the ``.rst`` file
+named in the last column. WNS and TNS are setup at SS with 40 ps of
+uncertainty and 5% derates. Hold is the worst hold slack at FF before hold
+repair unless the record says otherwise. Overflow is that of global
+placement or, where the record says so, global routing. Area is the cell
+area of the level's own cells. Figures from placement have ideal clocks and
+rest on the typical-only SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - pec_tile
+     - 2 threads, RTL 07bc87c
+     - synthesis
+     - -17
+     - -128
+     - n/a
+     - n/a
+     - n/a
+     - 1,916
+     - pec_tile_trial_synthesis
+   * - pec_tile
+     - 3 threads, RTL 07bc87c
+     - synthesis
+     - -13
+     - -135
+     - n/a
+     - n/a
+     - n/a
+     - 2,194
+     - pec_tile_trial_synthesis
+   * - pec_tile
+     - 4 threads, RTL 07bc87c
+     - synthesis
+     - -14
+     - -141
+     - n/a
+     - n/a
+     - n/a
+     - 2,468
+     - pec_tile_trial_synthesis
+   * - pec_tile
+     - 5 threads, RTL 07bc87c
+     - synthesis
+     - -14
+     - -89
+     - n/a
+     - n/a
+     - n/a
+     - 2,750
+     - pec_tile_trial_synthesis
+   * - pec_tile
+     - 5 threads, RTL ced177e
+     - synthesis
+     - -21
+     - -191
+     - n/a
+     - n/a
+     - n/a
+     - 2,775
+     - pec_tile_trial_synthesis
+   * - pec_cluster
+     - own logic, RTL ced177e
+     - synthesis
+     - +3
+     - -95
+     - n/a
+     - n/a
+     - n/a
+     - 2,016
+     - pec_tile_trial_synthesis
+   * - pec_tile
+     - first placement, 4 threads
+     - detailed placement
+     - -55.9
+     - -449.0
+     - -0.1
+     - 1
+     - not run
+     - 2,916.7
+     - pec_tile_port_registers
+   * - pec_tile
+     - output registers at their pins, chains stitched before the move
+     - detailed placement
+     - -70.7
+     - -1,834.4
+     - -0.3
+     - 0
+     - not run
+     - 2,917.0
+     - pec_tile_port_registers
+   * - pec_tile
+     - chains stitched after the move
+     - detailed placement
+     - -7.9
+     - -17.2
+     - -2.2
+     - 0
+     - not run
+     - 2,911.6
+     - pec_tile_port_registers
+   * - pec_tile
+     - port registers as SLVT scan flops
+     - detailed placement
+     - +26.1
+     - 0
+     - -2.2
+     - 1
+     - not run
+     - 2,929.1
+     - pec_tile_port_registers
+   * - pec_tile
+     - register-file fence (rejected)
+     - detailed placement
+     - +27.4
+     - 0
+     - -2.0
+     - 73
+     - not run
+     - 2,937.4
+     - pec_tile_regfile_fence
+   * - pec_tile
+     - grid straps 5.4 and 10.8 um
+     - detailed placement
+     - +33.0
+     - 0
+     - -1.3
+     - 0
+     - not run
+     - 2,940.5
+     - pec_tile_power_grid
+   * - pec_tile
+     - grid straps 2.7 and 5.4 um
+     - detailed placement
+     - +27.1
+     - 0
+     - -1.5
+     - 1
+     - not run
+     - 2,940.5
+     - pec_tile_power_grid
+   * - pec_tile
+     - 5 threads, 14 chains, 78 x 70 um core
+     - detailed placement
+     - +28.0
+     - 0
+     - -2.0
+     - 0
+     - not run
+     - 3,267.1
+     - pec_tile_place
+   * - pec_cluster
+     - row controllers fenced, 10.2 um band
+     - placement
+     - -96.1
+     - -1,284.8
+     - not compared
+     - 0.088
+     - not run
+     - 3,858
+     - pec_cluster_rowctl_fence
+   * - pec_cluster
+     - row controllers fenced, 12.9 um band
+     - placement
+     - +55.9
+     - 0
+     - not compared
+     - 0.088
+     - not run
+     - 4,046
+     - pec_cluster_rowctl_fence
+   * - pec_cluster
+     - row controllers not fenced
+     - placement
+     - +120.4
+     - 0
+     - not compared
+     - 0.089
+     - not run
+     - 3,106
+     - pec_cluster_rowctl_fence
+   * - pec_cluster
+     - stall bound, both stall_q copies at the centre
+     - placement
+     - -97.3 (bounds)
+     - -375.7 (bounds)
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - pec_cluster_place
+   * - pec_cluster
+     - stall bound, row 0's copy in its band
+     - placement
+     - +86.3
+     - 0
+     - +24.1
+     - 0.081
+     - not run
+     - 3,200
+     - pec_cluster_place
+   * - pec_cluster
+     - tile 79.7 x 72.1 um, 14 chains per tile
+     - placement
+     - +113.3
+     - 0
+     - +3.9
+     - 0.088
+     - not run
+     - 3,214
+     - pec_cluster_place
