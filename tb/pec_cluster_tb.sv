@@ -1,5 +1,6 @@
 module pec_cluster_tb;
 
+  import pec_pkg::*;
   import pec_tb_pkg::*;
 
   logic clk = 1'b0;
@@ -24,8 +25,8 @@ module pec_cluster_tb;
   logic apb_pslverr;
 
   logic scan_en = 1'b0;
-  logic [pec_pkg::CLUSTER_SCAN_CHAINS-1:0] scan_in = '0;
-  logic [pec_pkg::CLUSTER_SCAN_CHAINS-1:0] scan_out;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_out;
 
   pec_cluster dut (
     .clk(clk),
@@ -916,7 +917,15 @@ module pec_cluster_tb;
     end_case_checks(third_case);
   endtask
 
+  localparam logic [10:0] R1 = ADDR_R0 + 11'd1;
+  localparam logic [10:0] R2 = ADDR_R0 + 11'd2;
+
   int unsigned commands_sent = 0;
+
+  // an ALU-slot bundle with an empty MAC slot, as a link payload beat
+  function automatic logic [127:0] kernel_word(input logic [44:0] alu);
+    return {38'd0, make_bundle(alu, '0)};
+  endfunction
 
   task automatic send_command(input logic [127:0] header);
     u_source.push(header);
@@ -935,9 +944,6 @@ module pec_cluster_tb;
   endfunction
 
   // requests that meet on a row, an index entry or the outbound link
-  function automatic logic [127:0] kernel_word(input logic [44:0] alu);
-    return {38'd0, make_bundle(alu, '0)};
-  endfunction
 
   task automatic wait_sent();
     while (!u_source.done() && !run_over)
@@ -977,12 +983,12 @@ module pec_cluster_tb;
     // row 0: r2 += 1 four times from 0x20, r2 to COL at 0x24; row 1: r2 += 3 twice from 0x30, COL at 0x32
     send_command(make_header(CMD_KSRAM_WRITE, 8'h10, .count(5), .addr(8'h20), .row(1'b0)));
     for (int i = 0; i < 4; i++)
-      u_source.push(kernel_word(make_slot(0, 6'h21, 11'd10, 11'd10, 16'd1)));
-    u_source.push(kernel_word(make_slot(1, 6'h21, 11'd4, 11'd10, 16'd0)));
+      u_source.push(kernel_word(make_slot(0, {1'b1, ALU_ADD}, R2, R2, 16'd1)));
+    u_source.push(kernel_word(make_slot(1, {1'b1, ALU_ADD}, ADDR_COL, R2, 16'd0)));
     send_command(make_header(CMD_KSRAM_WRITE, 8'h11, .count(3), .addr(8'h30), .row(1'b1)));
     for (int i = 0; i < 2; i++)
-      u_source.push(kernel_word(make_slot(0, 6'h21, 11'd10, 11'd10, 16'd3)));
-    u_source.push(kernel_word(make_slot(1, 6'h21, 11'd4, 11'd10, 16'd0)));
+      u_source.push(kernel_word(make_slot(0, {1'b1, ALU_ADD}, R2, R2, 16'd3)));
+    u_source.push(kernel_word(make_slot(1, {1'b1, ALU_ADD}, ADDR_COL, R2, 16'd0)));
     send_command(make_header(CMD_KSRAM_WRITE, 8'h12, .count(0), .addr(8'h20), .row(1'b0)));
     send_command(make_header(CMD_INDEX_WRITE, 8'h13, .index0(4'd5), .row(1'b0), .entry(24'hFF_0320)));
     send_command(make_header(CMD_INDEX_WRITE, 8'h14, .index0(4'd6), .row(1'b0), .entry(24'h00_0024)));
@@ -1020,7 +1026,7 @@ module pec_cluster_tb;
 
     // these wait for row 0; the SRAM write must not reach the playing kernel
     send_command(make_header(CMD_KSRAM_WRITE, 8'h25, .count(1), .addr(8'h21), .row(1'b0)));
-    u_source.push(kernel_word(make_slot(0, 6'h21, 11'd10, 11'd10, 16'd100)));
+    u_source.push(kernel_word(make_slot(0, {1'b1, ALU_ADD}, R2, R2, 16'd100)));
     u_sink.push(make_response(CMD_KERNEL_RUN, 8'h20), mask);
     long_beat = int'(u_sink.beat_count) - 1;
     send_command(make_header(CMD_KERNEL_RUN, 8'h26, .index0(4'd5), .rows(2'b01)));
@@ -1183,10 +1189,10 @@ module pec_cluster_tb;
     for (int c = 0; c < 4; c++)
       send_command(make_header(CMD_COL_RESULT, 8'(10 + c), .addr(8'h40), .lanes(2'b01), .column(c[1:0])));
     send_command(make_header(CMD_KSRAM_WRITE, 8'd14, .count(2), .addr(8'h10), .row(1'b0)));
-    u_source.push({38'd0, make_bundle(make_slot(0, 6'h21, 11'd8, 11'd8, 16'd5), '0)});
-    u_source.push({38'd0, make_bundle(make_slot(1, 6'h01, 11'd4, 11'd8, 16'd7), '0)});
+    u_source.push(kernel_word(make_slot(0, {1'b1, ALU_ADD}, ADDR_R0, ADDR_R0, 16'd5)));
+    u_source.push(kernel_word(make_slot(1, {1'b0, ALU_ADD}, ADDR_COL, ADDR_R0, {5'd0, ADDR_ID})));
     send_command(make_header(CMD_KSRAM_WRITE, 8'd15, .count(1), .addr(8'h00), .row(1'b0)));
-    u_source.push({38'd0, make_bundle('0, '0)});
+    u_source.push(kernel_word('0));
     send_command(make_header(CMD_KERNEL_RUN, 8'd16, .index0(4'd3), .rows(2'b01)));
     mask = '1;
     mask[31:0] = '0;
@@ -1214,10 +1220,10 @@ module pec_cluster_tb;
     where = "mimd thread";
     send_command(make_header(CMD_COL_RESULT, 8'd30, .addr(8'h80), .lanes(2'b10), .column(2'd2)));
     send_command(make_header(CMD_KBUF_LOAD, 8'd31, .count(4), .index0(4'd0), .tiles(4'b0100), .row(1'b1)));
-    u_source.push({38'd0, make_bundle(make_slot(0, 6'h21, 11'd9, 11'd9, 16'd1), '0)});
-    u_source.push({38'd0, make_bundle(make_slot(0, 6'h31, 11'd0, 11'd9, 16'd400), '0)});
-    u_source.push({38'd0, make_bundle(make_slot(1, 6'h21, 11'd4, 11'd9, 16'd0), '0)});
-    u_source.push({38'd0, make_bundle(make_slot(0, 6'h15, 11'd0, 11'd0, 16'd0), '0)});
+    u_source.push(kernel_word(make_slot(0, {1'b1, ALU_ADD}, R1, R1, 16'd1)));
+    u_source.push(kernel_word(make_slot(0, {1'b1, ALU_BNE}, 11'd0, R1, 16'd400)));
+    u_source.push(kernel_word(make_slot(1, {1'b1, ALU_ADD}, ADDR_COL, R1, 16'd0)));
+    u_source.push(kernel_word(make_slot(0, {1'b0, ALU_HALT}, 11'd0, 11'd0, 16'd0)));
     send_command(make_header(CMD_THREAD_START, 8'd32, .index0(4'd0), .tiles(4'b0100), .thread(3'd0), .row(1'b1)));
     status = '0;
     polls = 0;

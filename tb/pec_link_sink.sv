@@ -6,6 +6,7 @@ module pec_link_sink (
   output logic         ready
 );
 
+  import pec_pkg::*;
   import pec_tb_pkg::*;
 
   logic [127:0] expected [0:MAX_OUT_BEATS-1];

@@ -5,6 +5,7 @@ module pec_link_source (
   output logic [127:0] data
 );
 
+  import pec_pkg::*;
   import pec_tb_pkg::*;
 
   logic [127:0] beats [0:MAX_IN_BEATS-1];

@@ -1,17 +1,6 @@
 package pec_tb_pkg;
 
-  // command codes and header fields
-  localparam logic [3:0] CMD_KSRAM_WRITE = 4'h1;
-  localparam logic [3:0] CMD_INDEX_WRITE = 4'h2;
-  localparam logic [3:0] CMD_KERNEL_RUN = 4'h3;
-  localparam logic [3:0] CMD_KBUF_LOAD = 4'h4;
-  localparam logic [3:0] CMD_THREAD_START = 4'h5;
-  localparam logic [3:0] CMD_COL_WRITE = 4'h6;
-  localparam logic [3:0] CMD_COL_READ = 4'h7;
-  localparam logic [3:0] CMD_COL_STREAM = 4'h8;
-  localparam logic [3:0] CMD_COL_RESULT = 4'h9;
-  localparam logic [3:0] CMD_STATUS = 4'hA;
-  localparam logic [3:0] CMD_FENCE = 4'hB;
+  import pec_pkg::*;
 
   localparam int MAX_IN_BEATS = 16384;
   localparam int MAX_OUT_BEATS = 8192;
