@@ -751,6 +751,7 @@ module pec_cluster_tb;
     case_info_t third_case;
     string first_name;
     string second_name;
+    string third_name;
     bit spare_row;
     logic [3:0] spare_index;
     bit other_row;
@@ -771,6 +772,7 @@ module pec_cluster_tb;
     end
     first_name = case_names[0];
     second_name = case_names.size() > 1 ? case_names[1] : case_names[0];
+    third_name = case_names.size() > 2 ? case_names[2] : case_names[0];
 
     // rst_n alone in mid-traffic
     load_case(second_name, second_case);
@@ -856,7 +858,7 @@ module pec_cluster_tb;
 
     // presetn alone in mid-traffic
     quiet_compute_reset();
-    load_case(first_name, third_case);
+    load_case(third_name, third_case);
     if (!third_case.loaded)
       return;
     if (!spare_entry(third_case, third_case, 0, spare_row, spare_index)
@@ -888,7 +890,7 @@ module pec_cluster_tb;
     presetn = 1'b0;
     background_on = 0;
     $display("presetn asserted at %0.3f ns in case %s: %0d of %0d inbound and %0d of %0d outbound beats moved",
-             $realtime, first_name, u_source.taken, u_source.beat_count, u_sink.received, u_sink.beat_count);
+             $realtime, third_name, u_source.taken, u_source.beat_count, u_sink.received, u_sink.beat_count);
     pclk_edges(3 + next_random(random_state) % 8);
     stop_background();
     if (apb_psel !== 1'b0)
