@@ -145,6 +145,8 @@ module pec_frontend
   logic                   run_slot;
   logic                   run_ok;
   logic                   fence_ok;
+  logic                   stream_useful;
+  logic                   status_ok;
   logic [3:0]             column_onehot;
   logic [13:0]            status_word;
 
@@ -201,6 +203,14 @@ module pec_frontend
                  && threads_q == 8'd0
                  && slot_active_q == 2'b00
                  && beat_valid_q == 2'b00;
+
+  // a status waits for the thread starts ahead of it to reach the tiles,
+  // but not for a playing kernel
+  assign status_ok = ((row_busy | (row_quiet & ~beat_valid_q)) == 2'b11);
+
+  // a stream that can deliver nothing has no effect and does not wait
+  assign stream_useful = count_q != 16'd0 && lanes_q != 2'b00 && tiles_q != 4'd0
+                      && 32'(thread_q) < NUM_THREADS;
 
   assign column_onehot = 4'b0001 << column_q;
   assign status_word = {stream_active, row_playing, threads_q};
@@ -321,10 +331,10 @@ module pec_frontend
           end
 
           CMD_COL_STREAM: begin
-            if ((tiles_q & (stream_active | stream_start_q)) == 4'd0) begin
-              if (count_q != 16'd0 && 32'(thread_q) < NUM_THREADS) begin
-                stream_start_next = tiles_q;
-              end
+            if (!stream_useful) begin
+              finish = 1'b1;
+            end else if ((tiles_q & (stream_active | stream_start_q)) == 4'd0) begin
+              stream_start_next = tiles_q;
               finish = 1'b1;
             end
           end
@@ -335,7 +345,7 @@ module pec_frontend
           end
 
           CMD_STATUS: begin
-            engine_push = 1'b1;
+            engine_push = status_ok;
             engine_entry = {CMD_STATUS, tag_q, 16'd0, 50'd0, status_word};
             finish = engine_grant;
           end
