@@ -268,7 +268,8 @@ address of the last read, and the SRAM reads the same word again.
 A tile whose intake has drained to one bundle drops ``stall_req``, and the
 stream resumes on the second edge after that. A tile that is not blocked
 drains its own backlog while the stream is stopped, so the tiles of a group
-can slip against each other by up to three bundles during a stall.
+can slip against each other by up to five bundles during a stall (the two
+in D and E and the three in the intake).
 
 ``stall_q`` holds a row only while it plays. A row plays from the edge at
 which its kernel starts until every tile of the row has retired the kernel's
@@ -379,7 +380,7 @@ breaks them.
 1. In SIMD mode, the bundle right after one whose MAC slot executes
    ``MUL``, ``MAC`` or ``MSU`` must not read ``ACC``, nor the register that
    the MAC slot writes. The value that it would read is not defined.
-2. The PEs of a SIMD group can slip against each other by up to three bundles
+2. The PEs of a SIMD group can slip against each other by up to five bundles
    during a stall. A word passed between PEs of a group needs blocking
    accesses at both ends; the result of a non-blocking transfer inside a
    group depends on timing.

@@ -539,8 +539,8 @@ class Policy:
 POLICIES = [
     Policy("slow link", link="slow"),
     Policy("fast link", link="fast", result_delay=True),
-    Policy("random A", seed=11, slip=3, skip=0.5),
-    Policy("random B", link="fast", seed=23, slip=3, skip=0.3, result_delay=True),
+    Policy("random A", seed=11, slip=5, skip=0.5),
+    Policy("random B", link="fast", seed=23, slip=5, skip=0.3, result_delay=True),
     Policy("random C", link="slow", seed=37, slip=1, skip=0.6),
 ]
 
