@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it. They worked concrete cases through it and reported only faults that
 they could show. The table keeps each fault, its fix and the test or run that
 covers it. Rows S1 to S5 come from a second reading of the plan and the
-requirements.
+requirements. Rows M1 and M2 are faults that the Murphi models found in the
+specification's text.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,9 @@ requirements.
      - Each tile moves its own bundles when the bundle in E can complete. The
        group stall stops only the broadcast stream, and a three-bundle intake
        FIFO absorbs the two edges of latency.
-     - Pipeline model (consecutive blocked bundles, release into a new stall,
-       three-read stream); bench run of back-to-back blocked SIMD reads
+     - Pipeline model, row configuration (covers for consecutive blocked
+       bundles, a release into a new stall, a stream of reads); bench case
+       ``simd_stall`` (16 back-to-back blocking column reads on late data)
    * - R2
      - high
      - A row passing words east in lockstep deadlocked: each write found the
@@ -35,7 +37,8 @@ requirements.
        bundle was about to take, and the freeze stopped that read.
      - As R1. Fills and empties commit when the bundle leaves E, and an empty
        and a fill on one edge leave the new word.
-     - Pipeline model (lockstep east); bench run of a SIMD shift along a row
+     - Pipeline model, row configuration (lockstep east); bench case
+       ``simd_stall`` (chain east in lockstep)
    * - R3
      - high
      - The stall's second cycle used 1,230 to 1,263 ps of 1,250 with derate,
@@ -61,14 +64,16 @@ requirements.
        cycles, two MACs per cycle for the cluster.
      - Thread 0's column mailbox is a four-word FIFO refilled on credit, and a
        column memory row holds a word for each of the column's two PEs.
-     - Bench workload streaming column data at eight MACs per cycle
+     - Bench run ``workload`` (``FIGURE simd_macs_per_cycle`` 8.0); bench case
+       ``simd_group``
    * - R6
      - medium
      - The stall also disabled the mailboxes' clock gates, so a word that
        arrived during a stall was lost and the stall never ended.
      - Fills are always taken. The stall reaches only the broadcast stream and
        the tile's intake.
-     - Bench run with a fill arriving during a group stall
+     - Bench case ``simd_stall`` (mailbox fills from row 1 while row 0 is
+       stalled)
    * - R7
      - medium
      - ``stall_q`` held both rows whatever they did, so a MIMD row's load took
@@ -77,7 +82,8 @@ requirements.
      - ``stall_q`` holds a row only while it plays, and loads and writes for a
        row wait until its kernel ends. A programming rule bounds waits between
        the rows of a group.
-     - Bench run: row 0 SIMD with stalls while row 1 in MIMD is loaded
+     - Bench case ``simd_stall`` (row 1 loaded and started in MIMD while row
+       0 plays with stalls)
    * - R8
      - medium
      - Ten chains of 400 flops hold 4,000 flops, and the tile needs over 4,000
@@ -94,8 +100,8 @@ requirements.
        crossing are reset by either reset, the crossing is a four-phase
        handshake, and compute-side configuration lives in ``clk``-domain
        registers.
-     - Bench runs of each reset alone in mid-traffic, with an access in the
-       first cycle after each reset ends
+     - Bench runs ``test=resets`` (each reset alone in mid-traffic, a link
+       beat and an APB access in the first cycle after each release)
    * - R10
      - medium
      - With synchronous reset only, flops behind a closed clock gate kept their
@@ -125,8 +131,8 @@ requirements.
      - A row plays until every tile of the row has retired the kernel's last
        bundle, and ``stall_q`` holds it until then. Loads, writes and the next
        kernel wait for that.
-     - Pipeline model (block on the last bundles); bench case blocking at the
-       end of a kernel
+     - Pipeline model (cover for a block on the last bundles); bench case
+       ``simd_stall`` (block on the last bundle)
    * - S2
      - high
      - Both rows play. Bundle k of each row writes to the other row and reads
@@ -135,7 +141,8 @@ requirements.
        the case.
      - Programming rule 3 allows a same-bundle wait only one way. The reference
        model rejects the two-way case.
-     - Pipeline model (two-way exchange deadlocks); reference model test
+     - Pipeline model, exchange configuration (deadlocks, as expected);
+       reference model unit test of the two-way exchange
    * - S3
      - high
      - A row's next kernel write sits at the head of the inbound link behind
@@ -143,8 +150,8 @@ requirements.
        for the kernel, the kernel waits for the data, and the link backs up.
      - Programming rule 4: data that a running kernel needs precede the row's
        next command on the link. The reference model rejects the other order.
-     - Bench case sending loads and column data during a running kernel;
-       reference model test
+     - Bench case ``simd_stall`` (loads and column data sent while a kernel
+       plays); reference model unit test of the other order
    * - S4
      - medium
      - PE0 passes words to PE1 with non-blocking writes while PE1 blocks on its
@@ -153,7 +160,7 @@ requirements.
      - The specification states that the PEs of a group slip during a stall,
        and programming rule 2 asks for blocking accesses at both ends of a
        transfer inside a group. The reference model rejects the other case.
-     - Reference model test
+     - Reference model unit test of a non-blocking transfer inside a group
    * - S5
      - medium
      - With the top's registers balanced to the tiles at 570 ps, a link output
@@ -163,3 +170,23 @@ requirements.
        at most 490 ps, within the 100 ps cluster skew.
      - Clock plan in the specification; sign-off timing of the cluster's
        outputs
+   * - M1
+     - medium
+     - Two threads of one PE write result words. The first is in E when the
+       second is selected, and the second's readiness saw an empty boundary
+       register and ``col_out_full`` low, so the issued bundle blocked in E,
+       against the rule that an issued MIMD bundle never blocks.
+     - A result write is ready only when no bundle of any thread that writes
+       ``COL`` is in D or E, the boundary register is empty and
+       ``col_out_full`` is low.
+     - Mailbox model (the ``result_guard`` switch shows the fault); bench case
+       ``model_cases`` (two threads writing result words back to back)
+   * - M2
+     - low
+     - The specification put the slip between tiles of a group at three
+       bundles. An unblocked tile drains E, D and its three intake entries
+       while the stream is held, five in all.
+     - The bound is stated as five bundles, and the reference model's
+       schedules allow it.
+     - Pipeline model (trace in its notes); bench case ``model_cases``
+       (column 0 running ahead of its row)

@@ -426,6 +426,54 @@ def build_simd_group():
     return link
 
 
+# counterexamples of the mailbox and pipeline models
+
+@case("model_cases")
+def build_model_cases():
+    rng = random.Random(6)
+    link = Link()
+
+    # two threads write result words on consecutive cycles: the second must
+    # not issue while the first is in D or E or in the boundary register
+    link.kbuf_load(0, 0x1, 0, program([
+        "or! col, r0, #0x5a5",
+        "halt",
+        "or! col, r0, #0x5a5",
+        "halt",
+    ]))
+    link.col_result(0, 1, 0x40)
+    link.thread_start(0, 0x1, 0, 0)
+    link.thread_start(0, 0x1, 1, 2)
+    link.fence()
+    link.col_read(0, 0x40, 2)
+    link.fence()
+
+    # column words reach column 0 first and the other columns later, so
+    # column 0's tile runs ahead of its row by as much as the stall allows
+    kernel = [kernel_word(asm("add! r1, r1, col | mac! r2, col, scl"), rng.getrandbits(16)),
+              kernel_word(asm("xor r3, r3, scl"), rng.getrandbits(32)),
+              kernel_word(asm("add r4, r4, #1"))]
+    collect = [kernel_word(asm("add! col, r1, r3")), kernel_word(asm("add! col, r2, r4"))]
+    link.ksram_write(0, 0x10, kernel + collect)
+    link.index_write(0, 4, 0x10, len(kernel), 3)
+    link.index_write(0, 5, 0x10 + len(kernel), len(collect), 1)
+    data = [rng.getrandbits(32) | rng.getrandbits(32) << 32 for _ in range(3)]
+    link.col_write(0xF, 0x60, data)
+    for column in range(4):
+        link.col_result(column, 1, 0x50)
+    link.col_stream(0x1, 1, 0, 0x60, 3)
+    link.kernel_run(1, 4, 0)
+    link.col_stream(0x2, 1, 0, 0x60, 3)
+    link.col_stream(0x4, 1, 0, 0x60, 3)
+    link.col_stream(0x8, 1, 0, 0x60, 3)
+    link.kernel_run(1, 5, 0)
+    link.fence()
+    for column in range(4):
+        link.col_read(column, 0x50, 2)
+    link.fence()
+    return link
+
+
 # loading and collection
 
 @case("loading")
