@@ -183,6 +183,7 @@ module pec_cluster
     .result_addr(result_addr),
     .result_pending(result_pending),
     .tile_busy_threads(tile_busy_threads),
+    .tile_busy_simd(tile_busy_simd),
     .tile_col_out_valid(tile_col_out_valid),
     .threads_running(threads_running),
     .command_done(command_done),

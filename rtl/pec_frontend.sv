@@ -49,6 +49,7 @@ module pec_frontend
 
   // tiles
   input  logic [7:0]                  tile_busy_threads,
+  input  logic [7:0]                  tile_busy_simd,
   input  logic [7:0]                  tile_col_out_valid,
   output logic [7:0]                  threads_running,
 
@@ -106,6 +107,7 @@ module pec_frontend
   logic                   read_return_q;
   logic                   lock_q;
   logic [7:0]             threads_q;
+  logic [7:0]             running_q;
   logic                   command_done_q;
   logic                   kernel_done_q;
   logic                   unknown_q;
@@ -213,7 +215,7 @@ module pec_frontend
                       && 32'(thread_q) < NUM_THREADS;
 
   assign column_onehot = 4'b0001 << column_q;
-  assign status_word = {stream_active, row_playing, threads_q};
+  assign status_word = {stream_active, row_playing, running_q};
 
   assign known_cmd = head[125:122] >= CMD_KSRAM_WRITE && head[125:122] <= CMD_FENCE;
 
@@ -480,6 +482,7 @@ module pec_frontend
       read_return_q <= 1'b0;
       lock_q <= 1'b0;
       threads_q <= '0;
+      running_q <= '0;
       command_done_q <= 1'b0;
       kernel_done_q <= 1'b0;
       unknown_q <= 1'b0;
@@ -504,6 +507,9 @@ module pec_frontend
         lock_q <= 1'b0;
       end
       threads_q <= tile_busy_threads;
+      // a tile in SIMD mode is busy with the kernel's bundles, which do not
+      // count as a running thread
+      running_q <= tile_busy_threads & ~tile_busy_simd;
       command_done_q <= finish && cmd_q != CMD_KERNEL_RUN;
       kernel_done_q <= completion_push;
       unknown_q <= state == HEADER && head_valid && !known_cmd;
@@ -572,7 +578,7 @@ module pec_frontend
   assign result_set = result_set_q;
   assign result_lanes = lanes_q;
   assign result_addr = addr_q;
-  assign threads_running = threads_q;
+  assign threads_running = running_q;
   assign command_done = command_done_q;
   assign kernel_done = kernel_done_q;
   assign unknown_command = unknown_q;
