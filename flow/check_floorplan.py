@@ -172,7 +172,8 @@ def read_item(design, section, words, where):
     if section == "COMPONENTS":
         name, master = unescape(words[0]), words[1]
         place = None
-        for group in options(words[2:], {"SOURCE", "PLACED", "FIXED", "COVER", "UNPLACED", "WEIGHT", "HALO"}, where):
+        for group in options(words[2:], {"SOURCE", "PLACED", "FIXED", "COVER", "UNPLACED", "WEIGHT", "HALO",
+                                           "REGION"}, where):
             if group[0] in {"PLACED", "FIXED", "COVER"}:
                 place = (int(group[2]), int(group[3]), group[5])
         design["components"][name] = {"master": master, "place": place}
