@@ -76,6 +76,11 @@ module pec_apb (
   logic [31:0] cmdcnt_q;
   logic        err_q;
   logic        write_err;
+  logic [1:0]  completed;
+  logic [15:0] cmdcnt_low_next;
+  logic        cmdcnt_carry;
+  logic        cmdcnt_full_q;
+  logic        cmdcnt_near_q;
 
   // either reset clears both halves of the crossing
   assign crossing_pclk_rst_n = presetn_pclk_n && rst_pclk_n;
@@ -223,13 +228,34 @@ module pec_apb (
     end
   end
 
-  // a new unknown command wins over a clear on the same edge
+  // commands completed, up to two on one edge
+  assign completed = {1'b0, command_done} + {1'b0, kernel_done};
+
+  // the carry out of the lower half comes from flags registered with it,
+  // so the two halves of the counter add side by side
+  assign cmdcnt_low_next = cmdcnt_q[15:0] + {14'd0, completed};
+  assign cmdcnt_carry = (completed == 2'd1 && cmdcnt_full_q) || (completed == 2'd2 && cmdcnt_near_q);
+
   always_ff @(posedge clk) begin
     if (!rst_clk_n) begin
       cmdcnt_q <= '0;
+      cmdcnt_full_q <= 1'b0;
+      cmdcnt_near_q <= 1'b0;
+    end else begin
+      cmdcnt_q[15:0] <= cmdcnt_low_next;
+      if (cmdcnt_carry) begin
+        cmdcnt_q[31:16] <= cmdcnt_q[31:16] + 16'd1;
+      end
+      cmdcnt_full_q <= cmdcnt_low_next == 16'hffff;
+      cmdcnt_near_q <= cmdcnt_low_next[15:1] == 15'h7fff;
+    end
+  end
+
+  // a new unknown command wins over a clear on the same edge
+  always_ff @(posedge clk) begin
+    if (!rst_clk_n) begin
       err_q <= 1'b0;
     end else begin
-      cmdcnt_q <= cmdcnt_q + {31'd0, command_done} + {31'd0, kernel_done};
       err_q <= (err_q && !(write_err && wdata_q[0])) || unknown_command;
     end
   end

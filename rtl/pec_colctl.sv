@@ -42,6 +42,8 @@ module pec_colctl
   logic [1:0]             lanes_q;
   logic [THREAD_BITS-1:0] thread_q;
   logic                   read_q;
+  logic                   active_q;
+  logic [15:0]            left_next;
 
   logic [1:0][2:0]        fifo_credit_q;
   logic [1:0][NT-1:1]     word_credit_q;
@@ -133,6 +135,15 @@ module pec_colctl
   assign read_data = sram_rdata;
 
   // stream engine
+  always_comb begin
+    left_next = left_q;
+    if (stream_start) begin
+      left_next = stream_count;
+    end else if (issue_read) begin
+      left_next = left_q - 16'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left_q <= '0;
@@ -140,15 +151,18 @@ module pec_colctl
       lanes_q <= '0;
       thread_q <= '0;
       read_q <= 1'b0;
+      active_q <= 1'b0;
     end else begin
+      left_q <= left_next;
       read_q <= issue_read;
+      // a row left to read keeps the stream active through its delivery,
+      // whether or not it is read on this edge
+      active_q <= (stream_start && stream_count != 16'd0) || left_q != 16'd0 || (read_q && lanes_q != 2'b00);
       if (stream_start) begin
-        left_q <= stream_count;
         stream_addr_q <= stream_addr;
         lanes_q <= stream_lanes;
         thread_q <= stream_thread;
       end else if (issue_read) begin
-        left_q <= left_q - 16'd1;
         stream_addr_q <= stream_addr_q + 8'd1;
       end
     end
@@ -202,7 +216,9 @@ module pec_colctl
     end
   end
 
-  assign stream_active = left_q != 16'd0 || read_q || col_in_valid != 2'b00;
+  // active until the last row has been delivered, kept in a register
+  // because the front end's response path reads it
+  assign stream_active = active_q;
 
   // result buffers, one word for each tile
   for (genvar lane = 0; lane < 2; lane++) begin : g_result

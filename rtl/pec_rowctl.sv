@@ -58,6 +58,7 @@ module pec_rowctl
   logic [2:0]   flight;
   logic         busy_q;
   logic [31:0]  cycles_q;
+  logic         cycles_full_q;
 
   logic [7:0]   start_q;
   logic [7:0]   last_q;
@@ -230,6 +231,23 @@ module pec_rowctl
   // is registered once more here, so a beat counts as in flight until four
   // edges after it entered the source register, of which the first two
   // only advance when the row is not stalled
+  // played cycles: every cycle in which the sram output holds a bundle of
+  // the kernel, stalled cycles included
+  // the carry out of the lower half comes from a flag registered with it,
+  // so the two halves of the counter add side by side
+  always_ff @(posedge clk) begin
+    if (!rst_n || go) begin
+      cycles_q <= '0;
+      cycles_full_q <= 1'b0;
+    end else if (read_valid_q) begin
+      cycles_q[15:0] <= cycles_q[15:0] + 16'd1;
+      if (cycles_full_q) begin
+        cycles_q[31:16] <= cycles_q[31:16] + 16'd1;
+      end
+      cycles_full_q <= cycles_q[15:0] == 16'hfffe;
+    end
+  end
+
   assign quiet = (flight == 3'd0) && !busy_q;
   assign drained = (phase == DRAIN) && quiet;
   assign playing_next = go || (playing_q && !drained);
@@ -240,7 +258,6 @@ module pec_rowctl
       playing_q <= 1'b0;
       flight <= 3'd0;
       busy_q <= 1'b0;
-      cycles_q <= '0;
     end else begin
       playing_q <= playing_next;
       busy_q <= |tile_busy_simd;
@@ -270,13 +287,6 @@ module pec_rowctl
         flight <= flight - 3'd1;
       end
 
-      // played cycles: every cycle in which the sram output holds a
-      // bundle of the kernel, stalled cycles included
-      if (go) begin
-        cycles_q <= '0;
-      end else if (read_valid_q) begin
-        cycles_q <= cycles_q + 32'd1;
-      end
     end
   end
 
