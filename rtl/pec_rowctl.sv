@@ -227,14 +227,10 @@ module pec_rowctl
     end
   end
 
-  // the tiles' busy_simd follows their port register by up to one edge and
-  // is registered once more here, so a beat counts as in flight until four
-  // edges after it entered the source register, of which the first two
-  // only advance when the row is not stalled
   // played cycles: every cycle in which the sram output holds a bundle of
-  // the kernel, stalled cycles included
-  // the carry out of the lower half comes from a flag registered with it,
-  // so the two halves of the counter add side by side
+  // the kernel, stalled cycles included; the upper half takes its carry
+  // from a flag registered beside the lower half, so the halves add side by
+  // side
   always_ff @(posedge clk) begin
     if (!rst_n || go) begin
       cycles_q <= '0;
@@ -248,6 +244,10 @@ module pec_rowctl
     end
   end
 
+  // the tiles' busy_simd follows their port register by up to one edge and
+  // is registered once more here, so a beat counts as in flight until four
+  // edges after it entered the source register, of which the first two
+  // only advance when the row is not stalled
   assign quiet = (flight == 3'd0) && !busy_q;
   assign drained = (phase == DRAIN) && quiet;
   assign playing_next = go || (playing_q && !drained);
@@ -286,7 +286,6 @@ module pec_rowctl
       end else if (flight != 3'd0) begin
         flight <= flight - 3'd1;
       end
-
     end
   end
 
