@@ -36,8 +36,9 @@ Port                      Dir    Width Clock   Use
 
 Both links move a beat on a ``clk`` edge at which valid and ready are both
 high. A sender keeps valid and data steady until the beat is taken, and
-raises valid without waiting for ready. The cluster drives ``net_in_ready``
-from a register and ``net_out_valid`` and ``net_out_data`` from registers.
+raises valid without waiting for ready. The cluster drives ``net_out_data`` from a register, and ``net_in_ready``
+and ``net_out_valid`` from registers gated by the synchronized compute
+reset, so both fall as soon as ``rst_n`` asserts.
 
 Scan chains 0 to 111 are the tiles' (chain ``14 * (4 * r + c) + k`` is chain
 ``k`` of ``u_tile_r<r>c<c>``), and chains 112 to 123 are the top's own.
@@ -103,7 +104,14 @@ Code   Command          Payload                       Action
 ====== ================ ============================= ========================================================
 
 Addresses wrap modulo 256. A ``count`` of zero moves no payload and has no
-effect, but ``COL_READ`` still responds. Any other command code sets bit 0 of
+effect, but ``COL_READ`` still responds. A ``KERNEL_RUN`` also waits until the
+completion of an earlier run on its rows has been queued. ``FENCE`` waits as
+well for every pending kernel completion to be queued and for load and
+thread-start beats in flight to reach the tiles. ``STATUS`` waits for load
+and thread-start beats ahead of it to reach the tiles, but not for a playing
+kernel. ``COL_RESULT`` applies at once, so a result word still waiting in the
+column controller goes to the new area. ``COL_WRITE`` and ``COL_READ`` never
+wait for streams. Any other command code sets bit 0 of
 ``ERR``, and its header is dropped with no response.
 
 Responses
@@ -119,7 +127,10 @@ before or after the responses of later commands, so a ``FENCE`` orders them.
 Response         Contents
 ================ ===========================================================
 ``KERNEL_RUN``   [31:0] cycles that row 0 played, [63:32] cycles that row 1
-                 played, 0 for a row not named
+                 played, 0 for a row not named; a row's played cycles count
+                 every cycle in which its kernel SRAM output holds a bundle of
+                 the kernel, stalled cycles included, so without stalls they
+                 equal length x repeat
 ``COL_READ``     ``count`` in [111:96]; each following beat holds a row in
                  [63:0] and zero in [127:64]
 ``STATUS``       [7:0] a bit for each tile with a thread whose running
@@ -159,6 +170,12 @@ Addr   Name        Access Domain  Contents
 ====== =========== ====== ======= =========================================================
 
 A write to a read-only register is ignored and completes without error.
+An address in the index range that is not word-aligned is unmapped.
+``CMDCNT`` counts each known command once: a ``KERNEL_RUN`` when its
+completion is queued, a ``COL_READ``, ``STATUS`` or ``FENCE`` when its last
+beat is queued, any other command when its last action is issued. Unknown
+codes are not counted. When an unknown command and a write of 1 to ``ERR[0]``
+fall on one edge, the bit stays set.
 
 Requests that meet
 ------------------
