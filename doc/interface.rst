@@ -133,10 +133,10 @@ Response         Contents
                  equal length x repeat
 ``COL_READ``     ``count`` in [111:96]; each following beat holds a row in
                  [63:0] and zero in [127:64]
-``STATUS``       [7:0] a bit for each tile with a thread whose running
-                 flag is set (bit ``4 * r + c``; a playing kernel's bundles do
-                 not set it), [9:8] rows playing, [13:10] columns with an
-                 active stream
+``STATUS``       [7:0] a bit for each tile (bit ``4 * r + c``) that is not
+                 in SIMD mode and has a thread whose running flag is set or a
+                 MIMD bundle in its pipeline, [9:8] rows playing, [13:10]
+                 columns with an active stream
 ``FENCE``        header only
 ================ ===========================================================
 
