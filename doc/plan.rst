@@ -526,6 +526,21 @@ Network links, on the south edge                          500 ps in, 550 ps
 APB, on the west edge                                     2.25 ns each way
 ========================================================= ===================
 
+Every input of both levels is driven by a ``BUFx4_ASAP7_75t_L``, clocks
+included, and every output drives 5 fF at the cluster and 3 fF at the tile.
+The tile's constraints turn its budgets into port delays of
+1,250 - 40 - 1.05 x budget.
+
+======================================================== ========== =========
+Tile ports                                               Budget     Delay
+======================================================== ========== =========
+``stall_req``, ``mb_*_full``, ``mb_*_out_*`` (outputs)   100 ps     1,105 ps
+``busy_*``, ``col_credit_*``, ``col_out_*`` (outputs)    250 ps     947.5 ps
+``mb_*_in_*`` (inputs)                                   800 ps     370 ps
+``stall`` (input)                                        450 ps     737.5 ps
+Other inputs                                             650 ps     527.5 ps
+======================================================== ========== =========
+
 The two cross-tile paths are checked with derate, uncertainty, OCV and the
 spread of clock arrivals counted. The issue loop takes
 (160 + 800) x 1.05 + 40 + 42 + 30 = 1,120 ps, and the stall's second cycle
