@@ -16,3 +16,8 @@ check-floorplan-fails:
 	  echo "the check passed a pin on the wrong edge"; exit 1; \
 	fi
 	grep -x "FAIL pin mb_n_in_valid is on the south edge, planned north" build/tile_pd/wrong_edge.txt
+
+# the cluster's supply feed points, where the chip's bumps land on the routed M9 straps
+.PHONY: bumps-cluster
+bumps-cluster: $(CLUSTER_BUILD)/6_final.def
+	python3 scripts/bump_sources.py --def $< --out signoff/pec_cluster_bumps.toml

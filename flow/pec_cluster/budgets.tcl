@@ -25,15 +25,24 @@ foreach net [lsort -unique $gated_clocks] {
 
 set sram_addresses [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "lib_pin_name =~ addr_in*"]
 
+# Each pin's check is read from the ideal clocks of the first reading of the constraints. Once the
+# tree is built the bounds count from the launching register's own clock pin, so they still limit
+# the time after the clock edge.
 set period [get_property [get_clocks clk] period]
-set limits {}
-foreach pin [concat $stall_pins $repeater_enables $sram_addresses] {
-  set path [find_timing_paths -from $stall_registers -to $pin -path_delay max]
-  if {$path ne ""} {
-    lappend limits $pin [expr {350 + $period - [get_property $path required]}]
+if {![info exists budget_limits]} {
+  set budget_limits {}
+  foreach pin [concat $stall_pins $repeater_enables $sram_addresses] {
+    set path [find_timing_paths -from $stall_registers -to $pin -path_delay max]
+    if {$path ne ""} {
+      lappend budget_limits $pin [expr {350 + $period - [get_property $path required]}]
+    }
   }
 }
-foreach {pin limit} $limits {
-  set_max_delay $limit -from $stall_registers -to $pin
+set budget_latency {}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set budget_latency -ignore_clock_latency
 }
-utl::report "stall budget: [llength $stall_registers] registers to [expr {[llength $limits] / 2}] pins"
+foreach {pin limit} $budget_limits {
+  set_max_delay $limit {*}$budget_latency -from $stall_registers -to $pin
+}
+utl::report "stall budget: [llength $stall_registers] registers to [expr {[llength $budget_limits] / 2}] pins"

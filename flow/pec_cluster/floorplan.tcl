@@ -226,7 +226,44 @@ proc registers_behind {pins} {
   return [lsort -unique $cells]
 }
 
-# repeaters beside each tile's broadcast pins: row 0 above the column memories, row 1 in the central channel
+# the registers behind the pins and the inverters and buffers between them and the pins
+proc drivers_behind {pins} {
+  set cells [registers_behind $pins]
+  foreach object $pins {
+    set term [$::block findITerm [get_full_name $object]]
+    if {$term eq "NULL"} {
+      set term [$::block findBTerm [get_full_name $object]]
+    }
+    set net [$term getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+        break
+      }
+      set inputs [lsearch -all -inline -exact [lmap iterm [$driver getITerms] {$iterm isInputSignal}] 1]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      lappend cells $driver
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Repeaters beside each tile's broadcast pins: row 0 above the column memories, row 1 in the central
+# channel. Each fence takes only the half of its band next to the tile, because the placer keeps
+# every other cell out of a fence, and the cells that serve the tile's other south pins (column,
+# scan and mailbox nets) need the rest of the band.
 set band_y(0) [list [expr {$memory_y + $memory_height + $halo}] [expr {$tile_y(0) - $halo}]]
 set band_y(1) [list [expr {$tile_y(0) + $tile_height + $halo}] [expr {$tile_y(1) - $halo}]]
 foreach name [blocks_of pec_tile] {
@@ -242,8 +279,9 @@ foreach name [blocks_of pec_tile] {
   }
   set x1 [expr {max($tile_x($c), $tile_x($c) + $low - 2)}]
   set x2 [expr {min($tile_x($c) + $tile_width, $tile_x($c) + $high + 2)}]
-  fence repeater_r${r}c${c} [list [list $x1 {*}[lindex $band_y($r) 0] $x2 [lindex $band_y($r) 1]]] \
-    [registers_behind [get_pins $name/bc_*]]
+  lassign $band_y($r) y1 y2
+  set y1 [down [expr {($y1 + $y2) / 2}] 0.27]
+  fence repeater_r${r}c${c} [list [list $x1 $y1 $x2 $y2]] [drivers_behind [get_pins $name/bc_*]]
 }
 
 # stall_q for each row where the middle column channel meets that row's repeaters: row 1's at
@@ -261,7 +299,78 @@ foreach r {0 1} {
 
 # link output registers along the south edge, between the middle column memories
 fence link [list [list $front_west $edge $front_east [expr {$edge + 16 * 0.27}]]] \
-  [registers_behind [get_ports {net_out_valid net_out_data* net_in_ready}]]
+  [drivers_behind [get_ports {net_out_valid net_out_data* net_in_ready}]]
+
+# Tie cells for the tied edges of the tiles
+# Inputs from a missing neighbour are tied off at the cluster's edge. Row 1's north pins and column
+# 3's east pins face a margin without rows, where a tie cell for each pin would stand in the nearest
+# channel and run a wire of its own along the margin, 41 to an edge. Instead a tie cell and a buffer
+# drive each run of eight pins along an edge, which keeps the slew at the far pins within their limit
+# over the 75 um from the nearest row, and dont_touch keeps later repairs from splitting the nets.
+set groups {}
+foreach name [blocks_of pec_tile] {
+  set tile [$block findInst $name]
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set tie ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$other getInst] getMaster] getName] -> level]} {
+        set tie $level
+      }
+    }
+    if {$tie eq ""} {
+      continue
+    }
+    set box [[$iterm getMTerm] getBBox]
+    if {[$box yMin] == 0} {
+      set side south
+      set along [$box xMin]
+    } elseif {[$box yMax] == [$tile_master getHeight]} {
+      set side north
+      set along [$box xMin]
+    } elseif {[$box xMin] == 0} {
+      set side west
+      set along [$box yMin]
+    } else {
+      set side east
+      set along [$box yMin]
+    }
+    dict lappend groups "$name $side $tie" [list $along $iterm]
+  }
+}
+set ties 0
+dict for {key entries} $groups {
+  lassign $key name side level
+  set entries [lsort -integer -index 0 $entries]
+  for {set first 0} {$first < [llength $entries]} {incr first 8} {
+    set tie_name tie_${name}_${side}_[string tolower $level]_[expr {$first / 8}]
+    set tie [odb::dbInst_create $block [$db findMaster TIE${level}x1_ASAP7_75t_L] ${tie_name}_cell]
+    set constant [odb::dbNet_create $block ${tie_name}_constant]
+    [$tie findITerm [expr {$level eq "LO" ? "L" : "H"}]] connect $constant
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${tie_name}_buffer]
+    set net [odb::dbNet_create $block $tie_name]
+    [$buffer findITerm A] connect $constant
+    [$buffer findITerm Y] connect $net
+    foreach entry [lrange $entries $first [expr {$first + 7}]] {
+      set iterm [lindex $entry 1]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
+        odb::dbNet_destroy $old
+      }
+    }
+    foreach object [list $tie $buffer $constant $net] {
+      $object setDoNotTouch 1
+    }
+    incr ties
+  }
+}
+utl::report "$ties tie cells for the tied edges of the tiles"
 
 # apb slave in the south-west corner
 set apb_cells {}
