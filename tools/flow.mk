@@ -15,11 +15,12 @@ TILE_FLOW = $(CURDIR)/flow/pec_tile
 TILE_PLACED ?= build/pec_tile/pec_tile_placed.def
 
 # the netlist is copied in as the flow's synthesis result, and -o keeps the flow from running yosys
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK) \
+tile_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TILE_FLOW)/$(1) WORK_HOME=$(TILE_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TILE_THREADS) \
 	TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
 	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+TILE_ORFS = $(call tile_orfs,config.mk)
 
 # each stage database that is older than its own scripts is removed, so the flow restarts there
 TILE_STAGES = \
@@ -65,3 +66,62 @@ report-tile:
 picture-tile:
 	QT_QPA_PLATFORM=offscreen TILE_PLACED=$(TILE_PLACED) TILE_PICTURE=$(TILE_WORK)/pec_tile_placed.png \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -exit -gui $(TILE_FLOW)/picture.tcl
+
+# the stages from the clock tree on read settings of their own beside the placement's
+TILE_LATE = $(call tile_orfs,config_route.mk)
+TILE_VIEWS ?= build/pec_cluster/tile_views
+TILE_SIGNOFF ?= build/signoff/pec_tile
+TILE_ROUTED_PICTURE ?= $(TILE_WORK)/pec_tile_routed.png
+
+# a stage's database is removed, and the flow restarts there, when the checksums of its own inputs
+# differ from those it was built with; a failed stage leaves the new sums behind, so it is redone
+tile_inputs = sha1sum $(2) > $(TILE_RESULTS)/$(1).sums.new; \
+	if ! cmp -s $(TILE_RESULTS)/$(1).sums.new $(TILE_RESULTS)/$(1).sums; then \
+	  echo "inputs of $(1) changed: it is redone"; rm -f $(3); fi
+tile_built = mv $(TILE_RESULTS)/$(1).sums.new $(TILE_RESULTS)/$(1).sums
+
+TILE_CTS_INPUTS = $(TILE_FLOW)/config_route.mk $(TILE_FLOW)/cts.mk $(TILE_FLOW)/clock_tree.tcl $(TILE_FLOW)/clock_repair.tcl
+TILE_ROUTE_INPUTS = $(TILE_FLOW)/route.mk $(TILE_FLOW)/global_route.tcl
+TILE_FINISH_INPUTS = $(TILE_FLOW)/report_route.tcl
+TILE_VIEW_INPUTS = $(TILE_FLOW)/views.tcl $(TILE_SDC) $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef
+TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS)/,pec_tile.lef pec_tile_slow.lib pec_tile_typical.lib pec_tile_fast.lib)
+
+.PHONY: cts-tile route-tile gds-tile views-tile signoff-tile picture-route-tile
+
+cts-tile: place-tile
+	@$(call tile_inputs,4_1_cts,$(TILE_CTS_INPUTS),$(TILE_RESULTS)/4_1_cts.odb)
+	$(TILE_LATE) cts
+	@$(call tile_built,4_1_cts)
+
+route-tile: cts-tile
+	@$(call tile_inputs,5_1_grt,$(TILE_ROUTE_INPUTS),$(TILE_RESULTS)/5_1_grt.odb)
+	$(TILE_LATE) route
+	@$(call tile_built,5_1_grt)
+
+# the flow's own finish merges the GDS on every call, so the merge is called only for a new DEF
+gds-tile: route-tile
+	@$(call tile_inputs,6_report,$(TILE_FINISH_INPUTS),$(TILE_LOGS)/6_report.log)
+	$(TILE_LATE) $(TILE_LOGS)/6_report.log $(TILE_RESULTS)/6_final.sdc
+	@$(call tile_built,6_report)
+	@$(call tile_inputs,6_final_gds,$(TILE_RESULTS)/6_final.def,$(TILE_RESULTS)/6_final.gds)
+	@test -f $(TILE_RESULTS)/6_final.gds || $(TILE_LATE) do-gds
+	@$(call tile_built,6_final_gds)
+
+# one laypnr session a corner, each from constraints without drivers
+views-tile: gds-tile
+	@$(call tile_inputs,7_views,$(TILE_VIEW_INPUTS),$(TILE_VIEW_FILES))
+	@if ! ls $(TILE_VIEW_FILES) > /dev/null 2>&1; then \
+	  for corner in SS TT FF; do \
+	    $(TILE_LATE) run RUN_SCRIPT=$(TILE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	      VIEW_CORNER=$$corner TILE_VIEWS=$(abspath $(TILE_VIEWS)) || exit 1; \
+	  done; \
+	fi
+	@for view in $(TILE_VIEW_FILES); do test -s $$view || { echo "$$view was not written"; exit 1; }; done
+	@$(call tile_built,7_views)
+
+signoff-tile: gds-tile
+	signoff run signoff/pec_tile.toml --out $(TILE_SIGNOFF)
+
+picture-route-tile: gds-tile
+	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_RESULTS)/6_final.def TILE_PICTURE=$(TILE_ROUTED_PICTURE) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -exit -gui $(TILE_FLOW)/picture_route.tcl
