@@ -3,9 +3,11 @@ Tile layout
 
 ``pec_tile`` is hardened once and placed eight times in the cluster, so its
 outline, pins and grid are fixed by the cluster floorplan and its own data
-flow. The flow runs OpenROAD-flow-scripts from the synthesized netlist through
-detailed placement, with the settings in ``flow/pec_tile/config.mk`` and the
-floorplan, pin, grid, scan and placement steps as Tcl hooks beside it. Timing
+flow. The flow runs OpenROAD-flow-scripts from the synthesized netlist to the
+GDS and the tile's views, with the settings in ``flow/pec_tile/config.mk``
+through placement, those of the later stages in ``cts.mk`` and ``route.mk``,
+and the floorplan, pin, grid, scan, placement, clock tree and routing steps as
+Tcl hooks beside them. Timing
 is at the slow corner (SS, 0.63 V, 100 C) with the functional constraints,
 their 40 ps setup uncertainty and 5% derates, and the fast corner is loaded
 for hold. The tools that run each step are listed in ``tools/README.rst``.
@@ -130,6 +132,84 @@ gates gather against the operand registers that its read ports feed, with the
 read multiplexers among them. A fence that holds the flops apart from that
 logic made routing far worse (see the run record on the register file).
 
+Clock tree
+----------
+
+The tree is built on the placed tile from ``clk`` at the centre of the south
+edge, with LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``) and the clock
+gates of ``pec_clkgate`` as its inner nodes. Clock wires are estimated on M5,
+whose resistance is 19 ohm/um against the 51 ohm/um that the platform assumes
+for clock wires, so that the tree is balanced for the layer it is routed on.
+The tree has 346 buffers, four to six levels deep.
+
+================================== =========== ==============
+Figure                             Target      Routed tile
+================================== =========== ==============
+Mean insertion at the registers    250 ps      182 ps
+Skew between registers             40 ps       17 ps
+Port registers off the mean        62.5 ps     9 ps
+Clock slew at the registers (TT)   60 ps       30 ps
+================================== =========== ==============
+
+Figures are at the slow corner unless marked. The mean insertion is 133 ps at
+the typical corner and 105 ps at the fast one.
+
+A clock gate sits ahead of its registers in the tree, so its clock pin sees
+the edge 75 to 90 ps before them. The enable paths lose that much, and the
+skew that the timer reports between registers and clock gates is of that
+size. It is not skew between registers.
+
+The port budgets count from the mean clock arrival at the registers, which
+exists only once the tree is built. The constraints are therefore read again
+right after the tree, with ``clock_tree_built`` set, so that every port delay
+refers to the register whose arrival is nearest the mean. Setup is then
+repaired at the slow corner and hold at the slow and fast corners, each with a
+margin of 10 ps. The hold margin covers the difference between the tile timed
+alone and the tile timed flat inside the cluster (4 to 6 ps). The port buffers
+are kept out of the repair, which would otherwise take out those that cost
+time, since sign-off asks for a buffer at every port.
+
+Hold repair adds about 3,350 buffers (255 um2), nearly all of them on the scan
+links, where one flop's output drives the next flop's scan input with no
+logic between. The finished tile so fills 66.1% of its core with cells
+(66.6% with taps), against the 62% that the floorplan allowance was sized
+for.
+
+Routing
+-------
+
+Signals route on M2 to M6 and nothing goes above M6. Global routing must end
+without overflow. Its first pass is about 1,000 tracks over, which two to
+four more rounds clear. Setup and hold are then repaired again on the global
+routes. Two repairs follow before detailed routing:
+
+* Hold repair leaves alone a scan input behind a port register, because a
+  buffer there loads the register's output, whose 100 ps budget the estimate
+  holds more tightly than sign-off. Each scan input under the hold margin
+  gets a buffer of its own (13 in the last run).
+* ``scan_en`` is held constant in both modes, so repair does not look at the
+  slew of its tree, while sign-off holds those pins to the slew limit too. The
+  tree is repaired with the enable left free, after the last timing repair.
+
+Detailed routing ends with no violation. Filler and decap cells fill every
+row, and the final report extracts the wires, times the tile at both corners
+with the constraints read again, and lists slew and load violations with
+``scan_en`` free, insertion and skew, and the cells by threshold voltage.
+
+Views and GDS
+-------------
+
+The GDS is streamed from the final DEF with the platform's layer map, pins on
+datatype 251 and their labels on datatype 2. The cluster takes the tile as an
+abstract LEF, whose layers up to M6 are blocked apart from the pins, and as
+Liberty timing models at SS, TT and FF, written from the routed tile and its
+extracted wires. Each model is written in a session that holds only its own
+corner, since with several corners loaded every model takes the slow
+clock-to-output. The constraints are read without their ``set_driving_cell``
+lines, because a driver on the clock port would count into every arc of the
+model. The views are written to ``build/pec_cluster/tile_views``, where the
+cluster's layout and sign-off read them.
+
 Checks
 ------
 
@@ -168,8 +248,16 @@ Target                       Result
                              utilization and global-route congestion of the placed tile
 ``make picture-tile``        ``build/pec_tile/pec_tile_placed.png``
 ``make check-floorplan``     the floorplan and scan check on the placed DEF
+``make cts-tile``            clock tree and the repair after it
+``make route-tile``          global and detailed routing, fill
+``make gds-tile``            final report, ``6_final.def`` and ``6_final.gds`` in the results
+``make views-tile``          the abstract LEF and the SS, TT and FF Liberty models
+``make picture-route-tile``  ``build/pec_tile/pec_tile_routed.png``
+``make signoff-tile``        the sign-off run of the tile, in ``build/signoff/pec_tile``
 ============================ ==============================================================
 
-Each stage keeps its database under ``build/pec_tile/results``. A stage whose
-own scripts are newer than its database is run again, and the stages after it
-follow.
+Each stage keeps its database under ``build/pec_tile/results``. Through
+placement, a stage whose own scripts are newer than its database is run again,
+and the stages after it follow. From the clock tree on, a stage is run again
+when the content of its own settings or scripts differs from that it was built
+with, and the views when the final database or the constraints differ.

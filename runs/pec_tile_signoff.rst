@@ -1,0 +1,68 @@
+Tile sign-off on the routed layout
+==================================
+
+This is the whole sign-off run on the tile as the flow now builds it, with
+the fixes of the routing and scan-hold records, and the first with
+``--record``. The netlist is the one that ``make synth-tile`` made from the
+RTL of commit c9c0d1d, and the layout was built by ``make views-tile``. The
+command was::
+
+    signoff run signoff/pec_tile.toml --record --out build/tile_be/signoff
+
+It took 32 minutes on a shared machine. The verdict was::
+
+    FAIL  mutants      1 of 2 items passed, 1691 s
+            fail all: 63.333 % (at least 85), 19 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  slack        30 of 30 items passed, 337 s
+    PASS  clocks       10 of 10 items passed, 1622 s
+    PASS  drc          3 of 3 items passed, 1445 s
+    PASS  ir           2 of 2 items passed, 1917 s
+    SIGNOFF FAIL pec_tile (not signed off): 25 passed; failed: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every layout, deck, timing and equivalence check passed. The one failure
+belongs to the testbench, whose mutants survive in the operand select, the
+kernel-buffer load, the thread grant and the register-file read select, and
+it is listed in the pending file. The record check wrote the first row of the
+tile to ``runs/signoff.csv``.
+
+Results
+-------
+
+=================================== ==================== ==================
+Figure                              Result               Limit or plan
+=================================== ==================== ==================
+Setup at SS (worst, output port)    +31.3 ps             0
+Setup at SS, inside the tile        +64.7 ps             0
+Hold at FF (scan link)              +9.0 ps              0
+Hold at SS and TT                   +28.8 ps, +16.5 ps   0
+Mean clock insertion, SS            182 ps               250 ps (plan)
+Mean clock insertion, TT and FF     133 ps, 105 ps
+Skew between registers              17 ps                40 ps (plan)
+Port registers off the mean         8.8 ps               62.5 ps
+Clock slew at the registers, TT     29.6 ps              60 ps
+Cells, without fill and taps        21,496               24,000 (plan)
+Cell area                           3,583 um2            3,000 um2 (plan)
+Utilization, cells and taps         66.6%                62% (plan)
+Wire length, M2 to M6               132,076 um
+Router and deck violations          0 and 0
+Power (workload, TT)                3.09 mW
+Static drop, VDD and VSS            0.084% and 0.090%    1%
+=================================== ==================== ==================
+
+The worst setup is a mailbox fill register to its west or north pin (100 ps
+budget from the mean clock arrival), the worst setup inside the tile is
+``col_out_full`` to the D-stage bundle register, and the worst hold at FF is
+the scan link ``u_regfile.g_word[8].value[31]`` to
+``u_regfile.g_word[9].value[30]``. SLVT cells are 5.4% of the cells. The
+deck's 24,913 markers lie in the eleven rules that stock ASAP7 blocks break
+too, which sign-off does not judge.
+
+Not run
+-------
+
+Flat timing across the cluster, where hold inside a tile reads 4 to 6 ps
+worse, and the issue loop and stall paths across tiles were not run. The
+pin shapes stay on datatype 251 of the GDS. The tile's own ``lvs`` found
+every port label on its pin, but whether the cluster's wires reach those
+shapes is for the cluster's run. The deck ran on 36 of the die's 64
+windows.
