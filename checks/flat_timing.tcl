@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] flat_design.tcl]
+
+proc names {objects} {
+  lmap object $objects {get_full_name $object}
+}
+
+proc registers_only {cells} {
+  set found {}
+  foreach cell $cells {
+    if {[dict exists $::register_names [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+# the clock gate above a register, through the buffers of the tree
+proc clock_gate_of {register} {
+  set pin [get_pins -of_objects $register -filter "is_clock"]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return {}
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return $cell
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return {}
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return {}
+}
+
+set register_names {}
+foreach cell [all_registers -cells] {
+  dict set register_names [get_full_name $cell] 1
+}
+
+# stall_q: the registers behind the tiles' stall pins
+set stall_q [registers_only [get_fanin -to [get_pins u_tile_r?c?/stall] -startpoints_only -only_cells]]
+if {![llength $stall_q]} {
+  fail "no register drives the tiles' stall pins"
+}
+puts "stall_q registers: [names $stall_q]"
+
+# each group is a name and the arguments that select its paths
+set groups {}
+foreach tile $tiles {
+  lappend groups [list "stall cycle 1, $tile stall_req to stall_q" \
+    -through [get_pins $tile/stall_req] -to $stall_q]
+}
+foreach tile $tiles {
+  lappend groups [list "stall cycle 2, stall_q through $tile stall" \
+    -from $stall_q -through [get_pins $tile/stall]]
+}
+set kernel_srams [get_cells -filter "ref_name == fakeram_256x128" *]
+if {[llength $kernel_srams] != 2} {
+  fail "[llength $kernel_srams] kernel SRAMs, the row controllers have two"
+}
+foreach sram $kernel_srams {
+  lappend groups [list "stall cycle 2, stall_q to [get_full_name $sram] address" \
+    -from $stall_q -to [get_pins -of_objects $sram -filter "name =~ addr_in*"]]
+}
+foreach tile $tiles {
+  set repeaters [registers_only [get_fanin -to [get_pins $tile/bc_*] -startpoints_only -only_cells]]
+  set gates {}
+  foreach register $repeaters {
+    set gate [clock_gate_of $register]
+    if {$gate eq ""} {
+      fail "repeater register [get_full_name $register] of $tile has no clock gate"
+    }
+    dict set gates [get_full_name $gate] $gate
+  }
+  if {![dict size $gates]} {
+    fail "no repeater registers drive the bc pins of $tile"
+  }
+  set enables [get_pins -of_objects [dict values $gates] -filter "name == ENA"]
+  lappend groups [list "stall cycle 2, stall_q to the repeater gates of $tile" -from $stall_q -to $enables]
+}
+lappend groups [list "stall cycle 2, stall_q to every endpoint" -from $stall_q]
+
+# issue loop: a neighbour's flag through this tile's flag pins to its registers
+set sides {n {1 0} e {0 1} s {-1 0} w {0 -1}}
+foreach tile $tiles {
+  regexp {r(\d)c(\d)} $tile -> row column
+  dict for {side step} $sides {
+    lassign $step down across
+    set other u_tile_r[expr {$row + $down}]c[expr {$column + $across}]
+    if {$other ni $tiles} {
+      continue
+    }
+    lappend groups [list "issue loop, $other flags into $tile $side pins" \
+      -through [get_pins $tile/mb_${side}_in_full*]]
+  }
+}
+
+# setup is judged at the slow corner, hold at both
+set delays [expr {$corner eq "SS" ? {max min} : {min}}]
+set failures 0
+set table {}
+set detail [open $reports/flat_paths_$corner.txt w]
+foreach group $groups {
+  set title [lindex $group 0]
+  set selection [lrange $group 1 end]
+  set row [list $title]
+  foreach delay {max min} {
+    if {$delay ni $delays} {
+      lappend row "-"
+      continue
+    }
+    set ends [find_timing_paths {*}$selection -path_delay $delay]
+    if {![llength $ends]} {
+      puts "FAIL $title: no [expr {$delay eq "max" ? "setup" : "hold"}] path at $corner"
+      incr failures
+      lappend row "none"
+      continue
+    }
+    # a later search frees these path ends, so their figures are taken now
+    set worst [lindex $ends 0]
+    set slack [get_property $worst slack]
+    set from [get_full_name [get_property $worst startpoint]]
+    set to [get_full_name [get_property $worst endpoint]]
+    lappend row [format %.1f $slack]
+    puts $detail "$title, [expr {$delay eq "max" ? "setup" : "hold"}] at $corner"
+    sta::redirect_string_begin
+    report_checks {*}$selection -path_delay $delay -format full_clock_expanded -digits 1
+    puts $detail [sta::redirect_string_end]
+    if {$slack < 0} {
+      puts "FAIL $title: [expr {$delay eq "max" ? "setup" : "hold"}] slack [format %.1f $slack] ps at $corner, $from to $to"
+      incr failures
+    }
+  }
+  lappend table $row
+}
+close $detail
+
+set summary [open $reports/flat_timing_$corner.txt w]
+puts $summary [format "%-64s %12s %12s" "path at $corner" "setup (ps)" "hold (ps)"]
+foreach row $table {
+  puts $summary [format "%-64s %12s %12s" {*}$row]
+}
+close $summary
+puts [read [open $reports/flat_timing_$corner.txt]]
+
+if {$failures} {
+  puts "flat timing at $corner: FAIL"
+  exit 1
+}
+puts "flat timing at $corner: PASS"
