@@ -71,4 +71,5 @@ scan-shift-fails: $(SIM_CELLS) $(SCAN_TILE_NETLIST) $(SCAN_CLUSTER_NETLIST)
 	    +flops=$(call scan_flops,$(SCAN_TILE_NETLIST),$(SCAN_CLUSTER_NETLIST)) > $(SCAN_FAULT)/sim.log 2>&1; then \
 	  echo "the check passed a tile with a broken chain"; exit 1; \
 	fi
+	grep "^FAIL chain" $(SCAN_FAULT)/sim.log
 	test $$(grep -c "^FAIL chain .*never arrives" $(SCAN_FAULT)/sim.log) -eq 8
