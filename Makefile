@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/flow_cluster.mk
 include flow/flow.mk
+include checks/checks.mk
 
 STEP = scripts/ci_step.sh
 
@@ -43,3 +44,12 @@ early-tile: place-tile
 
 early-cluster: synth-cluster
 	signoff run signoff/pec_cluster.toml --early $(CLUSTER_SYNTH)/pec_cluster.v --out build/ci/early_cluster
+
+.PHONY: signoff
+
+# both levels from the committed files to GDS, the sign-off command on each,
+# then the project's own checks on their results
+signoff:
+	$(MAKE) --no-print-directory signoff-tile
+	$(MAKE) --no-print-directory signoff-cluster
+	$(MAKE) --no-print-directory checks
