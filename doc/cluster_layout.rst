@@ -69,10 +69,11 @@ connections, not by its name, and placement keeps other cells out of it.
 ================= ============================================= ================================
 Fence             Cells                                         Box
 ================= ============================================= ================================
-``repeater_r0c*`` registers that drive the tile's ``bc_*`` pins under the tile, between the column
+``repeater_r0c*`` registers that drive the tile's ``bc_*`` pins, under the tile, the upper half of
+                  and the inverters between them and the pins   the band between the column
                                                                 memories and row 0
-``repeater_r1c*`` the same for row 1                            under the tile, in the central
-                                                                channel
+``repeater_r1c*`` the same for row 1                            under the tile, the upper half of
+                                                                the central channel
 ``stall_r1``      the register that drives row 1's ``stall``    crossing of the central channel
                   pins (row 1's copy of ``stall_q``)            and the middle column channel
 ``stall_r0``      the same for row 0                            crossing of the band under row 0
@@ -82,11 +83,29 @@ Fence             Cells                                         Box
 ``apb``           registers clocked by ``pclk``                 south-west corner, under K0
 ================= ============================================= ================================
 
+The repeater fences take only the half of their band next to the tile. The
+``bc_scalar`` pins span the whole south edge of a tile, so a fence over the
+full band would close the central channel to every other cell, and the drivers
+of row 1's column, scan and mailbox pins would stand in the column channels
+and run their wires along the central channel.
+
 The row controllers are not fenced. Held in the row band, their index tables,
 which the front end and the APB slave write, were pulled 100 um north of their
 writers and the band blocked the buses that pass it, and setup missed by
 96 ps. Left free, the source and address registers still settle beside their
 SRAM's pins and the index tables go to the south strip, near their writers.
+
+Tie cells
+---------
+
+The mailbox inputs of a tile on the cluster's edge are tied low. Row 1's
+north edge and column 3's east edge face a margin of 1.08 um without rows, so
+the nearest place for a tie cell is a channel up to 75 um away. The tied pins
+of each tile edge are taken in runs of eight along the edge, and each run gets
+a tie cell and a ``BUFx4`` of its own, which keeps the slew at the farthest
+pin within the tile's 0.32 ns limit (one buffer for all 41 pins of an edge gave
+0.45 ns). These cells and nets are ``dont_touch``, so that later repairs do not
+give each pin a tie cell again.
 
 Pins
 ----
@@ -104,8 +123,12 @@ Ports                            Edge   Place
 ``scan_en``                      north  centre of the edge
 ================================ ====== ===============================================
 
-Pins on the south and north edges are on M5, those on the west edge on M4, at
-least four tracks apart.
+Pins on the south edge are on M5 and those on the west edge on M4, at least
+four tracks apart. The north pins are placed on M5 as well and moved up to M7
+once the grid is built, each to the nearest free M7 track that keeps 0.1 um
+from the straps. Row 1 ends 1.08 um under the north edge, and the stacks from
+M5 to M7 that the scan nets need to cross the tiles overflowed the global
+route there.
 
 Power grid
 ----------
@@ -122,15 +145,36 @@ M5     vertical   0.12         5.472     outside the tiles, a pair centred in ea
 M6     horizontal 0.288        5.4       outside the tiles, a pair centred in the
                                          central channel
 M7     vertical   0.544        10.8      everywhere, landing on the tiles' M6 pins
-M8     horizontal 1.6          21.6      everywhere
-M9     vertical   1.6          21.6      everywhere, the grid's pins
+M8     horizontal 2.0          7.2       everywhere
+M9     vertical   1.6          20        everywhere, the grid's pins, a pair
+                                         centred on each bump column
 ====== ========== ============ ========= ========================================
 
 The M5 pitch is the column step divided into 16, so that every column channel gets
 a strap pair, because its short rows reach the grid only through it. Vias
 between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of
 0.114 um, as the rule deck's via spacing needs. The SRAMs take supply on their M4
-pins from the M5 straps that cross them.
+pins from the M5 straps that cross them. M8 is at its widest (2.0 um) and
+three times as dense as M9, because the kernel SRAMs in the west strip reach
+the nearest VSS bump column, 56 um east, through M8 alone.
+
+Supply feed
+-----------
+
+The grid is fed at the chip's bumps, which stand on a 40 um grid centred on
+the cluster, VDD and VSS in alternate columns (VDD in the centre column), each
+on a 16 um pad. On a 371.520 x 204.120 um die that makes nine columns and five
+rows, 25 VDD and 20 VSS bumps. The M9 pitch of 20 um, half the bump pitch,
+centres a VDD and VSS pair on every bump column, so each pad covers one strap
+of its own net. ``scripts/bump_sources.py`` reads the routed DEF and writes
+the points where each pad lands on its strap, every 4 um along the pad, into
+``signoff/pec_cluster_bumps.toml`` (``make bumps-cluster``), which the sign-off
+configuration includes as the grid's sources. The script fails if a pad
+covers no strap of its net, as it did on the earlier 21.6 um pitch.
+
+The top's share of the static drop is 2%, at the typical corner. With each
+tile taken at its own run's power, the drop reads about 1.5% on VSS, at the
+kernel SRAMs, and 0.8% on VDD (``runs/pec_cluster_power_feed.rst``).
 
 Scan
 ----
@@ -154,8 +198,9 @@ Placement and timing
 --------------------
 
 Placement is timing driven at a target density of 0.6, with the clock wires
-estimated on M5, where the tree will be built. The design is then repaired for
-slew, load and fan-out, and for setup, and legalized. Timing at this stage is
+estimated on M5, where the tree will be built. Every port but the clocks then
+gets a buffer of its own, the design is repaired for slew, load and fan-out,
+and for setup, and legalized. Timing at this stage is
 the functional mode at the slow corner, with ideal clocks, the constraints'
 5% derates (10% on the SRAMs) and 40 ps of setup uncertainty. The tile and the
 SRAMs are timed by their views, so every figure at this stage is an estimate.
@@ -166,9 +211,87 @@ repeater's clock-gate enable and every kernel SRAM address pin to the top's
 350 ps, measured at the pin. Row 0's copy of ``stall_q`` stands under row 0,
 because row 0's tiles take ``stall`` on their south edge, a row's height from
 the centre. These bounds are the layout's own; sign-off times the cluster's
-constraints as written.
+constraints as written. Each bound is worked out from the pin's own check
+with ideal clocks. Once the tree is built it is applied from the launching
+register's clock pin (``-ignore_clock_latency``), so it still limits the time
+after the clock edge.
+
+Clock tree
+----------
+
+``clk`` enters at the centre of the south edge and is built into one tree for
+the tiles' clock pins, the top's registers and its clock gates, of LVT
+buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, a ``BUFx16f`` at the root), with
+a skew limit of 20 ps and a slew aim of 50 ps at the slow corner. Each tile's
+clock pin is balanced against the registers by the insertion delay that the
+tile's slow view gives (``max_clock_tree_path``), so the tiles' registers and
+the top's arrive together. ``pclk`` gets a tree of its own for the APB slave.
+
+The tree builder would put the six SRAMs on a macro tree of their own, clocked
+well ahead of the registers around them, so their clock pins are taken off the
+net before the tree is built. Afterwards each SRAM gets a ``BUFx4`` at its clock
+pin, fed from a net of the register tree, with no clock gate above it, that
+lies near the pin and whose arrival plus 70 ps comes nearest the mean arrival
+at the registers.
+
+After the tree the constraints are read again with ``clock_tree_built`` set, so
+that the port budgets count from the registers' mean arrival. Repair then
+runs with both corners loaded (setup at the slow corner, hold at both) and
+``scan_en`` left free, so that the shift paths get their hold repair in the
+same pass. Setup is repaired to 10 ps and hold to 10 ps. Sign-off holds
+``scan_en`` by case analysis in each mode.
+
+Planned and measured clock arrivals of the routed cluster, late at the slow
+corner with the 5% derate, under the flow's own extraction:
+
+================================ ============= ============================
+Group                            Arrival (ps)  Plan
+================================ ============= ============================
+tile clock pins                  195 to 203    about 320
+tile registers (pin and view)    about 370     570, limit 595
+                                 to 425
+top's registers                  367 to 408    with the tiles' registers
+``stall_q`` registers            378, 379      within 50 of the tiles'
+link output registers            377 to 381    at most about 490
+SRAM clock pins                  401 to 427    on the register tree
+================================ ============= ============================
+
+A tile's registers arrive at its pin's arrival plus the insertion that its
+view gives (177 to 221 ps by the slew at the pin). Neighbouring tiles' pins lie
+within 7.6 ps of each other, and the cluster's registers within about 60 ps.
+The link output registers need no branch of their own, because their port
+budgets count from the registers' mean arrival.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Over the tiles only M7 is
+free, and M7 runs north and south, so every wire that runs east or west in the
+tile rows takes the central channel, the band under row 0 or a column channel.
+Global routing derates every layer's capacity by 10%, and it stops the stage
+on any overflow of the real tracks. It is followed by repair of slew, setup
+and hold on the global routes, legalization and an incremental global route,
+and then detailed routing. A last repair works on extracted parasitics, to
+5 ps of setup and hold, and routes each round again.
+
+The router's own cures for crosstalk are off (``tools/cluster_pnr.tcl``). No
+sign-off check times crosstalk, and the cures buffered some 6,000 nets into
+and over the tiles at global route.
+
+Final layout
+------------
+
+Every row is filled with filler cells of the three flavours, the taps are
+kept, and the supply pins of the new cells are joined to the grid. The stage
+writes the database, the DEF that sign-off reads (``6_final.def``) and the
+netlist (``6_final.v``) before extraction, then reports timing at both corners
+on extracted parasitics. The GDS (``6_final.gds``) is the DEF streamed with
+the kit's cell layouts and the routed tile's own GDS. The SRAMs have no layout
+and stay empty cells, which sign-off reads as black boxes.
 
 Each stage saves a database in ``build/pec_cluster``: ``2_1_floorplan``,
-``2_2_scan_swap``, ``2_3_pdn``, ``3_1_global_place`` and ``3_2_detail_place``,
-with the placed DEF ``3_place.def``. The tools and targets that run them are
-listed in ``tools/``.
+``2_2_scan_swap``, ``2_3_pdn``, ``3_1_global_place``, ``3_2_detail_place``,
+``4_cts``, ``5_1_route`` (before the last repair), ``5_route`` and
+``6_final``, with the placed DEF ``3_place.def`` and the final DEF, netlist
+and GDS. Each stage starts from the database of the stage before. The tools
+and targets that run them are listed in ``tools/``.

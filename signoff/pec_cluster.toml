@@ -1,4 +1,4 @@
-include = "signoff/pec_cluster.limits.toml"
+include = ["signoff/pec_cluster.limits.toml", "signoff/pec_cluster_bumps.toml"]
 design = "designs/pec_cluster.json"
 
 [files]
