@@ -1,0 +1,14 @@
+name,figure,value
+pec_tile,bench_simd_macs_per_cycle,8
+pec_tile,cell_area_um2,3582.93
+pec_tile,core_area_um2,5422.65
+pec_tile,die_area_um2,5745.86
+pec_tile,excepted_endpoints,0
+pec_tile,exceptions,2
+pec_tile,hold_slack_ns,0.008952
+pec_tile,period_ns,1.25
+pec_tile,power_mw,3.08876
+pec_tile,setup_slack_ns,0.031271
+pec_tile,synth_cells,16334
+pec_tile,timed_endpoints,20416
+pec_tile,wire_length_um,132076
