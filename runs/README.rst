@@ -222,3 +222,43 @@ rest on the typical-only SRAM views, so they are estimates.
      - not run
      - 3,214
      - pec_cluster_place
+   * - pec_tile
+     - first routed, repair margins 10 ps
+     - detailed route
+     - +32.8
+     - 0
+     - +6.7 (after repair)
+     - 0 (global route)
+     - 0 (router)
+     - not kept
+     - pec_tile_route
+   * - pec_tile
+     - first whole sign-off, margins lost and a port buffer removed
+     - GDS, sign-off
+     - +33.1
+     - 0
+     - +4.5 (after repair)
+     - 0 (global route)
+     - 0
+     - 3,775
+     - pec_tile_route
+   * - pec_tile
+     - hold margin 15 ps, no scan-input patch
+     - GDS
+     - +0.5 (flow)
+     - 0
+     - +4.0 (flow)
+     - 0 (global route)
+     - not run
+     - 3,690
+     - pec_tile_scan_hold
+   * - pec_tile
+     - margin 10 ps and scan-input hold buffers
+     - GDS, whole sign-off
+     - +31.3
+     - 0
+     - +9.0 (after repair)
+     - 0 (global route)
+     - 0
+     - 3,583
+     - pec_tile_signoff
