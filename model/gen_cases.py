@@ -474,6 +474,303 @@ def build_model_cases():
     return link
 
 
+# register ports, accumulators and slot fields without effect
+
+REGISTER_DUMP_PC = 10
+REGISTER_DUMP = ["sub! col, r0, r1", "xor! col, r2, r3", "add! col, r4, r5", "sub! col, r6, r7",
+                 "xor! col, acc, r0", "halt"]
+ALU_MIX = ["add", "sub", "xor", "and", "or", "sll", "sra", "min", "max", "packh"]
+MAC_MIX = ["mul", "mac", "msu"]
+
+
+def port_sweep(rng):
+    """Eight bundles in which every read port takes every register once."""
+    orders = []
+    for _ in range(6):
+        order = list(range(8))
+        rng.shuffle(order)
+        orders.append(order)
+    alu_a, alu_b, alu_d, mac_a, mac_b, mac_d = orders
+    return [f"{rng.choice(ALU_MIX)} r{alu_d[i]}, r{alu_a[i]}, r{alu_b[i]} | "
+            f"{rng.choice(MAC_MIX)} r{mac_d[i]}, r{mac_a[i]}, r{mac_b[i]}" for i in range(8)]
+
+
+def dump_threads(link, pc):
+    for thread in range(NUM_THREADS):
+        for row in range(2):
+            link.thread_start(row, 0xF, thread, pc)
+        link.fence()
+
+
+@case("regfile_mimd")
+def build_regfile_mimd():
+    rng = random.Random(7)
+    link = Link()
+    for column in range(4):
+        link.col_result(column, 1, 0x00)
+        link.col_result(column, 2, 0x80)
+
+    seeds = [rng.randrange(-0x8000, 0x8000) for _ in range(8)]
+    sweep = port_sweep(rng)
+
+    # writes, then sweeps beside accumulator reads, fields of slots that do nothing and branches
+    phases = [
+        [f"add r{i}, id, #{seed}" for i, seed in enumerate(seeds)] + ["| mac r1, r1, r2", "halt"],
+        port_sweep(rng) + ["xor r3, acc, r5 | mac r0, acc, r6", "halt"],
+        ["nop r6, r1, r2 | nop r3, r4, r5", sweep[0], sweep[1], "jmp 5 | mac r7, r0, r1",
+         "add r0, r0, #0x777", "blt! r1, r2, 7", "xor r1, r1, #0x55", "bge r3, r4, 8 | mac r2, r3, r4",
+         "x3f r5, r6, #1 | x07 r4, r3, r2", "halt"],
+        sweep[2:] + ["nop! r2, r2, r3 | msu r1, acc, r7", "packb r0, r1, r2 | nop r5, r6, r7", "sltu r4, r5, acc",
+                     "halt"],
+    ]
+    for lines in phases:
+        assert len(lines) == REGISTER_DUMP_PC
+        for row in range(2):
+            link.kbuf_load(row, 0xF, 0, program(lines + REGISTER_DUMP))
+        for thread in range(NUM_THREADS):
+            for row in range(2):
+                link.thread_start(row, 0xF, thread, 0)
+        link.fence()
+        dump_threads(link, REGISTER_DUMP_PC)
+
+    words = len(phases) * NUM_THREADS * (len(REGISTER_DUMP) - 1)
+    for column in range(4):
+        link.col_read(column, 0x00, words)
+        link.col_read(column, 0x80, words)
+    link.fence()
+    return link
+
+
+# mailbox back pressure
+
+def pressure_program(send, receive):
+    """Two blocking words toward send, then two taken from receive by both slots, five times."""
+    return program([
+        "or r7, @16, #5",
+        f"add! {send}, r0, r6",
+        f"add! {send}, r6, #0x5a3",
+        f"add! r1, {receive}, r1 | mac! r5, {receive}, r0",
+        f"xor! r6, r6, {receive} | mac! r4, r0, {receive}",
+        "| mul r0, r0, #0x6255",
+        "add r0, r0, r4",
+        "add r7, r7, #-1",
+        "bne r7, @16, 1",
+        "halt",
+        "add r0, id, #0x1234 | mul r6, id, #0x3b9d",
+        "jmp 0",
+        "sub! col, r1, r5",
+        "xor! col, r4, r6",
+        "add! col, r0, acc",
+        "halt",
+    ])
+
+
+@case("mailbox_pressure")
+def build_mailbox_pressure():
+    link = Link()
+    for column in range(4):
+        link.col_result(column, 1, 0x00)
+        link.col_result(column, 2, 0x80)
+    # the first pass starts at the seed entry
+    start = 10
+    for send, receive in [("mbe", "mbw"), ("mbw", "mbe"), ("mbn", "mbs"), ("mbs", "mbn")]:
+        for row in range(2):
+            link.kbuf_load(row, 0xF, 0, pressure_program(send, receive))
+        for thread in range(NUM_THREADS):
+            for row in range(2):
+                link.thread_start(row, 0xF, thread, start)
+        link.fence()
+        start = 0
+    dump_threads(link, 12)
+    for column in range(4):
+        link.col_read(column, 0x00, 3 * NUM_THREADS)
+        link.col_read(column, 0x80, 3 * NUM_THREADS)
+    link.fence()
+    return link
+
+
+# column mailboxes: a full fifo beside single words, reads of empty mailboxes
+
+@case("column_fifo")
+def build_column_fifo():
+    rng = random.Random(8)
+    link = Link()
+    for column in range(4):
+        link.col_result(column, 1, 0x00)
+        link.col_result(column, 2, 0x80)
+        link.col_write(1 << column, 0x20, [rng.getrandbits(64) for _ in range(13)])
+
+    # thread 0 holds four words while the other threads' words pass it
+    for thread, addr, count in [(0, 0x20, 3), (1, 0x23, 1), (0, 0x24, 1), (2, 0x25, 1), (3, 0x26, 1),
+                                (4, 0x27, 1), (0, 0x28, 2)]:
+        link.col_stream(0xF, 3, thread, addr, count)
+    fifo_program = program([
+        "add! r1, col, #0 | mul! r2, col, #0x2b",
+        "add! r1, r1, col | mac! r2, r1, col",
+        "sub! r1, r1, col",
+        "xor! r1, r1, col | mac! r2, col, r1",
+        "add! r1, r1, col",
+        "sub! r3, col, r1",
+        "or r4, col, #0",
+        "halt",
+        "add! r1, col, id | mac! r2, col, #0x1d3",
+        "or r3, col, #0",
+        "sub r4, r3, id",
+        "halt",
+        "add! col, r1, r2",
+        "xor! col, r3, r4",
+        "halt",
+    ])
+    for row in range(2):
+        link.kbuf_load(row, 0xF, 0, fifo_program)
+    for thread in range(NUM_THREADS):
+        for row in range(2):
+            link.thread_start(row, 0xF, thread, 0 if thread == 0 else 8)
+    link.fence()
+    dump_threads(link, 12)
+
+    # the fifo after a read that found it empty
+    link.col_stream(0xF, 3, 0, 0x2A, 3)
+    for row in range(2):
+        link.kbuf_load(row, 0xF, 0, program(["add! r1, r1, col", "xor! r1, r1, col | mac! r2, col, r1",
+                                             "add! r3, col, r3", "halt"]))
+    for row in range(2):
+        link.thread_start(row, 0xF, 0, 0)
+    link.fence()
+    for row in range(2):
+        link.thread_start(row, 0xF, 0, 12)
+    link.fence()
+
+    words = 2 * NUM_THREADS + 2
+    for column in range(4):
+        link.col_read(column, 0x00, words)
+        link.col_read(column, 0x80, words)
+    link.fence()
+    return link
+
+
+# simd bundles held in E with bypassed operands, result words behind front-end writes
+
+@case("simd_hold")
+def build_simd_hold():
+    rng = random.Random(9)
+    link = Link()
+    kernel = [kernel_word(asm(line)) for line in [
+        "add mbn, id, #0x101",
+        "add mbe, id, #0x202",
+        "add mbs, id, #0x303",
+        "add mbw, id, #0x404",
+        "add r1, r1, #0x111",
+        "add! r2, r1, col",
+        "add r3, r2, #0x2345",
+        "sub! r4, col, r3 | mac! r5, col, r3",
+        "add r6, r4, #7",
+        "| mul! r7, r6, col",
+        "add! col, r2, r4",
+        "add! col, r5, r3",
+        "add! col, r7, r6",
+        "or! col, acc, #0",
+        "add! col, r1, r3",
+        "xor! col, r2, r6",
+    ]]
+    for row in range(2):
+        link.ksram_write(row, 0x60, kernel)
+        link.index_write(row, 6, 0x60, len(kernel), 1)
+    for column in range(4):
+        link.col_result(column, 1, 0xA0)
+        link.col_result(column, 2, 0xB0)
+    link.kernel_run(3, 6, 6)
+
+    # each column word comes after the kernel has reached the bundle that waits for it
+    for word in range(3):
+        link.col_write(0xF, 0x40, [rng.getrandbits(64) for _ in range(16)])
+        link.col_write(0xF, 0x50 + word, [rng.getrandbits(64)])
+        link.col_stream(0xF, 3, 0, 0x50 + word, 1)
+    link.col_write(0xF, 0x40, [rng.getrandbits(64) for _ in range(16)])
+    link.fence()
+
+    # the words that the kernel left in the mailboxes
+    for row in range(2):
+        link.kbuf_load(row, 0xF, 0, program(["add! r1, mbn, mbe", "add! r2, mbs, mbw", "add! col, r1, r2",
+                                             "halt"]))
+        link.thread_start(row, 0xF, 0, 0)
+    link.fence()
+    for column in range(4):
+        link.col_read(column, 0xA0, 7)
+        link.col_read(column, 0xB0, 7)
+    link.fence()
+    return link
+
+
+# mimd threads paused by kernels, then ready together
+
+@case("simd_resume")
+def build_simd_resume():
+    rng = random.Random(10)
+    link = Link()
+    for column in range(4):
+        link.col_result(column, 1, 0x00)
+        link.col_result(column, 2, 0x80)
+    kernel = [kernel_word(asm("add r5, r5, scl"), rng.getrandbits(32)) for _ in range(3)]
+    for row in range(2):
+        link.ksram_write(row, 0x70, kernel)
+        link.index_write(row, 1, 0x70, len(kernel), 1)
+        link.kbuf_load(row, 0xF, 0, program([
+            "or r7, @16, #150",
+            "add r1, r1, id",
+            "xor r2, r2, r1",
+            "add r7, r7, #-1",
+            "bne r7, @16, 1",
+            "halt",
+            "sub! col, r1, r2",
+            "xor! col, r5, r2",
+            "halt",
+        ]))
+
+    # the kernels hold both threads of a pair, which then issue from one cycle on
+    pairs = [(thread, (thread + 1) % NUM_THREADS) for thread in range(NUM_THREADS)]
+    for pair in pairs:
+        for thread in pair:
+            for row in range(2):
+                link.thread_start(row, 0xF, thread, 0)
+        for _ in range(6):
+            link.kernel_run(3, 1, 1)
+        link.fence()
+        for thread in pair:
+            for row in range(2):
+                link.thread_start(row, 0xF, thread, 6)
+            link.fence()
+
+    words = 2 * len(pairs) * 2
+    for column in range(4):
+        link.col_read(column, 0x00, words)
+        link.col_read(column, 0x80, words)
+    link.fence()
+    return link
+
+
+# thread starts that land on a running thread
+
+@case("thread_restart")
+def build_thread_restart():
+    link = Link()
+    for column in range(4):
+        link.col_result(column, 1, 0x30)
+        link.col_result(column, 2, 0x38)
+    for row in range(2):
+        link.kbuf_load(row, 0xF, 0, program(["jmp 0", "add! col, id, #0x77", "halt"]))
+    for thread in range(NUM_THREADS):
+        for row in range(2):
+            link.thread_start(row, 0xF, thread, 0)
+            link.thread_start(row, 0xF, thread, 1)
+            link.fence()
+    for column in range(4):
+        link.col_read(column, 0x30, NUM_THREADS)
+        link.col_read(column, 0x38, NUM_THREADS)
+    link.fence()
+    return link
+
+
 # loading and collection
 
 @case("loading")
