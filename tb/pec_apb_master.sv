@@ -40,6 +40,15 @@ module pec_apb_master (
     penable = 1'b0;
   endtask
 
+  // a setup phase with no access phase, for a slave that must not answer it
+  task automatic setup_only(input logic [11:0] address);
+    #(drive_delay);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = address;
+  endtask
+
   // the setup phase is sampled on the first pclk edge that follows the drive
   task automatic transfer(
     input  bit          write,

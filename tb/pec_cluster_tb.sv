@@ -138,6 +138,7 @@ module pec_cluster_tb;
 
   // watchdog
   int unsigned idle_cycles = 0;
+  int unsigned clk_cycles = 0;
   int unsigned last_apb_completed = 0;
 
   // settings
@@ -204,6 +205,7 @@ module pec_cluster_tb;
 
   // watchdog
   always @(posedge clk) begin
+    clk_cycles++;
     if ((net_in_valid && net_in_ready) || (net_out_valid && net_out_ready) || u_apb.completed != last_apb_completed)
       idle_cycles = 0;
     else
@@ -899,8 +901,15 @@ module pec_cluster_tb;
     presetn = 1'b1;
     scratch_value = '0;
 
+    // a setup phase on the second pclk edge still finds the slave in reset
+    @(posedge pclk);
+    u_apb.setup_only(REG_ID);
+    @(posedge pclk);
+    u_apb.drive_idle();
+    if (apb_pready !== 1'b0)
+      report_error("after presetn: apb_pready rose for a setup phase on the second pclk edge, before the synchronized release");
+
     // first access on the first pclk edge after the synchronized release
-    pclk_edges(2);
     where = "after presetn";
     apb_expect(0, REG_ID, '0, ID_VALUE, '1, 0, where);
     apb_expect(0, REG_SCRATCH, '0, 32'h0, '1, 0, where);
@@ -921,6 +930,10 @@ module pec_cluster_tb;
 
   localparam logic [10:0] R1 = ADDR_R0 + 11'd1;
   localparam logic [10:0] R2 = ADDR_R0 + 11'd2;
+  localparam logic [10:0] R7 = ADDR_R0 + 11'd7;
+
+  // the thread starts and the FENCE response take about 25 cycles on quiet links
+  localparam int unsigned ISSUE_SLACK = 60;
 
   int unsigned commands_sent = 0;
 
@@ -1063,6 +1076,60 @@ module pec_cluster_tb;
                                u_sink.received_beats[again_beat][31:0]));
     end
     apb_expect(0, REG_CMDCNT, '0, commands_sent, '1, 0, where);
+    apb_expect(0, REG_STATUS, '0, 32'h0, '1, 0, where);
+    check_issue_rate();
+  endtask
+
+  // every PE runs five threads that never wait, so it issues one bundle every cycle and never more
+  task automatic check_issue_rate();
+    int unsigned loops;
+    int unsigned bundles;
+    int unsigned first_start;
+    int unsigned start_cycle;
+    int unsigned cycles;
+    string where;
+
+    where = "issue rate";
+    loops = 40;
+    bundles = NUM_THREADS * (3 * loops + 2);
+    u_source.clear(where);
+    u_sink.clear(where);
+    current_case.name = where;
+    configure_links(0, 11);
+    u_sink.start();
+    u_source.start(0);
+
+    // r1 counts the passes, r7 the passes left
+    for (int r = 0; r < 2; r++) begin
+      send_command(make_header(CMD_KBUF_LOAD, 8'(8'h40 + r), .count(5), .tiles(4'hF), .row(r[0])));
+      u_source.push(kernel_word(make_slot(0, {1'b1, ALU_OR}, R7, 11'd16, 16'(loops))));
+      u_source.push(kernel_word(make_slot(0, {1'b1, ALU_ADD}, R1, R1, 16'd1)));
+      u_source.push(kernel_word(make_slot(0, {1'b1, ALU_ADD}, R7, R7, 16'hFFFF)));
+      u_source.push(kernel_word(make_slot(0, {1'b0, ALU_BNE}, 11'd1, R7, 16'd16)));
+      u_source.push(kernel_word(make_slot(0, {1'b0, ALU_HALT}, 11'd0, 11'd0, 16'd0)));
+    end
+    send_command(make_header(CMD_FENCE, 8'h42));
+    u_sink.push(make_response(CMD_FENCE, 8'h42), '1);
+    first_start = u_source.beat_count;
+    for (int t = 0; t < NUM_THREADS; t++)
+      for (int r = 0; r < 2; r++)
+        send_command(make_header(CMD_THREAD_START, 8'(8'h50 + 2 * t + r), .tiles(4'hF), .thread(3'(t)), .row(r[0])));
+    send_command(make_header(CMD_FENCE, 8'h5F));
+    u_sink.push(make_response(CMD_FENCE, 8'h5F), '1);
+
+    while (u_source.taken <= first_start && !run_over)
+      @(posedge clk);
+    start_cycle = clk_cycles;
+    while (!u_sink.done() && !run_over)
+      @(posedge clk);
+    cycles = clk_cycles - start_cycle;
+    drain_links(where);
+    if (run_over)
+      return;
+    $display("issue rate: %0d bundles on every tile in %0d cycles from the first thread start", bundles, cycles);
+    if (cycles < bundles || cycles > bundles + ISSUE_SLACK)
+      report_error($sformatf("issue rate: %0d bundles on every tile took %0d cycles, expected %0d to %0d",
+                             bundles, cycles, bundles, bundles + ISSUE_SLACK));
     apb_expect(0, REG_STATUS, '0, 32'h0, '1, 0, where);
   endtask
 
