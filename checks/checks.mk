@@ -34,7 +34,7 @@ flat_run = mkdir -p $(8) && CORNER=$(1) PLATFORM_DIR=$(CHECKS_PLATFORM) TILE_NET
   sta -threads $(CHECKS_THREADS) -exit checks/$(2).tcl > $(8)/$(2)_$(1).log 2>&1
 
 # the verdict line and the exit status must agree
-flat_verdict = status=$$?; grep -E "^(FAIL|note)" $(2); cat $(3) 2>/dev/null; \
+flat_verdict = status=$$?; grep -E "^(FAIL|note)" $(2); cat $(3) 2>/dev/null; grep -E "^$(1): (PASS|FAIL)$$" $(2); \
   [ $$status -eq 0 ] && grep -qx "$(1): PASS" $(2)
 
 flat-timing: $(FLAT_CORNERS:%=flat-timing-%)
