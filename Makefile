@@ -22,6 +22,8 @@ ci: ci-clean
 	$(STEP) equiv-tile-placed $(MAKE) --no-print-directory equiv-tile-placed
 	$(STEP) early-tile $(MAKE) --no-print-directory early-tile
 	$(STEP) early-cluster $(MAKE) --no-print-directory early-cluster
+	$(STEP) xcheck $(MAKE) --no-print-directory xcheck
+	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails xcheck-fails
 	scripts/ci_summary.sh
 
 ci-clean:
