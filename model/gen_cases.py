@@ -716,29 +716,40 @@ def build_simd_resume():
         link.ksram_write(row, 0x70, kernel)
         link.index_write(row, 1, 0x70, len(kernel), 1)
         link.kbuf_load(row, 0xF, 0, program([
-            "or r7, @16, #150",
+            "or r7, @16, #30",
             "add r1, r1, id",
             "xor r2, r2, r1",
             "add r7, r7, #-1",
             "bne r7, @16, 1",
             "halt",
+            "or r7, @16, #3",
+            "add! r1, r1, col",
+            "xor r2, r2, r1",
+            "add r7, r7, #-1",
+            "bne r7, @16, 7",
+            "halt",
             "sub! col, r1, r2",
             "xor! col, r5, r2",
             "halt",
         ]))
+    link.col_write(0xF, 0x50, [rng.getrandbits(64) for _ in range(48)])
 
-    # the kernels hold both threads of a pair, which then issue from one cycle on
-    pairs = [(thread, (thread + 1) % NUM_THREADS) for thread in range(NUM_THREADS)]
-    for pair in pairs:
-        for thread in pair:
-            for row in range(2):
-                link.thread_start(row, 0xF, thread, 0)
-        for _ in range(6):
+    # the first thread of a pair runs alone while the second waits for a column word. The word
+    # lands while a kernel holds both threads, so both are ready on the cycle that the kernel ends
+    pairs = [(first, second) for first in range(NUM_THREADS) for second in range(NUM_THREADS) if first != second]
+    addr = 0
+    for first, second in pairs:
+        for row in range(2):
+            link.thread_start(row, 0xF, first, 0)
+            link.thread_start(row, 0xF, second, 6)
+        for _ in range(3):
             link.kernel_run(3, 1, 1)
+            link.col_stream(0xF, 3, second, 0x50 + addr % 48, 1)
+            addr += 1
         link.fence()
-        for thread in pair:
+        for thread in (first, second):
             for row in range(2):
-                link.thread_start(row, 0xF, thread, 6)
+                link.thread_start(row, 0xF, thread, 12)
             link.fence()
 
     words = 2 * len(pairs) * 2
