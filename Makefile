@@ -10,21 +10,30 @@ STEP = scripts/ci_step.sh
 
 .PHONY: ci ci-clean cases-check model-test function-cluster function-tile early-tile early-cluster
 
-# the checks that run on every landing
+# the checks that run on every landing, in three streams side by side
 ci: ci-clean
+	$(MAKE) --no-print-directory -j3 ci-function-cluster ci-function-tile ci-flow
+	scripts/ci_summary.sh
+
+.PHONY: ci-function-cluster ci-function-tile ci-flow
+
+ci-function-cluster:
+	$(STEP) function-cluster $(MAKE) --no-print-directory function-cluster
+
+ci-function-tile:
+	$(STEP) function-tile $(MAKE) --no-print-directory function-tile
+
+ci-flow:
 	$(STEP) cases-check $(MAKE) --no-print-directory cases-check
 	$(STEP) model-test $(MAKE) --no-print-directory model-test
-	$(STEP) function-cluster $(MAKE) --no-print-directory function-cluster
-	$(STEP) function-tile $(MAKE) --no-print-directory function-tile
+	$(STEP) xcheck $(MAKE) --no-print-directory xcheck
+	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails xcheck-fails
 	$(STEP) place-tile $(MAKE) --no-print-directory place-tile
 	$(STEP) check-floorplan $(MAKE) --no-print-directory check-floorplan
 	$(STEP) check-floorplan-fails $(MAKE) --no-print-directory check-floorplan-fails
 	$(STEP) equiv-tile-placed $(MAKE) --no-print-directory equiv-tile-placed
 	$(STEP) early-tile $(MAKE) --no-print-directory early-tile
 	$(STEP) early-cluster $(MAKE) --no-print-directory early-cluster
-	$(STEP) xcheck $(MAKE) --no-print-directory xcheck
-	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails xcheck-fails
-	scripts/ci_summary.sh
 
 ci-clean:
 	rm -f build/ci/results.txt
@@ -36,10 +45,10 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_pec_model.py
 
 function-cluster:
-	signoff run signoff/pec_cluster.toml --only lock,design,bench --out build/ci/function_cluster
+	signoff run signoff/pec_cluster.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/function_cluster
 
 function-tile:
-	signoff run signoff/pec_tile.toml --only lock,design,bench --out build/ci/function_tile
+	signoff run signoff/pec_tile.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/function_tile
 
 early-tile: place-tile
 	signoff run signoff/pec_tile.toml --early $(TILE_PLACED) --out build/ci/early_tile
