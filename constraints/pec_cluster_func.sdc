@@ -56,6 +56,13 @@ set_input_delay {*}$compute -max 500 [get_ports scan_in]
 set_input_delay {*}$compute -min 0 [get_ports scan_in]
 set_output_delay {*}$compute -max 550 [get_ports scan_out]
 set_output_delay {*}$compute -min 0 [get_ports scan_out]
+# chain 112 holds the apb slave's flops, so its ports are timed on pclk instead
+set apb_chain_in [get_ports {scan_in[112]}]
+set apb_chain_out [get_ports {scan_out[112]}]
+set_input_delay {*}$apb -max 500 $apb_chain_in
+set_input_delay {*}$apb -min 0 $apb_chain_in
+set_output_delay {*}$apb -max 550 $apb_chain_out
+set_output_delay {*}$apb -min 0 $apb_chain_out
 
 # resets
 # rst_n and presetn reach only the clear pins of two-flop reset synchronizers,

@@ -282,7 +282,10 @@ Final layout
 ------------
 
 Every row is filled with filler cells of the three flavours, the taps are
-kept, and the supply pins of the new cells are joined to the grid. The stage
+kept, and the supply pins of the new cells are joined to the grid. The taps,
+placed with the floorplan every 25 um, are the LVT master that the tiles use
+too, because sign-off's well check counts as taps only the masters that the
+top itself places. The stage
 writes the database, the DEF that sign-off reads (``6_final.def``) and the
 netlist (``6_final.v``) before extraction, then reports timing at both corners
 on extracted parasitics. The GDS (``6_final.gds``) is the DEF streamed with

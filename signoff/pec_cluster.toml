@@ -81,7 +81,7 @@ reason = "request and acknowledge of the four-phase handshake between the APB sl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frontend.threads_q", "u_rowctl0.playing_q", "u_rowctl1.playing_q"]
+from = ["u_frontend.running_q", "u_rowctl0.playing_q", "u_rowctl1.playing_q"]
 reason = "STATUS register bits, each synchronized alone into the APB domain"
 
 [[crossing]]

@@ -145,7 +145,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# LVT taps, as the tiles have: sign-off's well check counts as taps only the masters that the top
+# itself places, so with other taps at the top every n-well inside the tiles read as untied
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
 # pins by interface and edge
