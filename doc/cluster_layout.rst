@@ -66,22 +66,22 @@ Fences
 Fences hold the registers whose place the data flow fixes. Each is found by its
 connections, not by its name, and placement keeps other cells out of it.
 
-================= ============================================= ================================
-Fence             Cells                                         Box
-================= ============================================= ================================
-``repeater_r0c*`` registers that drive the tile's ``bc_*`` pins, under the tile, the upper half of
-                  and the inverters between them and the pins   the band between the column
-                                                                memories and row 0
-``repeater_r1c*`` the same for row 1                            under the tile, the upper half of
-                                                                the central channel
-``stall_r1``      the register that drives row 1's ``stall``    crossing of the central channel
-                  pins (row 1's copy of ``stall_q``)            and the middle column channel
-``stall_r0``      the same for row 0                            crossing of the band under row 0
-                                                                and the middle column channel
-``link``          registers that drive ``net_out_*`` and        4.32 um band along the south
-                  ``net_in_ready``                              edge, between M1 and M2
-``apb``           registers clocked by ``pclk``                 south-west corner, under K0
-================= ============================================= ================================
+================= ================================================ ================================
+Fence             Cells                                            Box
+================= ================================================ ================================
+``repeater_r0c*`` registers that drive the tile's ``bc_*`` pins,   under the tile, the upper half of
+                  and the inverters between them and the pins      the band between the column
+                                                                   memories and row 0
+``repeater_r1c*`` the same for row 1                               under the tile, the upper half of
+                                                                   the central channel
+``stall_r1``      the register that drives row 1's ``stall``       crossing of the central channel
+                  pins (row 1's copy of ``stall_q``)               and the middle column channel
+``stall_r0``      the same for row 0                               crossing of the band under row 0
+                                                                   and the middle column channel
+``link``          registers that drive ``net_out_*`` and           4.32 um band along the south
+                  ``net_in_ready``                                 edge, between M1 and M2
+``apb``           registers clocked by ``pclk``                    south-west corner, under K0
+================= ================================================ ================================
 
 The repeater fences take only the half of their band next to the tile. The
 ``bc_scalar`` pins span the whole south edge of a tile, so a fence over the
