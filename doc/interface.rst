@@ -140,6 +140,10 @@ Response         Contents
 ``FENCE``        header only
 ================ ===========================================================
 
+Bits 123:120 and 95:64 of every response beat are zero: no response field
+uses them. Bits 123:122 of a command beat carry no field in any command, and
+the front end does not read them.
+
 Responses go out in the order in which they become ready. The completion of a
 kernel run can fall between other responses, and the header of one response
 never breaks into the beats of another. When the completion of a kernel run

@@ -93,3 +93,24 @@ reason = "request fields held steady while the request is up; the compute side r
 scheme = "qualified"
 from = ["u_apb.rdata_q"]
 reason = "read data held steady while the acknowledge is up; the APB side takes it only when the synchronized acknowledge completes the access"
+
+[[allow]]
+what = "constant_output"
+names = ["net_out_data[64]", "net_out_data[65]", "net_out_data[66]", "net_out_data[67]", "net_out_data[68]", "net_out_data[69]", "net_out_data[70]", "net_out_data[71]", "net_out_data[72]", "net_out_data[73]", "net_out_data[74]", "net_out_data[75]", "net_out_data[76]", "net_out_data[77]", "net_out_data[78]", "net_out_data[79]", "net_out_data[80]", "net_out_data[81]", "net_out_data[82]", "net_out_data[83]", "net_out_data[84]", "net_out_data[85]", "net_out_data[86]", "net_out_data[87]", "net_out_data[88]", "net_out_data[89]", "net_out_data[90]", "net_out_data[91]", "net_out_data[92]", "net_out_data[93]", "net_out_data[94]", "net_out_data[95]", "net_out_data[120]", "net_out_data[121]", "net_out_data[122]", "net_out_data[123]"]
+reason = "bits 123:120 and 95:64 of every response beat are zero, since no response field uses them (interface, Responses)"
+
+[[allow]]
+what = "unread_input"
+names = ["net_in_data[122]", "net_in_data[123]"]
+reason = "bits 123:122 of a command beat carry no field in any command (interface, Responses)"
+
+# the outline stated at RTL freeze (specification, Floorplan): 371.520 x 204.120 um
+[[goal]]
+figure = "die_width_um"
+min = 371.519
+max = 371.521
+
+[[goal]]
+figure = "die_height_um"
+min = 204.119
+max = 204.121
