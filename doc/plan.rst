@@ -46,20 +46,20 @@ Addresses are 11 bits. Source B uses its low 11 bits as an address unless the
 opcode takes an immediate, in which case all 16 bits are the immediate, sign
 extended to 32 bits.
 
-========= ======== ============================================== ==========================================
-Address   Name     Read                                           Write (ALU slot only)
-========= ======== ============================================== ==========================================
-0         ``MBN``  mailbox from the north neighbor                fills the north neighbor's mailbox from S
-1         ``MBE``  mailbox from the east neighbor                 fills the east neighbor's mailbox from W
-2         ``MBS``  mailbox from the south neighbor                fills the south neighbor's mailbox from N
-3         ``MBW``  mailbox from the west neighbor                 fills the west neighbor's mailbox from E
-4         ``COL``  column mailbox (words from the column memory)  sends a result word to the column memory
-5         ``SCL``  the bundle's scalar operand in SIMD mode, else 0   discarded
-6         ``ACC``  the thread's accumulator, before this bundle   discarded
-7         ``ID``   {26'b0, tile_row, tile_col[1:0], thread[2:0]}  discarded
-8 to 15   r0-r7    the thread's registers                         the thread's registers
-16 to 2047         0                                              discarded
-========= ======== ============================================== ==========================================
+=========== ======== ================================================== ==========================================
+Address     Name     Read                                               Write (ALU slot only)
+=========== ======== ================================================== ==========================================
+0           ``MBN``  mailbox from the north neighbor                    fills the north neighbor's mailbox from S
+1           ``MBE``  mailbox from the east neighbor                     fills the east neighbor's mailbox from W
+2           ``MBS``  mailbox from the south neighbor                    fills the south neighbor's mailbox from N
+3           ``MBW``  mailbox from the west neighbor                     fills the west neighbor's mailbox from E
+4           ``COL``  column mailbox (words from the column memory)      sends a result word to the column memory
+5           ``SCL``  the bundle's scalar operand in SIMD mode, else 0   discarded
+6           ``ACC``  the thread's accumulator, before this bundle       discarded
+7           ``ID``   {26'b0, tile_row, tile_col[1:0], thread[2:0]}      discarded
+8 to 15     r0-r7    the thread's registers                             the thread's registers
+16 to 2047           0                                                  discarded
+=========== ======== ================================================== ==========================================
 
 Every thread has its own registers, accumulator and mailboxes. Thread ``t`` of
 a PE fills the mailboxes of thread ``t`` of its neighbors.
@@ -415,8 +415,25 @@ trial synthesis gave 16,068 cells and 2,750 um2 at five threads, the count
 nearest the planned 24,000 cells (the kit's cells are larger than the
 estimate assumed, so the plan's area was reached with fewer of them). Scan,
 the clock tree and repair add about 20% to the area, so the cells take about
-3,300 um2 and the core about 5,400 um2 at 62%, near 78 x 70 um. The final
-outline is stated at RTL freeze.
+3,300 um2 and the core about 5,400 um2 at 62%, near 78 x 70 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5115b6d, the last commit that changed ``rtl/``.
+The outlines that the 62% tile floorplan and the cluster floorplan give, as
+the flow builds them from that RTL, are:
+
+=========== ======================= =========== ==========================
+Level       Die (width x height)    Die area    Core (width x height)
+=========== ======================= =========== ==========================
+pec_tile    79.704 x 72.090 um      5,745.9 um2 77.544 x 69.930 um
+pec_cluster 371.520 x 204.120 um    75,835 um2  aspect ratio 1.82 to 1
+=========== ======================= =========== ==========================
+
+Both outlines are goals of the sign-off configurations. After freeze, an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message.
 
 ============================= ================================================
 Tile edge                     Pins
@@ -580,3 +597,4 @@ cluster's own scan ports. The top's own 4,106 flops need
 4,106 x 1.1 / 400 = 11.3 chains, set at twelve, one of them for the ``pclk``
 domain, so the cluster has 124 scan ports each way. No chain ends on a synchronizer's first stage. ASAP7's scan
 flops have only an inverted output, so the chains invert between cells.
+

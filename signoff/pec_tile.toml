@@ -140,3 +140,14 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# the outline stated at RTL freeze (specification, Floorplan): 79.704 x 72.090 um
+[[goal]]
+figure = "die_width_um"
+min = 79.703
+max = 79.705
+
+[[goal]]
+figure = "die_height_um"
+min = 72.089
+max = 72.091
