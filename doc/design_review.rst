@@ -166,9 +166,12 @@ specification's text.
      - With the top's registers balanced to the tiles at 570 ps, a link output
        launched at 570 x 1.05 = 599 ps has 61 ps left for the flop and the
        pin against the 550 ps output delay, and misses by about 44 ps.
-     - The link output registers are placed at the south edge on a branch of
-       at most 490 ps, within the 100 ps cluster skew.
-     - Clock plan in the specification; sign-off timing of the cluster's
+     - The link output registers are fenced in a band along the south edge,
+       and their insertion is held to at most 490 ps, within the 100 ps
+       cluster skew. The routed tiles' insertion of about 180 ps keeps the
+       whole tree below that, so no branch of their own is needed.
+     - Clock plan in the specification; routed cluster, link output
+       registers at 437 to 452 ps at SS; sign-off timing of the cluster's
        outputs
    * - M1
      - medium

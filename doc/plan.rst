@@ -507,10 +507,13 @@ Arrival of ``stall_q`` against the tiles          50 ps
 ================================================= ============
 
 The limit on insertion is 595 ps. The link output registers are placed at
-the south edge on a short branch, because a launch at the full 570 ps leaves
-1,250 - 550 - 40 - 570 x 1.05 = 61 ps for the flop and the output path, less
-than the 105 ps that a flop-to-pin path needs with its derate. At 490 ps
-the same sum leaves 146 ps.
+the south edge, and their insertion must not exceed 490 ps, because a launch
+at the full 570 ps leaves 1,250 - 550 - 40 - 570 x 1.05 = 61 ps for the flop
+and the output path, less than the 105 ps that a flop-to-pin path needs with
+its derate. At 490 ps the same sum leaves 146 ps. They stay within the
+100 ps cluster skew. A routed tile's own insertion is near 180 ps rather than
+250 ps, so the whole tree stays below 490 ps and the link registers need no
+branch of their own.
 
 Pipeline groups, the register file's write groups, the kernel buffer, the
 mailboxes and the repeaters are clock gated with the kit's ICG cell, whose
@@ -540,6 +543,9 @@ Flag pin through thread select to the D register, setup   800 ps
 included
 Network links, on the south edge                          500 ps in, 550 ps
                                                           out
+Link output register to ``net_out_*`` or ``net_in_ready``   146 ps
+pins, launched at most 490 ps after the ``clk`` port,
+derate included
 APB, on the west edge                                     2.25 ns each way
 ========================================================= ===================
 
