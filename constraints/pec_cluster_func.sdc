@@ -52,13 +52,22 @@ set_output_delay {*}$apb -max 2250 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan ports, idle here
-set_input_delay {*}$compute -max 500 [get_ports scan_in]
-set_input_delay {*}$compute -min 0 [get_ports scan_in]
-set_output_delay {*}$compute -max 550 [get_ports scan_out]
-set_output_delay {*}$compute -min 0 [get_ports scan_out]
 # chain 112 holds the apb slave's flops, so its ports are timed on pclk instead
-set apb_chain_in [get_ports {scan_in[112]}]
-set apb_chain_out [get_ports {scan_out[112]}]
+set apb_chain 112
+set compute_chain_in {}
+set compute_chain_out {}
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+    if {$chain != $apb_chain} {
+        lappend compute_chain_in [get_ports "scan_in\[$chain\]"]
+        lappend compute_chain_out [get_ports "scan_out\[$chain\]"]
+    }
+}
+set_input_delay {*}$compute -max 500 $compute_chain_in
+set_input_delay {*}$compute -min 0 $compute_chain_in
+set_output_delay {*}$compute -max 550 $compute_chain_out
+set_output_delay {*}$compute -min 0 $compute_chain_out
+set apb_chain_in [get_ports "scan_in\[$apb_chain\]"]
+set apb_chain_out [get_ports "scan_out\[$apb_chain\]"]
 set_input_delay {*}$apb -max 500 $apb_chain_in
 set_input_delay {*}$apb -min 0 $apb_chain_in
 set_output_delay {*}$apb -max 550 $apb_chain_out
