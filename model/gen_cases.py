@@ -589,6 +589,52 @@ def build_mailbox_pressure():
     return link
 
 
+# north mailboxes across a compute reset
+
+RESET_PC, FRESH_PC, TAKE_PC, LEAVE_PC = 0, 3, 5, 7
+
+
+@case("mailbox_reset")
+def build_mailbox_reset():
+    link = Link()
+    for column in range(4):
+        link.col_result(column, 1, 0x40)
+    for row in range(2):
+        link.kbuf_load(row, 0xF, 0, program([
+            "or r1, mbn, #0",
+            "or! col, r1, #0",
+            "halt",
+            "add! mbs, id, #0x100",
+            "halt",
+            "add! col, mbn, #0",
+            "halt",
+            "add mbs, id, #0x200",
+            "halt",
+        ]))
+
+    # row 0 finds its north mailboxes empty with zero words
+    for thread in range(NUM_THREADS):
+        link.thread_start(0, 0xF, thread, RESET_PC)
+        link.fence()
+
+    # a fresh word from row 1 is the one taken
+    for thread in range(NUM_THREADS):
+        link.thread_start(1, 0xF, thread, FRESH_PC)
+    for thread in range(NUM_THREADS):
+        link.thread_start(0, 0xF, thread, TAKE_PC)
+        link.fence()
+
+    # words left unread; when the case runs again after a reset, its first
+    # reads must not see them
+    for thread in range(NUM_THREADS):
+        link.thread_start(1, 0xF, thread, LEAVE_PC)
+    link.fence()
+    for column in range(4):
+        link.col_read(column, 0x40, 2 * NUM_THREADS)
+    link.fence()
+    return link
+
+
 # column mailboxes: a full fifo beside single words, reads of empty mailboxes
 
 @case("column_fifo")

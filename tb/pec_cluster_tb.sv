@@ -935,6 +935,8 @@ module pec_cluster_tb;
   // the thread starts and the FENCE response take about 25 cycles on quiet links
   localparam int unsigned ISSUE_SLACK = 60;
 
+  localparam int unsigned ORDER_WRITES = 14;
+
   int unsigned commands_sent = 0;
 
   // an ALU-slot bundle with an empty MAC slot, as a link payload beat
@@ -1078,6 +1080,7 @@ module pec_cluster_tb;
     apb_expect(0, REG_CMDCNT, '0, commands_sent, '1, 0, where);
     apb_expect(0, REG_STATUS, '0, 32'h0, '1, 0, where);
     check_issue_rate();
+    check_issue_order();
   endtask
 
   // every PE runs five threads that never wait, so it issues one bundle every cycle and never more
@@ -1130,6 +1133,105 @@ module pec_cluster_tb;
     if (cycles < bundles || cycles > bundles + ISSUE_SLACK)
       report_error($sformatf("issue rate: %0d bundles on every tile took %0d cycles, expected %0d to %0d",
                              bundles, cycles, bundles, bundles + ISSUE_SLACK));
+    apb_expect(0, REG_STATUS, '0, 32'h0, '1, 0, where);
+  endtask
+
+  // five threads that only send result words take turns in thread order
+  task automatic check_issue_order();
+    logic [127:0] mask;
+    int read_beat [2][4];
+    int unsigned words;
+    logic [2:0] first;
+    logic [31:0] word;
+    logic [31:0] expected;
+    string where;
+
+    where = "issue order";
+    words = NUM_THREADS * ORDER_WRITES;
+    u_source.clear(where);
+    u_sink.clear(where);
+    current_case.name = where;
+    configure_links(0, 13);
+    u_sink.start();
+    u_source.start(0);
+
+    // result areas: row 0 PEs at 0x00, row 1 PEs at 0x80
+    for (int c = 0; c < 4; c++) begin
+      send_command(make_header(CMD_COL_RESULT, 8'(8'h60 + 2 * c), .addr(8'h00), .lanes(2'b01), .column(c[1:0])));
+      send_command(make_header(CMD_COL_RESULT, 8'(8'h61 + 2 * c), .addr(8'h80), .lanes(2'b10), .column(c[1:0])));
+    end
+
+    // entry 0 waits for a column word, entries 1 to 14 send {entry, ID}, entry 15 halts
+    for (int r = 0; r < 2; r++) begin
+      send_command(make_header(CMD_KBUF_LOAD, 8'(8'h68 + r), .count(ORDER_WRITES + 2), .tiles(4'hF), .row(r[0])));
+      u_source.push(kernel_word(make_slot(1, {1'b1, ALU_OR}, R1, ADDR_COL, 16'd0)));
+      for (int k = 1; k <= ORDER_WRITES; k++)
+        u_source.push(kernel_word(make_slot(1, {1'b1, ALU_OR}, ADDR_COL, ADDR_ID, 16'(k << 8))));
+      u_source.push(kernel_word(make_slot(0, {1'b0, ALU_HALT}, 11'd0, 11'd0, 16'd0)));
+    end
+
+    // 256 empty bundles on both rows hold the waiting threads
+    for (int r = 0; r < 2; r++) begin
+      send_command(make_header(CMD_KSRAM_WRITE, 8'(8'h6A + r), .count(1), .addr(8'hF0), .row(r[0])));
+      u_source.push(kernel_word('0));
+      send_command(make_header(CMD_INDEX_WRITE, 8'(8'h6C + r), .index0(4'd9), .row(r[0]), .entry(24'hFF_00F0)));
+    end
+    for (int t = 0; t < NUM_THREADS; t++)
+      for (int r = 0; r < 2; r++)
+        send_command(make_header(CMD_THREAD_START, 8'(8'h70 + 2 * t + r), .tiles(4'hF), .thread(3'(t)), .row(r[0])));
+    send_command(make_header(CMD_KERNEL_RUN, 8'h7A, .index0(4'd9), .index1(4'd9), .rows(2'b11)));
+    mask = '1;
+    mask[63:0] = '0;
+    u_sink.push(make_response(CMD_KERNEL_RUN, 8'h7A), mask);
+
+    // the column write keeps the releasing words behind the enter beat, so
+    // that every thread becomes ready while the kernel plays and the first
+    // grant after it finds all five ready
+    send_command(make_header(CMD_COL_WRITE, 8'h7B, .count(16), .addr(8'hF0), .tiles(4'hF)));
+    for (int i = 0; i < 16; i++)
+      u_source.push(column_row(32'(i), 32'(i)));
+    for (int t = 0; t < NUM_THREADS; t++)
+      send_command(make_header(CMD_COL_STREAM, 8'(8'h7C + t), .count(1), .addr(8'hF0), .tiles(4'hF),
+                               .lanes(2'b11), .thread(3'(t))));
+    send_command(make_header(CMD_FENCE, 8'h81));
+    u_sink.push(make_response(CMD_FENCE, 8'h81), '1);
+
+    // the words are checked once all have arrived
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 2; r++) begin
+        send_command(make_header(CMD_COL_READ, 8'(8'h82 + 2 * c + r), .count(words), .addr(r ? 8'h80 : 8'h00),
+                                 .column(c[1:0])));
+        u_sink.push(make_response(CMD_COL_READ, 8'(8'h82 + 2 * c + r)) | (128'(words) << 96), '1);
+        read_beat[r][c] = int'(u_sink.beat_count);
+        mask = '1;
+        mask[32 * r +: 32] = '0;
+        for (int i = 0; i < int'(words); i++)
+          u_sink.push('0, mask);
+      end
+    end
+    send_command(make_header(CMD_FENCE, 8'h8A));
+    u_sink.push(make_response(CMD_FENCE, 8'h8A), '1);
+    drain_links(where);
+    if (run_over || u_sink.received != u_sink.beat_count)
+      return;
+
+    // word i is entry i / 5 + 1 of the thread i places after the first word's
+    $display("issue order: %0d result words on every tile, tile r0c0 from thread %0d on", words,
+             u_sink.received_beats[read_beat[0][0]][2:0]);
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        first = u_sink.received_beats[read_beat[r][c]][32 * r +: 3];
+        for (int i = 0; i < int'(words); i++) begin
+          word = u_sink.received_beats[read_beat[r][c] + i][32 * r +: 32];
+          expected = {20'd0, 4'(i / NUM_THREADS + 1), 2'd0, r[0], c[1:0], 3'((int'(first) + i) % NUM_THREADS)};
+          if (word != expected) begin
+            report_error($sformatf("issue order: tile r%0dc%0d result word %0d is %h, expected %h after thread %0d first",
+                                   r, c, i, word, expected, first));
+            break;
+          end
+        end
+      end
+    end
     apb_expect(0, REG_STATUS, '0, 32'h0, '1, 0, where);
   endtask
 
