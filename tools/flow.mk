@@ -15,7 +15,9 @@ TILE_FLOW = $(CURDIR)/flow/pec_tile
 TILE_PLACED ?= build/pec_tile/pec_tile_placed.def
 
 # the netlist is copied in as the flow's synthesis result, and -o keeps the flow from running yosys
-tile_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's makefile runs one stage at a time, because under -j it asks for a
+# stage's constraints file before the rule that writes it as a side file has run
+tile_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_FLOW)/$(1) WORK_HOME=$(TILE_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TILE_THREADS) \
 	TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
