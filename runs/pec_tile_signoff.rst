@@ -36,9 +36,48 @@ minutes::
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS pec_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The layout figures are those of the first run, since the layout is the same:
-90% of the mutants are caught (95% of the control mutants), and the bench
-covers 100% of the lines and branches.
+A third run, on the files of commit f693752 with the outline goals of RTL
+freeze, took 22 minutes beside other work and passed with all four goals::
+
+    PASS  mutants      2 of 2 items passed, 1132 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS pec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its mutants check left four survivors, and each was traced through the
+mutated logic:
+
+================================== ==========================================
+Survivor                           Why no bench case at the cluster sees it
+================================== ==========================================
+16, ``grant_index`` of thread 4    the pointer holds 6 in place of 4, and the
+set to 6                           round-robin order computed from 6 equals
+                                   the order from 4, so the mutant is
+                                   equivalent
+19, thread 4's compare for writes  a south write of thread 4 also waits on
+north takes a south write          the north flags; only row 1 writes south,
+                                   and its north flags are tied low at the
+                                   cluster's edge
+26, reset of the thread field of   the field is read only while its valid
+the south fill register            flag is set, which still resets, and every
+                                   fill that sets the flag loads the field
+109 (control), MAC write enable    ``w_mac_register`` is loaded only together
+without ``w_valid``                with ``w_valid``, so the mutant is
+                                   equivalent
+================================== ==========================================
+
+The bench gained a check of the round-robin issue order and a case that
+leaves words in the north mailboxes across ``rst_n`` (commit 984a68f).
+Faults of the same kind planted by hand in a copy of the RTL (every grant's
+thread number with bit 1 inverted, the north mailbox without its reset) were
+caught by them, but the four survivors above remain, and the mutants figure
+stays at 90%. The sign-off's equivalence proof did not settle
+them, so they count as survivors.
+
+The figures below are those of the first run. The second rebuilt the same
+layout, and its record check found its figures within 2% of them. In the
+second run 90% of the mutants were caught (95% of the control mutants), and
+the bench covered 100% of the lines and branches.
 
 Results
 -------
