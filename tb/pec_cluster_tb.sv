@@ -120,6 +120,7 @@ module pec_cluster_tb;
   int unsigned watchdog_cycles;
   int unsigned timeout_us;
   int unsigned random_state;
+  bit cmdcnt_carry;
 
   // apb bookkeeping
   bit apb_busy = 0;
@@ -181,6 +182,8 @@ module pec_cluster_tb;
       watchdog_cycles = 20000;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
       timeout_us = 300;
+    // the carry check takes 65,540 commands, so only one run makes it
+    cmdcnt_carry = $test$plusargs("cmdcnt_carry");
     pclk_offset = clk_period / 4.0 + (next_random(random_state) % 4) * (clk_period / 2.0);
   endfunction
 
@@ -937,6 +940,9 @@ module pec_cluster_tb;
 
   localparam int unsigned ORDER_WRITES = 14;
 
+  // the low half of CMDCNT wraps once, and a few commands follow
+  localparam int unsigned CARRY_COMMANDS = 32'h1_0000 + 4;
+
   int unsigned commands_sent = 0;
 
   // an ALU-slot bundle with an empty MAC slot, as a link payload beat
@@ -1419,6 +1425,30 @@ module pec_cluster_tb;
     apb_expect(0, REG_STATUS, '0, 32'h0, '1, 0, where);
     apb_expect(0, REG_CMDCNT, '0, commands_sent, '1, 0, where);
     apb_expect(0, REG_ERR, '0, 32'h0, '1, 0, where);
+
+    if (cmdcnt_carry)
+      check_cmdcnt_carry();
+  endtask
+
+  // CMDCNT past 0xFFFF on commands that complete alone
+  task automatic check_cmdcnt_carry();
+    string where;
+    where = "CMDCNT carry";
+    configure_links(0, 8);
+    while (commands_sent < CARRY_COMMANDS && !run_over) begin
+      u_source.clear(where);
+      for (int i = 0; i < MAX_IN_BEATS && commands_sent < CARRY_COMMANDS; i++)
+        send_command(make_header(CMD_COL_RESULT, 8'(i), .addr(8'h40), .lanes(2'b01), .column(2'(i))));
+      u_source.start(0);
+      wait_sent();
+    end
+
+    u_source.clear(where);
+    send_command(make_header(CMD_FENCE, 8'd38));
+    u_sink.push(make_response(CMD_FENCE, 8'd38), '1);
+    u_source.start(0);
+    drain_links("apb CMDCNT carry");
+    apb_expect(0, REG_CMDCNT, '0, commands_sent, '1, 0, where);
   endtask
 
   initial begin
