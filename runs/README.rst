@@ -9,6 +9,11 @@ placement or, where the record says so, global routing. Area is the cell
 area of the level's own cells. Figures from placement have ideal clocks and
 rest on the typical-only SRAM views, so they are estimates.
 
+``signoff.csv`` is written by the sign-off command's ``--record`` option
+from a whole run of each level (the tile's run of commit c9c0d1d's RTL and
+the cluster's run of commit 984a68f), and later runs compare their main
+figures with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -262,3 +267,23 @@ rest on the typical-only SRAM views, so they are estimates.
      - 0
      - 3,583
      - pec_tile_signoff
+   * - pec_cluster
+     - routed on the tiles' routed views, first whole sign-off
+     - GDS, whole sign-off
+     - not run (constraints stopped)
+     - not run
+     - not run
+     - 4 tracks over the adjusted capacity, none short (global route)
+     - 0
+     - 3,368
+     - pec_cluster_signoff
+   * - pec_cluster
+     - chain 112 left out of the compute clock's scan delays
+     - GDS, whole sign-off
+     - +134.8
+     - 0
+     - +8.8 (after repair)
+     - 4 tracks over the adjusted capacity, none short (global route)
+     - 0
+     - 3,368
+     - pec_cluster_signoff

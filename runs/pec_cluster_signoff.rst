@@ -1,0 +1,96 @@
+Cluster sign-off on the routed layout
+=====================================
+
+This is the whole sign-off run of the cluster, built by ``make gds-cluster``
+on the tile views of ``make views-tile``, after the tile's own whole run had
+passed on the same GDS and RTL. It ran on the files of commit 984a68f, with
+``--record``, and took 44 minutes::
+
+    signoff run signoff/pec_cluster.toml --record --out build/signoff/pec_cluster
+
+The run before it, on commit a0d1be9's constraints, stopped in every timing
+check, the crossings and the power and IR checks with the same message::
+
+    error run: openroad exited with 1: Error: constraints/pec_cluster_func.sdc:62:
+      scan_in[112] already has an input delay with a reference pin, which
+      OpenSTA can't replace or unset
+
+Chain 112 holds the APB slave's flops, and its ports had been given the
+``pclk`` delays after the compute clock's delays on all scan ports. The
+functional constraints now leave chain 112 out of the compute clock's list
+(commit b7c8f56), and the cluster was rebuilt on them. Every layout check of
+that earlier run (routing, LVS, DRC, macros and grid) had passed already.
+
+Verdict
+-------
+
+::
+
+    PASS  slack        42 of 42 items passed, 354 s
+    PASS  crossings    8 of 8 items passed, 362 s
+    PASS  clocks       16 of 16 items passed, 714 s
+    PASS  power        4 of 4 items passed, 727 s
+    PASS  ir           2 of 2 items passed, 981 s
+    PASS  lvs          7 of 7 items passed, 1154 s
+    PASS  drc          3 of 3 items passed, 2639 s
+    PASS  mutants      2 of 2 items passed, 2641 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pec_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Results
+-------
+
+================================== ================================ ==================
+Figure                             Result                           Limit or plan
+================================== ================================ ==================
+Setup at SS, worst                 +134.8 ps, ``net_out_ready`` to  0
+                                   the link output buffer
+Setup at SS to an output port      +184.1 ps, to ``net_out_valid``  0
+Hold at FF                         +8.8 ps, a scan link in column   0
+                                   controller 3
+Hold at SS and TT                  +27.2 ps, +15.0 ps               0
+Clock arrival, SS                  426 ps mean, 463 ps latest       595 ps
+Skew between the top's registers   29.7 ps                          100 ps
+Port registers off the mean, SS    13.3 ps                          62.5 ps
+Clock slew at the registers, TT    32.7 ps                          60 ps
+Static drop, VSS and VDD           1.51% and 0.80%                  2%
+Power (workload, TT)               61.0 mW, of which 54.8 mW in
+                                   the SRAMs and the tiles
+Cells of the top, synthesized      12,896                           14,000 (plan)
+Cells of the top, placed           25,819
+Utilization, cells, taps, macros   73.9%
+Die                                371.52 x 204.12 um               outline at freeze
+Wire length, M2 to M7              388,825 um
+Router, deck and LVS violations    0, 0 and 0                       0
+Mutants caught                     86.7% (control 100%)             85% (70%)
+Lines and branches covered         99.6% and 98.9%                  90%
+================================== ================================ ==================
+
+The top's own setup is set by the link's input path and has over 130 ps to
+spare. The paths into the kernel SRAMs' address pins, which the flow holds to
+a budget of its own, are timed here on the SRAMs' typical view and are
+estimates. The tiles are timed by their Liberty views, so this run leaves out
+paths inside them and flat timing is for the project's own checks. The
+latest arrival is that of the flow's clock report of the same layout.
+
+Mutants
+-------
+
+Four mutants of the 30 survived: the APB command counter's carry when one
+command completes (``u_apb.cmdcnt_carry``), the clock-gate enable of thread
+2's accumulator in tile r1c0, one compare of the MAC opcode in the decoder of
+tile r1c0, and the occupancy count of the outbound link. The sign-off's
+equivalence proof of the survivors was stopped by the system (``yosys
+exited with -9``), so none of them was proved equivalent, and they count as
+survivors. They want bench cases.
+
+Not checked here
+----------------
+
+The DRC deck ran on 160 of the die's 798 windows, and its 147,931 markers
+lie in the 16 rules that stock ASAP7 blocks break too. LVS traced the metal
+to the cells' pins; ASAP7 has no device-level deck, and the tiles and SRAMs
+were taken as their LEF pins. The SRAMs' power is the Liberty power plus the
+locked figures, so power and IR drop are estimates.
