@@ -9,6 +9,52 @@ from ``signoff run ... --only parasitics`` of each level, written to
 ``build/checks/so_tile`` and ``build/checks/so_cluster``, since no whole
 sign-off run of either level had been kept. Every check passed on both.
 
+Final layout
+------------
+
+``make checks`` was run again on the outputs of the whole sign-off runs that
+passed: the tile's of the files of commit f693752 and the cluster's of
+commit 984a68f (their ``build/signoff`` folders). It took 11 minutes with
+four sessions of three threads side by side, and every check passed.
+
+========================================= ============= =============
+Path group, worst slack (ps)              SS setup /    FF hold
+                                          hold
+========================================= ============= =============
+stall cycle 1, ``stall_req`` to           357.9 / 206.0 91.9
+``stall_q``
+stall cycle 2, through the tiles'         455.9 / 227.8 115.0
+``stall`` pins
+stall cycle 2, to the kernel SRAMs'       793.7 / 143.8 64.0
+addresses
+stall cycle 2, to the repeaters' gates    697.2 / 243.4 121.5
+stall cycle 2, to every endpoint          455.9 / 64.4  25.1
+issue loop                                348.6 / 160.8 85.1
+========================================= ============= =============
+
+========================================= ============= =============
+Clock ``clk`` (ps)                        SS            FF
+========================================= ============= =============
+skew, every register (43,570)             58.7          28.7
+skew, tile port registers (13,371)        58.7          27.8
+insertion, latest register                457.9         266.4
+neighbouring tiles apart (plan 30)        15.2          7.6
+``stall_q`` from a tile's mean (plan 50)  15.4          6.7
+========================================= ============= =============
+
+============================ ==================================================
+Check                        Result
+============================ ==================================================
+Threshold voltages           SLVT 5.4% of the tile's 21,496 cells, 1.3% of the
+                             top's 25,819 and 4.8% of the cluster's 197,787
+Cluster floorplan            aspect 1.820, channels 7.782 to 7.848 um, signal
+                             wires on M1 to M7, every rule met
+Reset from all-X             no unknown output in 443 samples of the RTL
+Scan shift                   124 chains, 43,682 flops, every bit arrived
+============================ ==================================================
+
+The sections below are the first runs of these checks.
+
 Joining the parasitics
 ----------------------
 

@@ -86,6 +86,9 @@ equivalence proof of the survivors was stopped by the system (``yosys
 exited with -9``), so none of them was proved equivalent, and they count as
 survivors. They want bench cases.
 
+The picture ``pec_cluster_route.png`` was drawn from this layout by ``make
+picture-route-cluster``.
+
 Not checked here
 ----------------
 
