@@ -44,14 +44,16 @@ lines.
 | 8 MACs per cycle in SIMD | 8 | bench `workload` |
 | tile about 24,000 cells, `NUM_THREADS` 2 to 5 | 5 threads: 16,334 cells synthesized, 21,496 placed | trial synthesis record; tile sign-off |
 | top about 14,000 cells of its own | 12,896 synthesized, 25,819 placed with scan, tree and repair buffers | cluster sign-off |
-| mutants at least 85%, coverage 90% | tile 90% and 100%, cluster 86.7% and 99.6% lines | sign-off of each level |
+| mutants at least 85%, coverage 90% | tile 90% and 100%, cluster 86.7% and 99.6% lines (90% with the bench of 5e3cc43) | sign-off of each level; mutants run of 5e3cc43 |
 | power | tile 3.09 mW, cluster 61.0 mW (TT, workload) | sign-off of each level |
 
 What is open:
 
-- Eight surviving mutants stay in the sign-off reports, four at each level.
-  The tile's four were traced and none can be seen at the cluster's ports
-  (the tile's sign-off record under `runs/`). The cluster's four want bench cases.
+- Seven surviving mutants stay, four in the tile and three in the top. Each
+  was traced through the mutated logic (the sign-off records under `runs/`).
+  Six change nothing at the cluster's ports. The seventh slows `COL_READ`
+  responses, whose rate the interface does not state, so no test can fail
+  it until the rate is specified.
 - The SRAMs have a typical view only, so every path and power figure that
   touches them is an estimate.
 - The DRC deck runs on a sample of the die's windows, and ASAP7 has no
