@@ -150,6 +150,9 @@ never breaks into the beats of another. When the completion of a kernel run
 and another response become ready on one edge, the kernel run's goes first.
 Back pressure on the outbound link holds the command that is producing a
 response, and so the commands behind it, but never a playing kernel.
+``COL_READ`` streams its rows at the link's rate: once its first row beat
+has left, and while ``net_out_ready`` stays high, the next row beat leaves on
+every following edge until the last.
 
 APB registers
 -------------
