@@ -85,6 +85,8 @@ module pec_cluster_tb;
     .rst_n(rst_n),
     .net_in_ready(net_in_ready),
     .net_out_valid(net_out_valid),
+    .net_out_ready(net_out_ready),
+    .net_out_data(net_out_data),
     .pclk(pclk),
     .presetn(presetn),
     .apb_psel(apb_psel),
@@ -1474,6 +1476,8 @@ module pec_cluster_tb;
     endcase
     if (u_checker.resets_checked == 0)
       report_error("no reset release was checked");
+    $display("COL_READ rate: %0d row beats checked, longest response with net_out_ready high throughout %0d rows",
+             u_checker.rows_checked, u_checker.longest_unbroken);
     finish_run();
   end
 
