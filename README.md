@@ -49,11 +49,10 @@ lines.
 
 What is open:
 
-- Seven surviving mutants stay, four in the tile and three in the top. Each
-  was traced through the mutated logic (the sign-off records under `runs/`).
-  Six change nothing at the cluster's ports. The seventh slows `COL_READ`
-  responses, whose rate the interface does not state, so no test can fail
-  it until the rate is specified.
+- Six surviving mutants stay, four in the tile and two in the top. Each was
+  traced through the mutated logic (the sign-off records under `runs/`), and
+  none changes anything at the cluster's ports. The equivalence proof of the
+  sign-off command did not settle them, so they count as survivors.
 - The SRAMs have a typical view only, so every path and power figure that
   touches them is an estimate.
 - The DRC deck runs on a sample of the die's windows, and ASAP7 has no
