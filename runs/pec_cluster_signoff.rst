@@ -96,20 +96,22 @@ without an active MAC slot         the accumulator reloads its own value
 20, one compare of the MAC opcode  no output changes: the compare only
 in tile r1c0's decoder             selects the MAC code, and the one code it
                                    alters is ``NOP``, which stays ``NOP``
-23, outbound link count takes      by a cycle model of the read logic (not
-entry 2 as valid                   simulated), ``COL_READ`` beats leave three
-                                   in every four cycles in place of one a
-                                   cycle; no beat is lost or reordered, and
-                                   the
-                                   interface states no ``COL_READ`` rate, so
-                                   no case can fail it
+23, outbound link count takes      ``COL_READ`` rows leave three in every
+entry 2 as valid                   four cycles in place of one a cycle; the
+                                   interface now states the rate and the
+                                   bench checks it (commits 6fa1327 and
+                                   e125c0a), and the fault planted by hand
+                                   fails 8 of the 12 runs on that check
 ================================== ==========================================
 
 The bench with the case of survivor 10 was run on the mutants alone
 (``--only bench,mutants``): 90% were caught (27 of 30) and 100% of the
 control mutants, with survivors 12, 20 and 23 left. The bench's twelve runs
-then take 20 s of simulation, up from 10 s. Survivor 23 stays open until
-the interface states the rate at which ``COL_READ`` beats leave.
+then take 20 s of simulation, up from 10 s. With the rate check too, the
+CI run of commit bbd36a4 (``make ci`` in a clean clone, 28 minutes) caught
+93.3% of the mutants (28 of 30) and 100% of the control mutants, with
+survivors 12 and 20 left, and covered 99.8% of the lines and 99.2% of the
+branches.
 
 The picture ``pec_cluster_route.png`` was drawn from this layout by ``make
 picture-route-cluster``.

@@ -44,7 +44,7 @@ lines.
 | 8 MACs per cycle in SIMD | 8 | bench `workload` |
 | tile about 24,000 cells, `NUM_THREADS` 2 to 5 | 5 threads: 16,334 cells synthesized, 21,496 placed | trial synthesis record; tile sign-off |
 | top about 14,000 cells of its own | 12,896 synthesized, 25,819 placed with scan, tree and repair buffers | cluster sign-off |
-| mutants at least 85%, coverage 90% | tile 90% and 100%, cluster 86.7% and 99.6% lines (90% with the bench of 5e3cc43) | sign-off of each level; mutants run of 5e3cc43 |
+| mutants at least 85%, coverage 90% | tile 90% and 100%; cluster 93.3% and 99.8% of lines, 99.2% of branches | CI run of bbd36a4 (bench, coverage and mutants of both levels) |
 | power | tile 3.09 mW, cluster 61.0 mW (TT, workload) | sign-off of each level |
 
 What is open:
