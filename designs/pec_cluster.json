@@ -5,7 +5,7 @@
   "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}, {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "pec_cluster_tb", "files": ["tb/pec_tb_pkg.sv", "tb/pec_link_source.sv", "tb/pec_link_sink.sv", "tb/pec_apb_master.sv", "tb/pec_protocol_checker.sv", "tb/pec_cluster_tb.sv"], "data": ["tests/cases"], "plusargs": ["+test=workload", "+test=cases +cases=smoke_mimd,smoke_simd,isa_mimd,mailbox_mimd +seed=1", "+test=cases +cases=simd_stall,simd_group,model_cases,simd_hold,simd_resume +seed=2", "+test=cases +cases=loading,regfile_mimd,mailbox_pressure,column_fifo,thread_restart,mailbox_reset,mailbox_reset +seed=3", "+test=cases +cases=mailbox_mimd,simd_group,simd_stall,smoke_simd,simd_hold +seed=7 +stall_pct=80", "+test=resets +cases=isa_mimd,simd_stall,mailbox_mimd +seed=4", "+test=resets +cases=simd_group,mailbox_mimd +seed=5", "+test=resets +cases=smoke_simd,smoke_mimd +seed=8", "+test=apb +seed=6", "+test=apb +seed=12 +cmdcnt_carry", "+test=meet +seed=9", "+test=meet +seed=10 +stall_pct=70"], "seconds": 40},
+  "bench": {"top": "pec_cluster_tb", "files": ["tb/pec_tb_pkg.sv", "tb/pec_link_source.sv", "tb/pec_link_sink.sv", "tb/pec_apb_master.sv", "tb/pec_protocol_checker.sv", "tb/pec_cluster_tb.sv"], "data": ["tests/cases"], "plusargs": ["+test=workload", "+test=cases +cases=smoke_mimd,smoke_simd,isa_mimd,mailbox_mimd +seed=1", "+test=cases +cases=simd_stall,simd_group,model_cases,simd_hold,simd_resume +seed=2", "+test=cases +cases=loading,regfile_mimd,mailbox_pressure,column_fifo,thread_restart,mailbox_reset,mailbox_reset +seed=3", "+test=cases +cases=mailbox_mimd,simd_group,simd_stall,smoke_simd,simd_hold +seed=7 +stall_pct=80", "+test=resets +cases=isa_mimd,simd_stall,mailbox_mimd +seed=4", "+test=resets +cases=simd_group,mailbox_mimd +seed=5", "+test=resets +cases=smoke_simd,smoke_mimd +seed=8", "+test=apb +seed=6 +long_kernel", "+test=apb +seed=12 +cmdcnt_carry", "+test=meet +seed=9", "+test=meet +seed=10 +stall_pct=70"], "seconds": 40},
   "spec": "doc/plan.rst",
   "model": "model/pec_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "pec_tile"],

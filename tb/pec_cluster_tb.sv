@@ -123,6 +123,7 @@ module pec_cluster_tb;
   int unsigned timeout_us;
   int unsigned random_state;
   bit cmdcnt_carry;
+  bit long_kernel;
 
   // apb bookkeeping
   bit apb_busy = 0;
@@ -186,6 +187,8 @@ module pec_cluster_tb;
       timeout_us = 300;
     // the carry check takes 65,540 commands, so only one run makes it
     cmdcnt_carry = $test$plusargs("cmdcnt_carry");
+    // the long kernel plays 65,536 cycles, so only one run plays it
+    long_kernel = $test$plusargs("long_kernel");
     pclk_offset = clk_period / 4.0 + (next_random(random_state) % 4) * (clk_period / 2.0);
   endfunction
 
@@ -945,6 +948,15 @@ module pec_cluster_tb;
   // the low half of CMDCNT wraps once, and a few commands follow
   localparam int unsigned CARRY_COMMANDS = 32'h1_0000 + 4;
 
+  // 256 words played 256 times from row 0's kernel SRAM, then 18 words from 0x70
+  localparam logic [23:0] LONG_ENTRY = 24'hFF_FF00;
+  localparam logic [23:0] SHORT_ENTRY = 24'h00_1170;
+  localparam logic [31:0] LONG_CYCLES = 32'h1_0000;
+  localparam logic [31:0] SHORT_CYCLES = 32'd18;
+
+  // the long kernel has not ended this many cycles after it was first seen playing
+  localparam int unsigned LONG_CHECKED = 60000;
+
   int unsigned commands_sent = 0;
 
   // an ALU-slot bundle with an empty MAC slot, as a link payload beat
@@ -1428,8 +1440,101 @@ module pec_cluster_tb;
     apb_expect(0, REG_CMDCNT, '0, commands_sent, '1, 0, where);
     apb_expect(0, REG_ERR, '0, 32'h0, '1, 0, where);
 
+    if (long_kernel)
+      check_long_kernel();
     if (cmdcnt_carry)
       check_cmdcnt_carry();
+  endtask
+
+  // a kernel of 65,536 cycles, then an index write and a thread start that wait for row 0
+  task automatic check_long_kernel();
+    logic [31:0] status;
+    logic [31:0] entry;
+    logic [31:0] count;
+    int unsigned counted;
+    int unsigned started;
+    int unsigned polls;
+    bit wrong;
+    string where;
+
+    where = "long kernel";
+    configure_links(0, 9);
+
+    // row 0 PEs put result words at 0xA0
+    for (int c = 0; c < 4; c++)
+      send_command(make_header(CMD_COL_RESULT, 8'(40 + c), .addr(8'hA0), .lanes(2'b01), .column(c[1:0])));
+
+    // thread 2 sends 0x100 | ID and halts
+    send_command(make_header(CMD_KBUF_LOAD, 8'd44, .count(2), .index0(4'd0), .tiles(4'hF), .row(1'b0)));
+    u_source.push(kernel_word(make_slot(1, {1'b1, ALU_OR}, ADDR_COL, ADDR_ID, 16'h100)));
+    u_source.push(kernel_word(make_slot(0, {1'b0, ALU_HALT}, 11'd0, 11'd0, 16'd0)));
+
+    // every word of row 0's kernel SRAM adds 1 to r1
+    send_command(make_header(CMD_KSRAM_WRITE, 8'd45, .count(256), .addr(8'h00), .row(1'b0)));
+    for (int i = 0; i < 256; i++)
+      u_source.push(kernel_word(make_slot(0, {1'b1, ALU_ADD}, R1, R1, 16'd1)));
+    send_command(make_header(CMD_INDEX_WRITE, 8'd46, .index0(4'd0), .row(1'b0), .entry(LONG_ENTRY)));
+    send_command(make_header(CMD_FENCE, 8'd47));
+    u_sink.push(make_response(CMD_FENCE, 8'd47), '1);
+    drain_links("apb long kernel setup");
+    counted = commands_sent;
+
+    // the played cycles pass 0xFFFF without a stall
+    send_command(make_header(CMD_KERNEL_RUN, 8'd48, .index0(4'd0), .rows(2'b01)));
+    u_sink.push(make_response(CMD_KERNEL_RUN, 8'd48) | 128'(LONG_CYCLES), '1);
+
+    // the index write waits for the long kernel, and the next run plays the new entry:
+    // 17 more additions, then r1 to COL
+    send_command(make_header(CMD_INDEX_WRITE, 8'd49, .index0(4'd0), .row(1'b0), .entry(SHORT_ENTRY)));
+    send_command(make_header(CMD_KSRAM_WRITE, 8'd50, .count(1), .addr(8'h81), .row(1'b0)));
+    u_source.push(kernel_word(make_slot(1, {1'b1, ALU_ADD}, ADDR_COL, R1, 16'd0)));
+    send_command(make_header(CMD_KERNEL_RUN, 8'd51, .index0(4'd0), .rows(2'b01)));
+    u_sink.push(make_response(CMD_KERNEL_RUN, 8'd51) | 128'(SHORT_CYCLES), '1);
+
+    // the thread start waits for the short kernel
+    send_command(make_header(CMD_THREAD_START, 8'd52, .index0(4'd0), .tiles(4'hF), .thread(3'd2), .row(1'b0)));
+    send_command(make_header(CMD_FENCE, 8'd53));
+    u_sink.push(make_response(CMD_FENCE, 8'd53), '1);
+
+    // the kernel's word, r1 after 65,553 additions, comes first, then the thread's
+    for (int c = 0; c < 4; c++) begin
+      send_command(make_header(CMD_COL_READ, 8'(54 + c), .count(2), .addr(8'hA0), .column(c[1:0])));
+      u_sink.push(make_response(CMD_COL_READ, 8'(54 + c)) | (128'd2 << 96), '1);
+      u_sink.push(column_row(32'd65553, 32'd0), '1);
+      u_sink.push(column_row(32'h100 | 32'(c << 3) | 32'd2, 32'd0), '1);
+    end
+    send_command(make_header(CMD_FENCE, 8'd58));
+    u_sink.push(make_response(CMD_FENCE, 8'd58), '1);
+
+    status = '0;
+    polls = 0;
+    while (status[10] != 1'b1 && polls < 40) begin
+      apb_read_value(REG_STATUS, where, status);
+      polls++;
+    end
+    if (status != 32'h0000_0400)
+      report_error($sformatf("long kernel: STATUS reads %h after %0d polls, expected row 0 playing", status, polls));
+
+    // while row 0 plays: the old entry, no thread running and no command after the run counted
+    started = clk_cycles;
+    wrong = 0;
+    while (status[10] && !run_over) begin
+      apb_read_value(entry_address(0, 4'd0), where, entry);
+      apb_read_value(REG_CMDCNT, where, count);
+      apb_read_value(REG_STATUS, where, status);
+      if (!wrong && clk_cycles - started < LONG_CHECKED
+          && (entry != 32'(LONG_ENTRY) || count != counted || status != 32'h0000_0400)) begin
+        report_error($sformatf("long kernel: %0d cycles into the kernel IDX0_0 reads %h, CMDCNT %0d, STATUS %h; expected %h, %0d and 00000400",
+                               clk_cycles - started, entry, count, status, LONG_ENTRY, counted));
+        wrong = 1;
+      end
+    end
+    $display("long kernel: row 0 seen playing for %0d clk cycles", clk_cycles - started);
+
+    drain_links("apb long kernel");
+    apb_expect(0, entry_address(0, 4'd0), '0, 32'(SHORT_ENTRY), '1, 0, where);
+    apb_expect(0, REG_CMDCNT, '0, commands_sent, '1, 0, where);
+    apb_expect(0, REG_STATUS, '0, 32'h0, '1, 0, where);
   endtask
 
   // CMDCNT past 0xFFFF on commands that complete alone
