@@ -111,7 +111,10 @@ then take 20 s of simulation, up from 10 s. With the rate check too, the
 CI run of commit bbd36a4 (``make ci`` in a clean clone, 28 minutes) caught
 93.3% of the mutants (28 of 30) and 100% of the control mutants, with
 survivors 12 and 20 left, and covered 99.8% of the lines and 99.2% of the
-branches.
+branches. The long-kernel case and the row commands sent behind a playing
+kernel (commit aa2910d) closed the last coverage gaps: the CI run of that
+commit (24 minutes) covered every line and branch of both levels, with the
+same mutants figures.
 
 The picture ``pec_cluster_route.png`` was drawn from this layout by ``make
 picture-route-cluster``.

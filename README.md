@@ -44,7 +44,7 @@ lines.
 | 8 MACs per cycle in SIMD | 8 | bench `workload` |
 | tile about 24,000 cells, `NUM_THREADS` 2 to 5 | 5 threads: 16,334 cells synthesized, 21,496 placed | trial synthesis record; tile sign-off |
 | top about 14,000 cells of its own | 12,896 synthesized, 25,819 placed with scan, tree and repair buffers | cluster sign-off |
-| mutants at least 85%, coverage 90% | tile 90% and 100%; cluster 93.3% and 99.8% of lines, 99.2% of branches | CI run of bbd36a4 (bench, coverage and mutants of both levels) |
+| mutants at least 85%, coverage 90% | tile 90% and 100% of lines and branches; cluster 93.3% and 100% of lines and branches | CI run of aa2910d (bench, coverage and mutants of both levels) |
 | power | tile 3.09 mW, cluster 61.0 mW (TT, workload) | sign-off of each level |
 
 What is open:
@@ -53,6 +53,9 @@ What is open:
   traced through the mutated logic (the sign-off records under `runs/`), and
   none changes anything at the cluster's ports. The equivalence proof of the
   sign-off command did not settle them, so they count as survivors.
+- The reference model does not compute the played cycles of a kernel run, so
+  the generated cases leave those response fields unchecked; the bench checks
+  them in its long-kernel case.
 - The SRAMs have a typical view only, so every path and power figure that
   touches them is an estimate.
 - The DRC deck runs on a sample of the die's windows, and ASAP7 has no
