@@ -39,6 +39,24 @@ Verdict
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pec_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone of commit b2f2f0d. It rebuilt
+both levels to GDS, ran the sign-off command whole on each and then the
+project's own checks, in 96 minutes::
+
+    SIGNOFF PASS pec_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pec_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    flat timing at SS: PASS
+    clock arrival at SS: PASS
+    scan shift: 124 chains, 43682 flops, every bit arrived, PASS
+
+Both runs gave the figures below to the last digit, and the cluster's record
+check passed against ``runs/signoff.csv``. The clone has no copy of the
+locked limits beside it, so its lock check had nothing to compare; the run
+above, in the working tree, compared them and passed.
+
 Results
 -------
 

@@ -23,6 +23,7 @@ committed files, and the sign-off command passes on each:
 | --- | --- | --- |
 | `pec_tile` | files of commit f693752 | SIGNOFF PASS, 28 checks passed |
 | `pec_cluster` | files of commit 984a68f, on that tile | SIGNOFF PASS, 29 checks passed |
+| both, by `make signoff` in a clean clone | commit b2f2f0d, 96 minutes | SIGNOFF PASS at both levels, every own check passed, same figures |
 
 Targets of the requirements against the measured results. Each figure comes
 from the run named in its row; the records under `runs/` give the report
