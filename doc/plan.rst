@@ -485,6 +485,90 @@ APB                         ``pclk``, ``presetn``, ``apb_*``                 wes
 Scan                        ``scan_en``, ``scan_in``, ``scan_out``           north
 =========================== ================================================ ======
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a small
+logic fix can be made in metal alone. Every group holds the same cells, all
+LVT and all of kinds that the flow already places:
+
+=============================== ===== ==========
+Cell                            Count Width (um)
+=============================== ===== ==========
+``INVx2_ASAP7_75t_L``           2     0.216
+``NAND2x1_ASAP7_75t_L``         2     0.324
+``NOR2x1_ASAP7_75t_L``          2     0.324
+``AO21x1_ASAP7_75t_L``          1     0.324
+``OA21x2_ASAP7_75t_L``          1     0.378
+``BUFx2_ASAP7_75t_L``           1     0.270
+``XOR2x2_ASAP7_75t_L``          1     0.594
+``DFFHQNx1_ASAP7_75t_L``        1     1.080
+``TIEHIx1_ASAP7_75t_L``         1     0.162
+``TIELOx1_ASAP7_75t_L``         2     0.162
+=============================== ===== ==========
+
+A group is 14 cells in 4.86 um of row, 1.312 um2. The cell library has no
+two-input multiplexer, so the XOR gate stands for it, and the AND-OR and
+OR-AND gates build one with an inverter. One of the two tie-low cells holds
+the group's inputs, and the other, like the tie-high cell, is free for a fix
+that needs a constant.
+
+=========== ====== ===== ========== ======================= ==============
+Level       Groups Cells Area       Share of the cell area  Worst distance
+=========== ====== ===== ========== ======================= ==============
+pec_tile    40     560   52.5 um2   about 1.4%              15 um
+pec_cluster 36     504   47.2 um2   about 1.5%              30 um
+=========== ====== ===== ========== ======================= ==============
+
+The share counts every standard cell but fill, decap and tap cells, at the
+routed level. The worst distance is from any register to the centre of its
+nearest group. Counted with its eight tiles, the cluster carries 356 groups.
+
+Spread
+~~~~~~
+
+The groups are placed by the registers that a fix is likely to touch. The
+first groups of the tile sit at the centre of the decode registers, the
+execute-stage control and MAC registers, the operand registers (the register
+file's read side), the writeback registers (its write side) and each of the
+four mailboxes. The first groups of the top sit at the centre of the front
+end, the inbound and the outbound link queue, the APB slave, each row and
+column controller and the stall register. Every further group goes to the
+register that lies farthest from all groups so far, so that the worst
+distance shrinks with each one and the groups thin out where the registers
+do. A group whose centre would fall inside a fence moves to the nearest
+register outside it.
+
+Holding
+~~~~~~~
+
+Every input of a group is tied low by its holding tie cell and every output
+is open, so the spares do not switch. The gates, the tie cells and the tie
+nets are marked dont_touch, so that repair neither removes nor resizes them.
+The spare flip-flop is a plain ``DFFHQN`` and never joins a scan chain: the
+spares are inserted after the chains are stitched. Its data input is tied
+low, and its clock pin is a sink of the tree, from ``clk`` (``pclk`` for the
+group at the APB slave), balanced with the registers around it. A metal-only
+fix can neither add a clock buffer nor rebalance the tree, so a spare
+register is only of use if its clock is already in place, at the cost of one
+sink per group. The flip-flop is marked dont_touch once the tree is built,
+because the tree builder stops on a sink that is.
+
+A fix that needs a gated register moves the spare's clock pin to the nearest
+leaf net of that clock gate, a change in metal whose arrival differs from
+the gate's own registers by the wire alone. A fix frees a spare input by
+cutting its wire to the tie net, and routes on the signal layers (M2 to M6 in
+the tile, M2 to M7 at the top).
+
+Insertion
+~~~~~~~~~
+
+The spares are a stage of each level's flow, after global placement and scan
+stitching: at the end of the tile's global placement, and as a stage of its
+own between the cluster's global and detailed placement. Detailed placement
+then legalizes them with the other cells. The outlines, pins, channels and
+power grids do not change.
+
 Clocks
 ------
 

@@ -331,8 +331,12 @@ def check_chains(design, cells, settings, failures, notes):
     net_of = {(i, p): net for net, cs in design["nets"].items() for i, p in cs}
     components = design["components"]
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    spares = [n for n, c in components.items()
+              if re.fullmatch(r"spare_g\d+_dff", n) and c["master"].startswith("DFFHQN")]
     others = [n for n, c in components.items()
-              if c["master"].startswith(("DFF", "SDF", "DHL", "DLL")) and n not in flops]
+              if c["master"].startswith(("DFF", "SDF", "DHL", "DLL")) and n not in flops and n not in spares]
+    if spares:
+        notes.append(f"{len(spares)} spare flip-flops stay off the chains")
     if others:
         failures.append(f"{len(others)} flops are not scan flops, such as {others[0]}")
 

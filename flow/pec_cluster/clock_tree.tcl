@@ -25,9 +25,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# compute and apb trees
+# compute and apb trees, with the spare flip-flops free for the builder
+source [file join [file dirname [info script]] .. spares.tcl]
+spare_flops_hold 0
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 20 -max_slew 50
+spare_flops_hold 1
 
 # a net is on the register tree when only buffers stand between it and the clock port
 proc ungated {net} {

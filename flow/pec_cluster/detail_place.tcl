@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $::env(RESULTS_DIR)/3_1_global_place.odb
+read_db $::env(RESULTS_DIR)/3_1_spares.odb
 read_sdc $::env(CLUSTER_SDC)
 source [file join [file dirname [info script]] budgets.tcl]
 

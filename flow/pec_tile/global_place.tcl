@@ -48,3 +48,4 @@ utl::report "port registers: $moved cells moved to their output pins"
 set scripts [file dirname [info script]]
 source $scripts/scan_stitch.tcl
 source $scripts/check_setup.tcl
+source $scripts/spares.tcl
