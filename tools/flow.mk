@@ -30,7 +30,7 @@ TILE_STAGES = \
 	2_1_floorplan:$(TILE_FLOW)/floorplan.tcl,$(TILE_FLOW)/scan_swap.tcl \
 	2_4_floorplan_pdn:$(TILE_FLOW)/pdn.tcl \
 	3_2_place_iop:$(TILE_FLOW)/pins.tcl \
-	3_3_place_gp:$(TILE_FLOW)/global_place.tcl,$(TILE_FLOW)/scan_stitch.tcl,$(TILE_FLOW)/check_setup.tcl \
+	3_3_place_gp:$(TILE_FLOW)/global_place.tcl,$(TILE_FLOW)/scan_stitch.tcl,$(TILE_FLOW)/check_setup.tcl,$(TILE_FLOW)/spares.tcl,$(CURDIR)/flow/spares.tcl \
 	3_5_place_dp:$(TILE_FLOW)/write_placed.tcl
 
 .PHONY: tile-stale gpl-tile place-tile report-tile picture-tile
@@ -82,7 +82,8 @@ tile_inputs = sha1sum $(2) > $(TILE_RESULTS)/$(1).sums.new; \
 	  echo "inputs of $(1) changed: it is redone"; rm -f $(3); fi
 tile_built = mv $(TILE_RESULTS)/$(1).sums.new $(TILE_RESULTS)/$(1).sums
 
-TILE_CTS_INPUTS = $(TILE_FLOW)/config_route.mk $(TILE_FLOW)/cts.mk $(TILE_FLOW)/clock_tree.tcl $(TILE_FLOW)/clock_repair.tcl
+TILE_CTS_INPUTS = $(TILE_FLOW)/config_route.mk $(TILE_FLOW)/cts.mk $(TILE_FLOW)/clock_tree.tcl $(TILE_FLOW)/clock_repair.tcl \
+  flow/spares.tcl
 TILE_ROUTE_INPUTS = $(TILE_FLOW)/route.mk $(TILE_FLOW)/global_route.tcl
 TILE_FINISH_INPUTS = $(TILE_FLOW)/report_route.tcl
 TILE_VIEW_INPUTS = $(TILE_FLOW)/views.tcl $(TILE_SDC) $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef

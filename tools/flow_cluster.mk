@@ -76,15 +76,18 @@ $(CLUSTER_BUILD)/3_1_global_place.odb: $(CLUSTER_FLOW)/global_place.tcl $(CLUSTE
     $(CLUSTER_FLOW)/budgets.tcl $(CLUSTER_BUILD)/2_3_pdn.odb
 	$(CLUSTER_PNR) -log $(CLUSTER_BUILD)/logs/3_1_global_place.log $<
 
+$(CLUSTER_BUILD)/3_1_spares.odb: $(CLUSTER_FLOW)/spares.tcl flow/spares.tcl $(CLUSTER_BUILD)/3_1_global_place.odb
+	$(CLUSTER_PNR) -log $(CLUSTER_BUILD)/logs/3_1_spares.log $<
+
 $(CLUSTER_BUILD)/3_place.def $(CLUSTER_BUILD)/3_2_detail_place.odb &: $(CLUSTER_FLOW)/detail_place.tcl \
-    $(CLUSTER_BUILD)/3_1_global_place.odb
+    $(CLUSTER_BUILD)/3_1_spares.odb
 	$(CLUSTER_PNR) -log $(CLUSTER_BUILD)/logs/3_2_detail_place.log $<
 
 cts-cluster: $(CLUSTER_BUILD)/4_cts.odb
 route-cluster: $(CLUSTER_BUILD)/5_route.odb
 gds-cluster: $(CLUSTER_BUILD)/6_final.gds
 
-$(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_FLOW)/clock_tree.tcl $(CLUSTER_FLOW)/report_clock.tcl $(CLUSTER_LATE) \
+$(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_FLOW)/clock_tree.tcl $(CLUSTER_FLOW)/report_clock.tcl flow/spares.tcl $(CLUSTER_LATE) \
     $(CLUSTER_BUILD)/3_2_detail_place.odb
 	$(CLUSTER_PNR) -log $(CLUSTER_BUILD)/logs/4_cts.log $<
 
