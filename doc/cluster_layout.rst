@@ -194,6 +194,19 @@ half of the slab and back up the east half, and never ends on a
 synchronizer's first stage. ``build/pec_cluster/reports/scan_chains.txt``
 lists each chain's clock, length, head and tail.
 
+Spare cells
+-----------
+
+After the chains are stitched, a stage of its own places the top's 36 spare
+groups (specification, Spare cells). The first eleven sit at the front end,
+the two link queues, the APB slave, the row and column controllers and the
+stall register, and the others go where the top's registers lie farthest from
+a group. A centre that falls in a fence moves to the nearest register outside
+it. Detailed placement legalizes the spares with the other cells, and they
+stay dont_touch from then on. Their flip-flops hang on the ``clk`` tree, and
+the one at the APB slave on the ``pclk`` tree. The tiles carry their own
+spares.
+
 Placement and timing
 --------------------
 
@@ -293,7 +306,8 @@ the kit's cell layouts and the routed tile's own GDS. The SRAMs have no layout
 and stay empty cells, which sign-off reads as black boxes.
 
 Each stage saves a database in ``build/pec_cluster``: ``2_1_floorplan``,
-``2_2_scan_swap``, ``2_3_pdn``, ``3_1_global_place``, ``3_2_detail_place``,
+``2_2_scan_swap``, ``2_3_pdn``, ``3_1_global_place``, ``3_1_spares``,
+``3_2_detail_place``,
 ``4_cts``, ``5_1_route`` (before the last repair), ``5_route`` and
 ``6_final``, with the placed DEF ``3_place.def`` and the final DEF, netlist
 and GDS. Each stage starts from the database of the stage before. The tools

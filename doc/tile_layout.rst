@@ -127,6 +127,15 @@ between it and the pin, is moved to its pin and given the fastest scan flop
 (``SDFHx4`` in SLVT). Chains are stitched after that move, so that the scan
 input that a port register drives is a near neighbour.
 
+The tile's 40 spare groups (specification, Spare cells) are placed at the end
+of global placement, after the chains are stitched, so that none joins one.
+The first eight sit at the decode registers, the execute-stage control and
+MAC registers, the operand registers, the writeback registers and the four
+mailboxes, and the others go where the registers lie farthest from a group.
+Detailed placement legalizes them with the other cells. The spare flip-flops
+are released for the clock tree builder, which stops on a dont_touch sink,
+and held again right after it.
+
 The register file is left to the placer. Its 1,280 flops and their clock
 gates gather against the operand registers that its read ports feed, with the
 read multiplexers among them. A fence that holds the flops apart from that
@@ -229,7 +238,8 @@ Keep-outs         every cell inside the core and outside placement blockages; me
 Pins              each on its planned edge, ``clk`` within 1 um of the south centre
 Layers            M1 to M6 only, power pins on M6, routing layers within M1 to M6
 Scan              every chain traced from ``scan_in`` to ``scan_out``, at most 400 flops,
-                  one clock root, every scan flop on a chain, 10% spare in the count
+                  one clock root, every scan flop on a chain, 10% spare in the count,
+                  no other flop but the spare groups' ``DFFHQN``
 ================= ======================================================================
 
 It fails on a missing input and on a line of the DEF or the settings that it
