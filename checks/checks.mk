@@ -12,6 +12,7 @@ CLUSTER_FINAL_NETLIST ?= $(CLUSTER_SIGNOFF)/layout/final.v
 TILE_PARASITICS ?= $(TILE_SIGNOFF)/parasitics
 CLUSTER_PARASITICS ?= $(CLUSTER_SIGNOFF)/parasitics
 FLAT_SDC ?= constraints/pec_cluster_func.sdc
+FLAT_SHIFT_SDC ?= constraints/pec_cluster_shift.sdc
 FLAT_SRAM_VIEWS ?= $(SRAM_VIEWS)
 
 CLUSTER_CHECKED_DEF ?= build/pec_cluster/6_final.def
@@ -20,20 +21,21 @@ CLUSTER_ROUTER ?= flow/pec_cluster/route.tcl
 CLUSTER_LEF = $(addprefix $(CHECKS_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
 
-.PHONY: checks checks-fail flat-timing clock-arrival vt-mix cluster-floorplan \
-  $(FLAT_CORNERS:%=flat-timing-%) $(FLAT_CORNERS:%=clock-arrival-%) \
-  flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails clock-arrival-fails \
+.PHONY: checks checks-fail flat-timing flat-shift clock-arrival vt-mix cluster-floorplan \
+  $(FLAT_CORNERS:%=flat-timing-%) $(FLAT_CORNERS:%=flat-shift-%) $(FLAT_CORNERS:%=clock-arrival-%) \
+  flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails \
   vt-mix-fails cluster-floorplan-fails
 
-checks: flat-timing clock-arrival vt-mix cluster-floorplan xcheck scan-shift
+checks: flat-timing flat-shift clock-arrival vt-mix cluster-floorplan spare-cells xcheck scan-shift
 
-checks-fail: flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails xcheck-fails scan-shift-fails
+checks-fail: flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails xcheck-fails scan-shift-fails
 
 # one timer session a corner: corner, script, tile netlist, cluster netlist, their
-# parasitics, constraints, the folder of the reports and that of the srams' views
-# (none for the kit's typical view)
-flat_run = mkdir -p $(8) && CORNER=$(1) PLATFORM_DIR=$(CHECKS_PLATFORM) TILE_NETLIST=$(3) CLUSTER_NETLIST=$(4) \
-  TILE_SPEF=$(5) CLUSTER_SPEF=$(6) FLAT_SDC=$(7) REPORTS=$(8) FLAT_SRAM_VIEWS=$(9) \
+# parasitics, constraints, the folder of the reports, that of the srams' views
+# (none for the kit's typical view), the mode (func unless named) and the
+# platform (the kit unless named)
+flat_run = mkdir -p $(8) && CORNER=$(1) PLATFORM_DIR=$(or $(11),$(CHECKS_PLATFORM)) TILE_NETLIST=$(3) CLUSTER_NETLIST=$(4) \
+  TILE_SPEF=$(5) CLUSTER_SPEF=$(6) FLAT_SDC=$(7) REPORTS=$(8) FLAT_SRAM_VIEWS=$(9) FLAT_MODE=$(or $(10),func) \
   sta -threads $(CHECKS_THREADS) -exit checks/$(2).tcl > $(8)/$(2)_$(1).log 2>&1
 
 # the verdict line and the exit status must agree
@@ -41,11 +43,28 @@ flat_verdict = status=$$?; grep -E "^(FAIL|note)" $(2); cat $(3) 2>/dev/null; gr
   [ $$status -eq 0 ] && grep -qx "$(1): PASS" $(2)
 
 flat-timing: $(FLAT_CORNERS:%=flat-timing-%)
+flat-shift: $(FLAT_CORNERS:%=flat-shift-%)
 clock-arrival: $(FLAT_CORNERS:%=clock-arrival-%)
 
 $(FLAT_CORNERS:%=flat-timing-%): flat-timing-%: $(if $(FLAT_SRAM_VIEWS),sram-views)
 	$(call flat_run,$*,flat_timing,$(TILE_FINAL_NETLIST),$(CLUSTER_FINAL_NETLIST),$(TILE_PARASITICS)/$*.spef,$(CLUSTER_PARASITICS)/$*.spef,$(FLAT_SDC),$(CHECKS_WORK)/flat_timing,$(FLAT_SRAM_VIEWS)); \
 	  $(call flat_verdict,flat timing at $*,$(CHECKS_WORK)/flat_timing/flat_timing_$*.log,$(CHECKS_WORK)/flat_timing/flat_timing_$*.txt)
+
+# The shift runs read sign-off's copy of the sequential libraries, as its shift
+# sessions do. In the kit's copy a clock gate whose SE is held at 1 passes no
+# rising edge, and scan_en holds every gate's SE in shift.
+FLAT_SHIFT_LIBERTY ?= $(CLUSTER_SIGNOFF)/liberty$(abspath $(CHECKS_PLATFORM))/lib/NLDM
+shift_platform = rm -rf $(1) && mkdir -p $(1)/lib/NLDM && ln -s $(abspath $(CHECKS_PLATFORM))/lib/NLDM/* $(1)/lib/NLDM/ && \
+  for vt in RVT LVT SLVT; do \
+    library=$(abspath $(FLAT_SHIFT_LIBERTY))/asap7sc7p5t_SEQ_$${vt}_$(2)_nldm_220123.lib; \
+    test -r $$library || { echo "FAIL cannot read $$library"; exit 1; }; \
+    ln -sf $$library $(1)/lib/NLDM/; \
+  done
+
+$(FLAT_CORNERS:%=flat-shift-%): flat-shift-%: $(if $(FLAT_SRAM_VIEWS),sram-views)
+	$(call shift_platform,$(CHECKS_WORK)/flat_shift/platform_$*,$*)
+	$(call flat_run,$*,flat_timing,$(TILE_FINAL_NETLIST),$(CLUSTER_FINAL_NETLIST),$(TILE_PARASITICS)/$*.spef,$(CLUSTER_PARASITICS)/$*.spef,$(FLAT_SHIFT_SDC),$(CHECKS_WORK)/flat_shift,$(FLAT_SRAM_VIEWS),shift,$(CHECKS_WORK)/flat_shift/platform_$*); \
+	  $(call flat_verdict,flat timing in shift at $*,$(CHECKS_WORK)/flat_shift/flat_timing_$*.log,$(CHECKS_WORK)/flat_shift/flat_timing_$*.txt)
 
 $(FLAT_CORNERS:%=clock-arrival-%): clock-arrival-%: $(if $(FLAT_SRAM_VIEWS),sram-views)
 	$(call flat_run,$*,clock_arrival,$(TILE_FINAL_NETLIST),$(CLUSTER_FINAL_NETLIST),$(TILE_PARASITICS)/$*.spef,$(CLUSTER_PARASITICS)/$*.spef,$(FLAT_SDC),$(CHECKS_WORK)/clock_arrival,$(FLAT_SRAM_VIEWS)); \
@@ -91,6 +110,18 @@ flat-endpoint-hold-fails:
 	  echo "the late flag clock is blamed on another group or part"; exit 1; \
 	fi
 
+flat-shift-hold-fails:
+	rm -rf $(FAULT_WORK)/late_scan_clock
+	python3 tests/cases/flat_case.py --out $(FAULT_WORK)/late_scan_clock --fault late_scan_clock
+	if $(call flat_run,FF,flat_timing,$(FAULT_WORK)/late_scan_clock/tile/final.v,$(FAULT_WORK)/late_scan_clock/cluster/final.v,$(FAULT_WORK)/late_scan_clock/tile/FF.spef,$(FAULT_WORK)/late_scan_clock/cluster/FF.spef,$(FAULT_WORK)/late_scan_clock/shift.sdc,$(FAULT_WORK)/late_scan_clock,,shift); then \
+	  echo "the check passed a scan register clocked far late"; exit 1; \
+	fi
+	grep "^FAIL scan chains out of u_tile_r1c3: hold slack .* ps at FF, u_tile_r1c3/scan_last/QN to scan_tail/SI$$" $(FAULT_WORK)/late_scan_clock/flat_timing_FF.log
+	grep "^FAIL endpoints of the top: hold slack .* to scan_tail/SI$$" $(FAULT_WORK)/late_scan_clock/flat_timing_FF.log
+	if grep -E "^FAIL (scan chains (from|to|into)|scan chains out of u_tile_r(0c.|1c[0-2])|endpoints in)" $(FAULT_WORK)/late_scan_clock/flat_timing_FF.log; then \
+	  echo "the late scan clock is blamed on another group or part"; exit 1; \
+	fi
+
 clock-arrival-fails:
 	rm -rf $(FAULT_WORK)/late_clock
 	python3 tests/cases/flat_case.py --out $(FAULT_WORK)/late_clock --fault late_clock
@@ -114,6 +145,9 @@ cluster-floorplan-fails:
 	  echo "the check passed a channel of 9.3 um"; exit 1; \
 	fi
 	grep "^FAIL channel between columns 1 and 2 in row 0 is 9.348 um" $(FAULT_WORK)/cluster_floorplan.txt
+
+# spare cell groups of both levels
+include checks/spares.mk
 
 # the simulations, with the simulator's own options
 SIM_WORK ?= $(CHECKS_WORK)

@@ -17,6 +17,9 @@ Target                  Inputs                                Rule
 ``flat-timing``         final netlists and parasitics of      no negative setup or hold slack at SS and FF, on
                         both levels, functional constraints   the named paths below and at every endpoint of the
                                                               cluster
+``flat-shift``          the same, shift constraints           no negative setup or hold slack at SS and FF, on
+                                                              the scan paths below and at every endpoint of the
+                                                              cluster
 ``clock-arrival``       the same                              skew at most 100 ps and insertion at most 595 ps at
                                                               SS and FF, over every register of ``clk`` and over
                                                               the registers on paths to and from the tile ports
@@ -24,6 +27,9 @@ Target                  Inputs                                Rule
                                                               top's own cells and of the cluster
 ``cluster-floorplan``   the cluster's final DEF, the tile's   aspect 1.8 to 2.2, channels between tiles at most
                         abstract, the router's script         8 um, and the placement, pin and layer rules below
+``spare-cells``         the routed DEFs of both levels, the   complete groups, tied inputs, open outputs, the
+                        kit's LEFs and the tile's abstract    planned count, area share and register distance
+                                                              below
 ``xcheck``              cluster RTL                           no output unknown from the third edge of each
                                                               reset on, and every response known
 ``scan-shift``          final netlists of both levels         every bit shifted into each of the 124 chains
@@ -43,22 +49,34 @@ tie cell that feeds it, as the cluster's tied-off mailbox inputs are: the
 reader takes its inner nodes for pins of the cell and drops its parasitics,
 which a constant net does not need, and the run notes how many there are.
 
-The functional constraints are read with the clock tree built, so clocks are
-propagated and the port delays count from the mean clock arrival. They learn
-the corner as they do in sign-off's sessions, from ``SIGNOFF_CORNER`` (``SS``
-or ``FF``), ``SIGNOFF_ROLE`` (``slow`` or ``fast``) and ``SIGNOFF_MODE``
-(``func``), set both as Tcl globals and in the environment. The SRAMs are read
+The constraints are read with the clock tree built, so clocks are propagated
+and the port delays count from the mean clock arrival. ``flat-timing`` reads
+the functional constraints and ``flat-shift`` the shift constraints
+(``constraints/pec_cluster_shift.sdc``), the two modes of the cluster's
+sign-off configuration. They learn the corner and mode as they do in
+sign-off's sessions, from ``SIGNOFF_CORNER`` (``SS`` or ``FF``),
+``SIGNOFF_ROLE`` (``slow`` or ``fast``) and ``SIGNOFF_MODE`` (``func`` or
+``shift``), set both as Tcl globals and in the environment. The mode is set
+again just as the constraints are read, because the shared design loader
+names the functional mode. Once they are read, every cell on the ``scan_en``
+net inside each tile must see the mode's constant (0 in ``func``, 1 in
+``shift``), or the run fails, so constraints of the wrong mode cannot pass. The SRAMs are read
 from the same views as in sign-off, the scaled slow view at SS and the fast
 view at FF, or the kit's typical view where ``FLAT_SRAM_VIEWS`` is empty.
 Recovery, removal and clock-gating checks are on, as in sign-off. The run
-fails if any edge-triggered register is reached by no clock, because its
-checks would then drop out of every figure below. With the kit's library the
-timer passes no rising edge through a clock gate whose enable is held at 1,
-where sign-off's copy of the library does.
+fails if any edge-triggered register is reached by no clock, or if the rising
+edge of its clock does not arrive at its clock pin, because its checks would
+then drop out of every figure below. With the kit's library the timer passes
+no rising edge through a clock gate whose enable or ``SE`` is held at 1, where
+sign-off's copy of the library does. In the shift mode ``scan_en`` holds the
+``SE`` pin of every clock gate at 1, so the shift runs read the sequential
+libraries from sign-off's copy (``FLAT_SHIFT_LIBERTY``) and the rest from the
+kit. The functional runs read the kit's libraries alone.
 
-``stall_q`` is found as the registers that drive the tiles' ``stall`` pins,
-and the repeaters as the registers that drive a tile's ``bc_*`` pins. Each
-path group is reported by name, with its worst setup and hold slack:
+In the functional mode ``stall_q`` is found as the registers that drive the
+tiles' ``stall`` pins, and the repeaters as the registers that drive a tile's
+``bc_*`` pins. Each path group is reported by name, with its worst setup and
+hold slack:
 
 ================================================== ===========================================
 Group                                              Paths
@@ -76,8 +94,21 @@ issue loop, a neighbour's flags into a tile        through the tile's ``mb_<d>_i
                                                    for each side that has a neighbour
 ================================================== ===========================================
 
-Every endpoint of the cluster is then judged for setup and hold at both
-corners. The endpoints are those of the timer: the data and scan inputs of
+The stall and issue-loop groups exist only in the functional mode. In the
+shift mode the named groups are the scan paths, which cross between the top
+and the tiles:
+
+================================================== ===========================================
+Group                                              Paths
+================================================== ===========================================
+scan chains from the ``scan_in`` ports             from every ``scan_in`` port of the cluster
+scan chains to the ``scan_out`` ports              to every ``scan_out`` port of the cluster
+scan chains into ``u_tile_r<r>c<c>``               through the tile's ``scan_in`` pins
+scan chains out of ``u_tile_r<r>c<c>``             through the tile's ``scan_out`` pins
+================================================== ===========================================
+
+In both modes every endpoint of the cluster is then judged for setup and hold
+at both corners. The checks that bind are setup at SS and hold at SS and FF. The endpoints are those of the timer: the data and scan inputs of
 every register of the top and the tiles, the SRAMs' input pins, the enables of the
 clock gates, the asynchronous pins of the reset synchronizers and the output
 ports. Each is placed by its name, in the top or in one of the eight tiles,
@@ -98,13 +129,29 @@ Clock arrival
 
 The arrival of ``clk`` at a register is taken midway between its early and
 late arrival, at the rising edge, with the SRAMs' clock pins left out. The
+SRAMs' views carry no macro attribute, so they are also known by their
+masters (``fakeram_*``). The
 registers on tile port paths are those on both sides of every tile port but
 the clock, reset, straps and scan ports. For each corner and for each of the
 two sets of registers, the report gives the number of registers, the earliest
 arrival, the skew (latest less earliest) and the insertion (latest), with the
-limits beneath. The spread between the mean arrivals of neighbouring tiles
-and the distance of ``stall_q`` from each tile's mean are reported with the
-plan's 30 ps and 50 ps, and are not judged.
+limits beneath. Each tile's registers are reported with their earliest and
+latest arrival, skew and mean. The spread between the mean arrivals of
+neighbouring tiles and the distance of ``stall_q`` from each tile's mean are
+reported with the plan's 30 ps and 50 ps, and are not judged.
+
+To show which branch of the tree sets the skew, the report then splits the
+registers into the top's own registers, the link output registers among them
+(``u_frontend.u_link_out``) and every tile register, each with its earliest
+and latest arrival, skew and mean. The SRAMs' clock pins follow on a line of
+their own, outside the skew, and then the spread of the eight tiles' mean
+arrivals. Last, the earliest and the latest register are named with their
+arrival and clock branch: the cells from the ``clk`` port to the register's
+clock pin, each with its master and arrival, found by walking the timer's
+graph back from the pin. The branch is named as the top's register tree, the
+SRAM branch (through a ``clkbuf_sram_*`` buffer), the link output registers
+or the tile that holds the register. These figures are for information and
+are not judged.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -128,6 +175,41 @@ aspect and channels it holds the DEF to these rules:
   south, ``pclk``, ``presetn`` and ``apb_*`` west, ``scan_*`` north
 * signal pins and wires on M1 to M7, supply pins on M8 or M9, and the router's
   signal and clock layers within M1 to M7
+
+Spare cells
+~~~~~~~~~~~
+
+The check reads a level's routed DEF (components, their masters and
+placements, and the connections of every net) and the LEF files for cell
+sizes, classes and pin directions. A group is known by the index in the names
+of its cells, ``spare_gNN_<kind>``, and must hold exactly the cells of the
+specification's group (Spare cells), each of its planned master.
+
+Every input of a group is on its tie net ``spare_gNN_tie``, which the hold
+cell's ``L`` drives and which reaches no cell outside the group. The
+flip-flop's ``CLK`` is the exception. It must be on a net of the clock tree,
+that is, not a tie net and with at least one more pin. An output drives
+nothing, so it is on no net or on a net without another pin.
+
+============ ======== ====================== ===========================
+Level        Groups   Spare area             Register to nearest group
+============ ======== ====================== ===========================
+``pec_tile`` 40       1% to 2%               at most 15 um
+top          36       1% to 2%               at most 30 um
+============ ======== ====================== ===========================
+
+The spare area is a share of the level's standard-cell area, which counts
+every standard cell but fill, decap and tap cells, the spares included. The
+top counts its own cells only, never the tiles or the SRAMs. A register is
+every flip-flop (master ``DFF*`` or ``SDF*``) that is not a spare, and the
+centre of a group is the mean of its cells' centres. ``make spare-cells``
+writes the figures of both levels to ``build/checks/spares``, with the centre,
+the cells, the registers served and the reach of every group, and each level
+ends in one verdict line (``spare cells of pec_tile: PASS``). A missing file,
+an unparsed line in ``COMPONENTS`` or ``NETS``, a section count that differs
+from its entries or a DEF without spares is a failure. ``make picture-spares``
+draws both levels with their groups marked (``runs/pec_tile_spares.png``,
+``runs/pec_cluster_spares.png``).
 
 Reset and scan simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,6 +244,10 @@ Variable                     Default
                              ``SS.spef`` and ``FF.spef``
 ``CLUSTER_PARASITICS``       ``$(CLUSTER_SIGNOFF)/parasitics``
 ``FLAT_SDC``                 ``constraints/pec_cluster_func.sdc``
+``FLAT_SHIFT_SDC``           ``constraints/pec_cluster_shift.sdc``
+``FLAT_SHIFT_LIBERTY``       ``$(CLUSTER_SIGNOFF)/liberty`` followed by the
+                             kit's library folder, holding sign-off's copy
+                             of the sequential libraries
 ``FLAT_SRAM_VIEWS``          ``$(SRAM_VIEWS)``, the SRAMs' scaled views;
                              empty for the kit's typical view
 ``CLUSTER_CHECKED_DEF``      ``build/pec_cluster/6_final.def``
@@ -172,9 +258,9 @@ Variable                     Default
 
 Each timer session loads about 200,000 cells and takes several minutes, most
 of it in reading the constraints, whose port delays need the mean clock
-arrival. The four sessions of ``flat-timing`` and ``clock-arrival`` are
-separate targets (``flat-timing-SS`` and so on), so ``make -j2`` runs two at a
-time. Reports and logs go to ``$(CHECKS_WORK)``, by default ``build/checks``,
+arrival. The six sessions of ``flat-timing``, ``flat-shift`` and
+``clock-arrival`` are separate targets (``flat-timing-SS``, ``flat-shift-SS``
+and so on), so ``make -j2`` runs two at a time. Reports and logs go to ``$(CHECKS_WORK)``, by default ``build/checks``,
 one set a corner (``<c>`` is ``SS`` or ``FF``):
 
 ========================================= ==================================================
@@ -184,7 +270,12 @@ Report                                    Contents
 ``flat_timing/flat_paths_<c>.txt``        full reports of each group's and each part's
                                           worst paths
 ``flat_timing/flat_timing_<c>.log``       the timer's output, ``FAIL`` lines and the verdict
-``clock_arrival/clock_arrival_<c>.txt``   skew and insertion, the tiles' mean arrivals
+``flat_shift/flat_timing_<c>.txt``        the same three for the shift mode, with the scan
+``flat_shift/flat_paths_<c>.txt``         groups in place of the named groups
+``flat_shift/flat_timing_<c>.log``
+``clock_arrival/clock_arrival_<c>.txt``   skew and insertion, each tile's arrivals, the
+                                          split by branch, and the earliest and latest
+                                          register with its clock branch
 ========================================= ==================================================
 
 Failure tests
@@ -205,11 +296,18 @@ Target                         Bad input                                    Expe
 ``flat-endpoint-hold-fails``   the same with ``--fault late_flag_clock``,   hold at FF of the endpoints in each of
                                12 buffers in the clock of the tile's flag   the eight tiles, and of no named group
                                register                                     or the top
+``flat-shift-hold-fails``      the same with ``--fault late_scan_clock``,   hold at FF in the shift mode, of the scan
+                               12 buffers in the clock of the top's scan    chains out of ``u_tile_r1c3`` and of the
+                               register after ``u_tile_r1c3``               top's endpoints, and of no other group or
+                                                                            part
 ``clock-arrival-fails``        the same with ``--fault late_clock``, 12     skew over every register
                                buffers in the clock of one tile
 ``vt-mix-fails``               ``tests/cases/vt_tile_slvt.v``, three SLVT   SLVT share of the tile
                                cells in five
 ``cluster-floorplan-fails``    ``tests/cases/cluster_wide_channel.def``     channel between columns 1 and 2
+``spare-cells-fails``          ``tests/cases/spare_case.py --fault          worst register distance in the empty
+                               bare_northeast``, a block of 16 groups       quarter, and no other failure
+                               with the four north-east ones deleted
 ``xcheck-fails``               ``tests/cases/xcheck_link_out_reset.patch``  ``net_out_valid`` unknown after reset
                                on a copy of the RTL
 ``scan-shift-fails``           ``tests/cases/scan_broken_chain.sed`` on a   the cut chain in each of the eight tiles

@@ -1,25 +1,28 @@
 #!/usr/bin/env python3
-"""Writes a small cluster of eight small tiles, with its parasitics and constraints."""
+"""Writes a small cluster of eight small tiles, with its parasitics and the constraints of both modes."""
 
 import argparse
 import os
 
-OUTPUTS = {"Y", "QN", "GCLK", "stall_req", "mb_n_full", "mb_e_full", "mb_s_full", "mb_w_full"}
+OUTPUTS = {"Y", "QN", "GCLK", "stall_req", "scan_out", "mb_n_full", "mb_e_full", "mb_s_full", "mb_w_full"}
 SIDES = {"n": (1, 0, "s"), "e": (0, 1, "w"), "s": (-1, 0, "n"), "w": (0, -1, "e")}
 # a fault puts one pin behind a chain of buffers: the tile's intake clock gate
 # behind its stall pin, u_tile_r1c3 behind the clock root, the operand into
-# u_tile_r1c3 behind its repeater, or the tile's flag register behind its clock
+# u_tile_r1c3 behind its repeater, the tile's flag register behind its clock,
+# or the top's scan register after u_tile_r1c3 behind its clock
 FAULTS = {"slow_stall": ("pec_tile", "take_inv", "A", 60),
           "late_clock": ("pec_cluster", "u_tile_r1c3", "clk", 12),
           "late_operand": ("pec_cluster", "u_tile_r1c3", "bc_op", 60),
-          "late_flag_clock": ("pec_tile", "flag_reg", "CLK", 12)}
+          "late_flag_clock": ("pec_tile", "flag_reg", "CLK", 12),
+          "late_scan_clock": ("pec_cluster", "scan_tail", "CLK", 12)}
 
 
 # a stall request register, an intake register behind a clock gate that stall
 # closes, a mailbox flag on every side and a decode register that reads the
-# neighbours' flags
+# neighbours' flags, and a scan chain of two registers
 def tile():
     ports = [("clk", "input"), ("stall", "input"), ("stall_req", "output"), ("bc_op", "input")]
+    ports += [("scan_en", "input"), ("scan_in", "input"), ("scan_out", "output")]
     ports += [(f"mb_{side}_full", "output") for side in SIDES]
     ports += [(f"mb_{side}_in_full", "input") for side in SIDES]
     cells = [
@@ -32,16 +35,21 @@ def tile():
         ("OR2x2_ASAP7_75t_L", "south_west_or", {"A": "mb_s_in_full", "B": "mb_w_in_full", "Y": "south_west"}),
         ("OR2x2_ASAP7_75t_L", "blocked_or", {"A": "north_east", "B": "south_west", "Y": "blocked"}),
         ("DFFHQNx1_ASAP7_75t_L", "decode", {"CLK": "clk", "D": "blocked", "QN": ""}),
+        ("SDFHx1_ASAP7_75t_L", "scan_first", {"CLK": "clk", "D": "beat", "SE": "scan_en", "SI": "scan_in", "QN": "scan_mid"}),
+        ("SDFHx1_ASAP7_75t_L", "scan_last", {"CLK": "clk", "D": "flag", "SE": "scan_en", "SI": "scan_mid", "QN": "scan_out"}),
     ]
     cells += [("BUFx2_ASAP7_75t_L", f"{side}_buf", {"A": "flag", "Y": f"mb_{side}_full"}) for side in SIDES]
     return "pec_tile", ports, cells
 
 
 # the requests ORed into a stall_q register for each row, which holds the row's
-# repeaters and reaches its kernel SRAM's address, and the neighbours' flags joined
+# repeaters and reaches its kernel SRAM's address, the neighbours' flags joined,
+# and one scan chain from a top register through every tile to another
 def cluster():
-    ports = [("clk", "input")]
+    ports = [("clk", "input"), ("scan_en", "input"), ("scan_in", "input"), ("scan_out", "output")]
     cells = [("BUFx4_ASAP7_75t_L", "clock_root", {"A": "clk", "Y": "clk_root"})]
+    cells.append(("SDFHx1_ASAP7_75t_L", "scan_head", {"CLK": "clk_root", "D": "1'b0", "SE": "scan_en", "SI": "scan_in", "QN": "scan_0"}))
+    cells.append(("SDFHx1_ASAP7_75t_L", "scan_tail", {"CLK": "clk_root", "D": "1'b0", "SE": "scan_en", "SI": "scan_8", "QN": "scan_out"}))
     requests = [f"request_{i}" for i in range(8)]
     level = 0
     while len(requests) > 1:
@@ -65,7 +73,8 @@ def cluster():
             cells.append(("DFFHQNx1_ASAP7_75t_L", f"repeater_{here}",
                           {"CLK": f"repeater_clk_{here}", "D": f"run_{row}", "QN": f"bc_{here}"}))
             pins = {"clk": "clk_root", "stall": f"stall_{row}", "stall_req": f"request_{4 * row + column}",
-                    "bc_op": f"bc_{here}"}
+                    "bc_op": f"bc_{here}", "scan_en": "scan_en", "scan_in": f"scan_{4 * row + column}",
+                    "scan_out": f"scan_{4 * row + column + 1}"}
             for side, (down, across, opposite) in SIDES.items():
                 other = (row + down, column + across)
                 if 0 <= other[0] < 2 and 0 <= other[1] < 4:
@@ -144,21 +153,34 @@ def spef(module, ports, cells):
     return "\n".join(lines)
 
 
-SDC = """create_clock -name clk -period 1250 [get_ports clk]
+# read as the constraints of each mode read them, so the check must pass the
+# corner and the mode
+SDC = """if {$::SIGNOFF_MODE ne "%(mode)s"} {
+    error "the %(mode)s constraints read in mode $::SIGNOFF_MODE"
+}
+create_clock -name clk -period %(period)d [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_case_analysis %(scan_en)d [get_ports scan_en]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk scan_in}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# read as the functional constraints read it, so the check must pass the corner
 switch $::SIGNOFF_ROLE {
     slow {set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]}
     fast {set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]}
 }
+set reference [list -clock clk -reference_pin [get_pins scan_head/CLK]]
+set_input_delay {*}$reference -max %(scan_in)d [get_ports scan_in]
+# the head register has no hold buffer, so the port's minimum covers its hold time
+set_input_delay {*}$reference -min 200 [get_ports scan_in]
+set_output_delay {*}$reference -max %(scan_out)d [get_ports scan_out]
+set_output_delay {*}$reference -min 0 [get_ports scan_out]
 """
+MODES = {"flat.sdc": {"mode": "func", "period": 1250, "scan_en": 0, "scan_in": 500, "scan_out": 550},
+         "shift.sdc": {"mode": "shift", "period": 10000, "scan_en": 1, "scan_in": 3000, "scan_out": 3000}}
 
 
 def main():
@@ -178,8 +200,9 @@ def main():
         for corner in ("SS", "FF"):
             with open(os.path.join(arguments.out, name, f"{corner}.spef"), "w") as handle:
                 handle.write(spef(*design))
-    with open(os.path.join(arguments.out, "flat.sdc"), "w") as handle:
-        handle.write(SDC)
+    for name, mode in MODES.items():
+        with open(os.path.join(arguments.out, name), "w") as handle:
+            handle.write(SDC % mode)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,54 @@
+# spare cell groups of both levels, from their routed DEFs
+
+FLOW_HOME ?= /opt/orfs/flow
+SPARES_WORK ?= build/checks/spares
+SPARES_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+SPARES_CELL_LEF ?= $(addprefix $(SPARES_PLATFORM)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+SPARES_SRAM_LEF ?= $(addprefix $(SPARES_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef)
+SPARES_TILE_DEF ?= build/pec_tile/results/asap7/pec_tile/base/6_final.def
+SPARES_CLUSTER_DEF ?= build/pec_cluster/6_final.def
+SPARES_TILE_LEF ?= build/pec_cluster/tile_views/pec_tile.lef
+SPARES_SHARE ?= --share-min 1.0 --share-max 2.0
+SPARES_PICTURES ?= runs
+
+.PHONY: spare-cells spare-cells-fails picture-spares
+
+# name, DEF, LEFs, groups, distance in um and report
+spare_run = python3 checks/spare_cells.py --name $(1) --def $(2) --lef $(3) --groups $(4) --distance $(5) \
+  $(SPARES_SHARE) --report $(6)
+
+# the status and the verdict line must agree
+spare_verdict = [ $$status -eq 0 ] && grep -qx "spare cells of $(1): PASS" $(2)
+
+spare-cells:
+	mkdir -p $(SPARES_WORK)
+	$(call spare_run,pec_tile,$(SPARES_TILE_DEF),$(SPARES_CELL_LEF),40,15,$(SPARES_WORK)/pec_tile.txt); \
+	  status=$$?; $(call spare_verdict,pec_tile,$(SPARES_WORK)/pec_tile.txt); tile=$$?; \
+	$(call spare_run,pec_cluster,$(SPARES_CLUSTER_DEF),$(SPARES_CELL_LEF) $(SPARES_SRAM_LEF) $(SPARES_TILE_LEF),36,30,$(SPARES_WORK)/pec_cluster.txt); \
+	  status=$$?; $(call spare_verdict,pec_cluster,$(SPARES_WORK)/pec_cluster.txt) && [ $$tile -eq 0 ]
+
+SPARES_FAULTS ?= $(SPARES_WORK)/faults
+SPARES_CASE_LEF ?= $(SPARES_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# the damaged case is held to the twelve groups it keeps, so that the distance is its only fault
+spare-cells-fails:
+	rm -rf $(SPARES_FAULTS)
+	python3 tests/cases/spare_case.py --out $(SPARES_FAULTS)/spare_case.def
+	python3 tests/cases/spare_case.py --out $(SPARES_FAULTS)/bare_northeast.def --fault bare_northeast
+	$(call spare_run,spare_case,$(SPARES_FAULTS)/spare_case.def,$(SPARES_CASE_LEF),16,15,$(SPARES_FAULTS)/spare_case.txt) > /dev/null; \
+	  status=$$?; $(call spare_verdict,spare_case,$(SPARES_FAULTS)/spare_case.txt) || \
+	  { cat $(SPARES_FAULTS)/spare_case.txt; echo "the check failed a block whose groups are complete and spread"; exit 1; }
+	grep -x "spare cells of spare_case: PASS" $(SPARES_FAULTS)/spare_case.txt
+	if $(call spare_run,bare_northeast,$(SPARES_FAULTS)/bare_northeast.def,$(SPARES_CASE_LEF),12,15,$(SPARES_FAULTS)/bare_northeast.txt) > /dev/null; then \
+	  echo "the check passed a block with no spare group in its north-east quarter"; exit 1; \
+	fi
+	grep "^FAIL worst register distance .* (u_core.state_r1[0-9]_c1[0-9]_reg to group g[0-9]*), limit 15 um$$" $(SPARES_FAULTS)/bare_northeast.txt
+	test $$(grep -c "^FAIL" $(SPARES_FAULTS)/bare_northeast.txt) -eq 1
+	grep -x "spare cells of bare_northeast: FAIL" $(SPARES_FAULTS)/bare_northeast.txt
+
+# DEF, LEFs, picture, width in pixels
+spare_picture = klayout -zz -r checks/spare_picture.py -rd in_def=$(1) -rd lefs="$(2)" -rd picture=$(3) -rd width=$(4)
+
+picture-spares:
+	$(call spare_picture,$(SPARES_TILE_DEF),$(SPARES_CELL_LEF),$(SPARES_PICTURES)/pec_tile_spares.png,360)
+	$(call spare_picture,$(SPARES_CLUSTER_DEF),$(SPARES_CELL_LEF) $(SPARES_SRAM_LEF) $(SPARES_TILE_LEF),$(SPARES_PICTURES)/pec_cluster_spares.png,900)
