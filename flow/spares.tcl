@@ -1,5 +1,5 @@
-# each group sits at the centre of a named unit's registers, or at the register farthest from the
-# groups so far. Inputs are tied by the group's own tie cell, outputs stay open, and every cell and
+# each group sits near the centre of a named unit's registers, or near the register farthest from
+# the groups so far, in the emptiest room at hand. Inputs are tied by the group's own tie cell, outputs stay open, and every cell and
 # tie net is dont_touch. The flip-flop's clock joins the tree, so it is released while the tree is
 # built: the tree builder stops on a dont_touch sink.
 
@@ -31,41 +31,127 @@ proc spare_is_flop {inst} {
   return [expr {[string match DFF* $name] || [string match SDF* $name]}]
 }
 
+# the emptiest bin near a point, where 10 um of distance weighs as much as 30% more fill, searched
+# within 8 um and wider where a fence or a macro leaves no room; the chosen bin takes a group's area
+proc spare_room {x y dbu} {
+  lassign $::spare_room bin x0 y0 nx ny full
+  set ci [expr {round(($x - $x0) / double($bin))}]
+  set cj [expr {round(($y - $y0) / double($bin))}]
+  for {set radius 8} {$radius <= 32} {incr radius 4} {
+    set reach [expr {$radius * $dbu / $bin + 1}]
+    set best -1
+    set best_score $full
+    for {set j [expr {max(0, $cj - $reach)}]} {$j <= min($ny - 1, $cj + $reach)} {incr j} {
+      for {set i [expr {max(0, $ci - $reach)}]} {$i <= min($nx - 1, $ci + $reach)} {incr i} {
+        set k [expr {$j * $nx + $i}]
+        set used [lindex $::spare_fill $k]
+        if {$used >= $full} {
+          continue
+        }
+        set bx [expr {$x0 + ($i + 0.5) * $bin}]
+        set by [expr {$y0 + ($j + 0.5) * $bin}]
+        set distance [expr {hypot($bx - $x, $by - $y) / $dbu}]
+        if {$distance > $radius} {
+          continue
+        }
+        set score [expr {$used / double($bin) / $bin + 0.03 * $distance}]
+        if {$score < $best_score} {
+          set best_score $score
+          set best $k
+          set best_xy [list [expr {round($bx)}] [expr {round($by)}]]
+        }
+      }
+    }
+    if {$best >= 0} {
+      lset ::spare_fill $best [expr {[lindex $::spare_fill $best] + 1.312 * $dbu * $dbu}]
+      return $best_xy
+    }
+  }
+  utl::error FLW 905 "spares: no room within 32 um of ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+}
+
 proc spare_groups {count seeds {clocks {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
 
-  # the registers, and those outside any fence, where a group may be centred
+  # the registers that the groups follow
   set registers {}
-  set free {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![spare_is_flop $inst] || [string match spare_* [$inst getName]]} {
       continue
     }
-    set xy [spare_center $inst]
-    lappend registers [list [$inst getName] {*}$xy]
-    if {[$inst getGroup] eq "NULL"} {
-      lappend free $xy
-    }
+    lappend registers [list [$inst getName] {*}[spare_center $inst]]
   }
-  if {![llength $registers] || ![llength $free]} {
+  if {![llength $registers]} {
     utl::error FLW 901 "spares: no registers to place groups by"
   }
 
-  proc nearest_free {x y free} {
-    set best {}
-    set best_d 1e30
-    foreach xy $free {
-      lassign $xy fx fy
-      set d [expr {hypot($fx - $x, $fy - $y)}]
-      if {$d < $best_d} {
-        set best_d $d
-        set best $xy
+  # room in bins of six rows square: cell area placed in each, and none off the rows, under macros
+  # and blockages or in fences, so that a group goes where legalizing it moves no other cell
+  set bin [expr {round(1.62 * $dbu)}]
+  set core [$block getCoreArea]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set nx [expr {([$core xMax] - $x0) / $bin + 1}]
+  set ny [expr {([$core yMax] - $y0) / $bin + 1}]
+  set full 1e30
+  set fill [lrepeat [expr {$nx * $ny}] $full]
+  proc spare_bins {box} {
+    lassign $::spare_room bin x0 y0 nx ny
+    set bins {}
+    set j0 [expr {max(0, int(ceil(([$box yMin] - $y0) / double($bin) - 0.5)))}]
+    set j1 [expr {min($ny - 1, int(floor(([$box yMax] - $y0) / double($bin) - 0.5)))}]
+    set i0 [expr {max(0, int(ceil(([$box xMin] - $x0) / double($bin) - 0.5)))}]
+    set i1 [expr {min($nx - 1, int(floor(([$box xMax] - $x0) / double($bin) - 0.5)))}]
+    for {set j $j0} {$j <= $j1} {incr j} {
+      for {set i $i0} {$i <= $i1} {incr i} {
+        lappend bins [expr {$j * $nx + $i}]
       }
     }
-    return $best
+    return $bins
   }
+  set ::spare_room [list $bin $x0 $y0 $nx $ny $full]
+  foreach row [$block getRows] {
+    foreach k [spare_bins [$row getBBox]] {
+      lset fill $k 0.0
+    }
+  }
+  set closed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend closed [$inst getBBox]
+    } elseif {[$inst isPlaced]} {
+      lassign [spare_center $inst] x y
+      set k [expr {(($y - $y0) / $bin) * $nx + ($x - $x0) / $bin}]
+      if {$k >= 0 && $k < [llength $fill] && [lindex $fill $k] < $full} {
+        set master [$inst getMaster]
+        lset fill $k [expr {[lindex $fill $k] + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend closed [$blockage getBBox]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend closed $box
+    }
+  }
+  foreach box $closed {
+    foreach k [spare_bins $box] {
+      lset fill $k $full
+    }
+  }
+  set ::spare_room [list $bin $x0 $y0 $nx $ny $full]
+  set ::spare_fill $fill
+  set open 0
+  foreach used $fill {
+    if {$used < $full} {
+      incr open
+    }
+  }
+  utl::report "spares: $open of [llength $fill] bins of [expr {double($bin) / $dbu}] um have room"
 
   # centres: one per seeded unit, then farthest-point
   set centers {}
@@ -88,7 +174,7 @@ proc spare_groups {count seeds {clocks {}}} {
     if {$n == 0} {
       utl::error FLW 902 "spares: unit $unit matches no register"
     }
-    lappend centers [nearest_free [expr {$sx / $n}] [expr {$sy / $n}] $free]
+    lappend centers [spare_room [expr {$sx / $n}] [expr {$sy / $n}] $dbu]
     lappend units $unit
     utl::report "spares: unit $unit, $n registers"
   }
@@ -117,7 +203,7 @@ proc spare_groups {count seeds {clocks {}}} {
       incr i
     }
     lassign [lindex $registers $far] name x y
-    set c [nearest_free $x $y $free]
+    set c [spare_room $x $y $dbu]
     lappend centers $c
     lappend units "far"
     lassign $c cx cy

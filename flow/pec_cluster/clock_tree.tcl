@@ -124,10 +124,10 @@ report_clock_skew -setup -digits 1 >> $reports/cts_latency_before_repair.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# setup at the slow corner and hold at both
+# Setup at the slow corner only. Hold waits for the routed and extracted wires, because the tree's
+# arrivals on estimated wires are off by up to 40 ps, and buffers put in for them stay.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

@@ -25,10 +25,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair on the global routes
+# Setup is repaired on the global routes, hold is not. Their estimate of the clock wires put the
+# branch to the middle columns 40 ps early, and hold repair on it added 3,250 buffers that the
+# routed tree does not need.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -43,12 +44,14 @@ report_tns -min -digits 1
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(RESULTS_DIR)/5_1_route.odb
 
+# the tree was balanced on estimated wires, so it is evened out again on the routed ones
+repair_routed_clocks $platform/rcx_patterns.rules
+
 # last repairs on extracted wires, each round routed again
-repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-detailed_route -check_only -output_drc $reports/route_drc_final.rpt
+repair_routed $platform/rcx_patterns.rules
+check_routed_wiring $reports/route_drc_final.rpt
 
 check_antennas -report_file $reports/antennas.rpt
-check_wiring
 global_connect
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -3,7 +3,8 @@ read_db $::env(RESULTS_DIR)/3_1_global_place.odb
 source [file join [file dirname [info script]] .. spares.tcl]
 
 # thirty-six groups: the first over the front end, both link queues, the apb slave, the row and
-# column controllers and the stall register, the rest where the registers lie farthest from a group
+# column controllers and both copies of the stall register, the rest
+# where the registers lie farthest from a group
 spare_groups 36 {
   frontend {u_frontend.[a-t]*}
   link_in  {u_frontend.u_link_in.*}
@@ -15,7 +16,8 @@ spare_groups 36 {
   colctl1  {u_colctl1.*}
   colctl2  {u_colctl2.*}
   colctl3  {u_colctl3.*}
-  stall    {u_stall.*}
+  stall0   {u_stall.stall_q*0*]*}
+  stall1   {u_stall.stall_q*1*]*}
 } {apb pclk}
 
 write_db $::env(RESULTS_DIR)/3_1_spares.odb
