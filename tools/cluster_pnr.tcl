@@ -3,3 +3,19 @@
 # No sign-off check times crosstalk, and the router's cures for it buffered some 6,000 nets into
 # and over the tiles at global route, so they are left out.
 set_signoff_parts -noise_cures 0
+
+# the routed repairs, with the router's own commands: the clock tree evened out on the routed
+# wires, then setup and hold, each round routed and extracted again
+proc repair_routed_clocks {extraction_rules} {
+  repair_clock_tree -max_skew 20 -extract_args [list -ext_model_file $extraction_rules]
+}
+
+proc repair_routed {extraction_rules} {
+  repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $extraction_rules]
+}
+
+# the router's rules checked on the final wires, and the wiring's connectivity
+proc check_routed_wiring {report} {
+  detailed_route -check_only -output_drc $report
+  check_wiring
+}
