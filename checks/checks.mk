@@ -146,6 +146,20 @@ cluster-floorplan-fails:
 	fi
 	grep "^FAIL channel between columns 1 and 2 in row 0 is 9.348 um" $(FAULT_WORK)/cluster_floorplan.txt
 
+# worst slack of the SRAM path groups at each corner, for the run records
+.PHONY: sram-paths
+sram-paths: sram-views
+	mkdir -p $(CHECKS_WORK)/sram_paths
+	for corner in SS FF; do \
+	  role=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac); \
+	  CORNER=$$corner SIGNOFF_RUN=$(CLUSTER_SIGNOFF) PLATFORM_DIR=$(CHECKS_PLATFORM) SRAM_VIEWS=$(SRAM_VIEWS) \
+	    TILE_LIB=$(CLUSTER_TILE_VIEWS)/pec_tile_$$role.lib \
+	    openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/sram_paths.tcl \
+	    > $(CHECKS_WORK)/sram_paths/sram_paths_$$corner.log 2>&1 || exit 1; \
+	  grep -q "^FAIL" $(CHECKS_WORK)/sram_paths/sram_paths_$$corner.log && exit 1; \
+	  grep " ps " $(CHECKS_WORK)/sram_paths/sram_paths_$$corner.log; \
+	done
+
 # spare cell groups of both levels
 include checks/spares.mk
 
