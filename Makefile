@@ -61,8 +61,8 @@ early-cluster: synth-cluster
 .PHONY: signoff
 
 # both levels from the committed files to GDS, the sign-off command on each,
-# then the project's own checks on their results
+# then the project's own checks on their results, three at a time
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-cluster
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -j3 checks
