@@ -248,11 +248,10 @@ lies near the pin and whose arrival plus 70 ps comes nearest the mean arrival
 at the registers.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so
-that the port budgets count from the registers' mean arrival. Repair then
-runs with both corners loaded (setup at the slow corner, hold at both) and
-``scan_en`` left free, so that the shift paths get their hold repair in the
-same pass. Setup is repaired to 10 ps and hold to 10 ps. Sign-off holds
-``scan_en`` by case analysis in each mode.
+that the port budgets count from the registers' mean arrival. Setup is then
+repaired at the slow corner to 10 ps. Hold waits for the routed wires (see
+Routing), because the tree's arrivals on estimated wires were off by up to
+40 ps, and the buffers that hold repair puts in for such an error stay.
 
 Planned and measured clock arrivals of the routed cluster, late at the slow
 corner with the 5% derate, under the flow's own extraction:
@@ -282,10 +281,19 @@ Signals route on M2 to M7 and clocks on M4 to M7. Over the tiles only M7 is
 free, and M7 runs north and south, so every wire that runs east or west in the
 tile rows takes the central channel, the band under row 0 or a column channel.
 Global routing derates every layer's capacity by 10%, and it stops the stage
-on any overflow of the real tracks. It is followed by repair of slew, setup
-and hold on the global routes, legalization and an incremental global route,
-and then detailed routing. A last repair works on extracted parasitics, to
-5 ps of setup and hold, and routes each round again.
+on any overflow of the real tracks. It is followed by repair of slew and setup
+on the global routes, legalization and an incremental global route, and then
+detailed routing. The global routes' estimate of the clock wires put the
+branch to the middle columns 40 ps ahead of the others, and hold repair on it
+had added 3,250 buffers that the routed tree does not need, so hold is not
+repaired there. After detailed routing the router's clock repair evens out
+the routed tree on extracted wires, which brought the tile clock pins from
+35.8 to 14.8 ps apart at SS. A last repair then works on extracted parasitics,
+to 5 ps of setup and 10 ps of hold, with both corners loaded and ``scan_en``
+left free, so that the shift paths get their hold repair in the same pass, and
+routes each round again. Sign-off holds ``scan_en`` by case analysis in each
+mode. The tree is evened out at one corner, and at FF the middle columns'
+tiles still arrive 35 ps ahead of ``u_tile_r1c0`` (Release 1.1).
 
 The router's own cures for crosstalk are off (``tools/cluster_pnr.tcl``). No
 sign-off check times crosstalk, and the cures buffered some 6,000 nets into

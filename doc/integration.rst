@@ -24,10 +24,10 @@ Item                                Value                     Run
 Outline (width x height)            371.520 x 204.120 um      cluster sign-off
 Area                                75,834.7 um2              cluster sign-off
 Core                                1.08 um inside each edge  floorplan script
-Cells, top's own and in all         23,022 and 194,990        own checks
-Power (workload, TT)                60.4 mW                   cluster sign-off
-Setup at SS, worst                  +81.6 ps                  cluster sign-off
-Hold at FF, worst                   +8.5 ps                   cluster sign-off
+Cells, top's own and in all         25,111 and 204,439        cluster and tile sign-off
+Power (workload, TT)                61.3 mW                   cluster sign-off
+Setup at SS, worst                  +123.5 ps                 cluster sign-off
+Hold at FF, worst                   +9.9 ps                   cluster sign-off
 =================================== ========================= ==================
 
 The outline is the one stated at RTL freeze (specification, Floorplan), and
@@ -99,22 +99,23 @@ range take each register's arrival midway between early and late. The
 latest is the late arrival, which carries the 5% derate.
 
 ===================== ================ ================ ================= ==================
-Corner                Top's registers, Registers,       Link output       Run
+Corner                Top's registers, Top's registers, Link output       Run
                       mean             latest           registers
 ===================== ================ ================ ================= ==================
-SS (0.63 V, 100 C)    386 ps           434.5 ps (top's) 377.5 to 391.7    insertion report,
-                                       445.8 ps (all)   ps, latest 419.3  own checks
-TT                    291 ps           330.4 ps (top's) 282.9 to 296.0    insertion report
-                                                        ps, latest 316.4
-FF                    237 ps           270.8 ps (top's) 228.9 to 241.5    insertion report,
-                                       276.1 ps (all)   ps, latest 257.8  own checks
+SS (0.63 V, 100 C)    396 ps           447.0 ps         387.8 to 397.5    insertion report
+                                                        ps, latest 424.6
+TT                    295 ps           339.7 ps         282.7 to 298.7    insertion report
+                                                        ps, latest 318.2
+FF                    237 ps           277.6 ps         218.4 to 243.7    insertion report
+                                                        ps, latest 259.3
 ===================== ================ ================ ================= ==================
 
-"All" is the flat timing of both levels over the 43,570 registers of
-``clk``, with a skew of 79.0 ps at SS and 48.6 ps at FF (own checks). The
-top's registers have 35.8 ps of skew at SS (cluster sign-off). A tile's own
-insertion is 182 ps at SS, 133 ps at TT and 105 ps at FF (tile sign-off),
-which the cluster's figures include.
+Over all 43,919 registers of ``clk``, both levels timed flat, the skew is
+57.9 ps at SS and 61.6 ps at FF, and the latest register is reached at 421.7 ps
+and 261.9 ps, without the derate (own checks). The top's registers have
+46.1 ps of skew at SS (cluster sign-off). A tile's own insertion is 196 ps at
+SS, 143 ps at TT and 114 ps at FF (tile sign-off), which the cluster's figures
+include.
 
 The port budgets of the cluster count from the mean clock arrival at its
 registers, not from the ``clk`` pin. The constraints refer every port delay
@@ -133,12 +134,12 @@ Ports                             Budget outside          Assumed inside
 
 The chip's tree must therefore balance each copy's ``clk`` pin against the
 blocks at the other end of its links with the cluster's insertion counted,
-so that those blocks are clocked with the cluster's registers (386 ps after
-the pin at SS, 291 ps at TT and 237 ps at FF, cluster sign-off). A tree that balances the pin itself
+so that those blocks are clocked with the cluster's registers (396 ps after
+the pin at SS, 295 ps at TT and 237 ps at FF, insertion report). A tree that balances the pin itself
 against those blocks makes the inbound link lose that insertion on hold and
 the outbound link lose it on setup. The timing models give the insertion on
 the clock pin for the chip's tree builder, as the tile's views do for the
-cluster's. The port registers lie 11.1 ps off the mean at SS (cluster
+cluster's. The port registers lie 20.2 ps off the mean at SS (cluster
 sign-off), against the 62.5 ps that sign-off allows. Any skew between the
 cluster's mean and a link partner is the chip's, because the cluster's
 checks take the partner as clocked exactly at the mean.
@@ -261,14 +262,14 @@ those points, lies outside this 3% and must be budgeted by the chip.
 ========== ====== ================= ================= ==========================
 Level      Share  VDD               VSS               Run
 ========== ====== ================= ================= ==========================
-tile       1%     0.084%            0.090%            tile sign-off
-top        2%     0.81% (5.7 mV)    1.51% (10.6 mV)   cluster sign-off, supply
+tile       1%     0.076%            0.083%            tile sign-off
+top        2%     0.81% (5.6 mV)    1.51% (10.5 mV)   cluster sign-off, supply
                                                       feed
-both       3%     0.89% at most     1.60% at most     sum of the two rows
+both       3%     0.88% at most     1.59% at most     sum of the two rows
 ========== ====== ================= ================= ==========================
 
 The tiles were taken at 3.3 mW each in the top's analysis, from the tile's
-own 3.09 to 3.24 mW (supply feed). The worst VSS point is at kernel SRAM K0
+own 3.09 to 3.24 mW (supply feed), and 3.20 mW in release 1.1. The worst VSS point is at kernel SRAM K0
 and the worst VDD point at column memory M3. The sum is a bound, since the
 tile's worst point and the top's lie apart. The SRAMs' power is their
 Liberty power with the stated 4 mW and 7 mW, so every drop figure is an
@@ -313,7 +314,7 @@ Item                            Shift mode
                                 the mean arrival of each chain's clock
 Links and APB                   their functional delays
 Between ``clk`` and ``pclk``    at most 10 ns, no hold check
-Result                          setup +6.3 ns, hold +8.5 ps (cluster sign-off)
+Result                          setup +6.3 ns, hold +9.9 ps (cluster sign-off)
 =============================== ================================================
 
 No separate capture mode is constrained. Capture with ``scan_en`` low is
@@ -334,6 +335,38 @@ to M7 (no net above M7, cluster sign-off), M8 and M9 carry only the
 cluster's supply, and no crosstalk analysis covers a chip wire above the
 cluster. Over the cluster the chip adds only its bump pads and their
 landings on the M9 straps of their own net.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a logic fix can
+be made in metal alone (specification, Spare cells). Each group holds two
+``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, a
+``BUFx2``, an ``XOR2x2``, a ``DFFHQNx1``, a ``TIEHIx1`` and two ``TIELOx1``,
+all LVT. Its cells are named ``spare_gNN_<kind>`` and their inputs are on the
+group's tie net ``spare_gNN_tie``.
+
+=========== ====== ===== ========================= ==========================
+Level       Groups Cells Share of the cell area    Register to nearest group
+=========== ====== ===== ========================= ==========================
+pec_tile    40     560   1.43%                     11.0 um at most
+pec_cluster 36     504   1.43%                     21.6 um at most
+=========== ====== ===== ========================= ==========================
+
+The figures are those of the spare report on the routed 1.1 build (spare
+record). The tile's groups sit in every copy, so the cluster carries 356
+groups. ``build/checks/spares`` lists each group's centre and the registers it
+serves.
+
+A metal-only fix may use any spare gate, flip-flop or tie cell. It frees an
+input by cutting its wire to the tie net, and it may route on M2 to M6 in the
+tile and on M2 to M7 at the top. It must not move or add a cell, nor change
+the supply rails and straps, the pins or the outline. The spare flip-flop is
+clocked from a leaf of the ``clk`` tree (``pclk`` for the group at the APB
+slave), with its data input tied low, so that a new register needs no clock
+wire of its own. A fix inside the tile changes all eight copies, since one
+layout is placed eight times, and the tile's views must then be written again
+and the cluster timed with them.
 
 Timing models
 -------------
@@ -430,8 +463,6 @@ Not checked
   estimate. The SRAMs have no layout and stay empty cells in the GDS.
 * Current density and antenna ratios were not judged.
 * No arc of a timing model was compared with the flat timing.
-* Insertion at TT, the mean at FF, and the link output registers at TT and FF
-  were not measured.
 * No mirrored or rotated copy was analysed.
 
 Records
@@ -440,18 +471,20 @@ Records
 ==================== ============================================= ==============================
 Name                 Record                                        Run
 ==================== ============================================= ==============================
-cluster sign-off     Release 1.0                                   whole run on the files of
-                                                                   dd333c1 by make signoff in a
-                                                                   clean clone, release bars
-                                                                   passed
-tile sign-off        Release 1.0                                   whole run on the files of
-                                                                   dd333c1 in the same clone,
-                                                                   equal to the run of f693752
-own checks           Flat timing and clock arrival of the release  make checks of the release
-                     build                                         build
-insertion report     Release 1.0 (Clock insertion)                 scripts/report_insertion.tcl
+cluster sign-off     Release 1.1                                   whole run on the files of
+                                                                   fdec6cf with the release bars,
+                                                                   by make signoff in a clean
+                                                                   clone
+tile sign-off        Release 1.1                                   whole run on the files of
+                                                                   fdec6cf with the release bars,
+                                                                   in the same clone
+own checks           Release 1.1 (Flat timing and the clock        make checks of the release
+                     spread)                                       build
+insertion report     Release 1.1 (Clock insertion)                 scripts/report_insertion.tcl
                                                                    on the cluster's sign-off
                                                                    outputs of the release build
+spare record         Release 1.1 (Spares)                          make spare-cells on the routed
+                                                                   DEFs of the release build
 supply feed          Cluster supply feed and static IR drop        recorded in 45b8ac6
 clock-tree record    Cluster clock tree: tile views and SRAM       an earlier routed cluster,
                      clocks                                        recorded in 45b8ac6

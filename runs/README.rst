@@ -11,9 +11,8 @@ they are estimates. Runs before the SRAM views were scaled (SRAM views at SS
 and FF) timed the SRAMs on the kit's typical view with a 10% derate.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-from a whole run of each level (the tile's run of commit c9c0d1d's RTL and
-the cluster's run of the files of dd333c1), and later runs compare their main
-figures with it.
+from a whole run of each level (both on the files committed in fdec6cf, with
+the spare cells), and later runs compare their main figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +367,63 @@ figures with it.
      - n/a
      - n/a
      - pec_cluster_analyses
+   * - pec_cluster
+     - spare groups on the register nearest each centre, hold repaired on global routes
+     - GDS, sign-off slack, electrical, clocks, sdc
+     - +37.9
+     - 0
+     - +8.7 (after repair)
+     - 0 (global route)
+     - 0
+     - 3,304
+     - release_1_1
+   * - pec_cluster
+     - the same global placement without spares
+     - GDS, flow's final report
+     - +10.0 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0 (global route)
+     - 0
+     - 3,329
+     - release_1_1
+   * - pec_cluster
+     - spare groups in the emptiest room, hold repaired on routed wires after the tree is evened out
+     - GDS, sign-off slack, electrical, clocks, sdc
+     - +123.5
+     - 0
+     - +9.9 (after repair)
+     - 0 (global route)
+     - 0
+     - 3,303
+     - release_1_1
+   * - pec_tile
+     - release 1.1, 40 spare groups, clean clone of fdec6cf
+     - GDS, whole sign-off, release bars
+     - +26.0
+     - 0
+     - +9.3 (after repair)
+     - 0 (global route)
+     - 0
+     - 3,664
+     - release_1_1
+   * - pec_cluster
+     - release 1.1, 36 spare groups, clean clone of fdec6cf
+     - GDS, whole sign-off, release bars, own checks, views
+     - +123.5
+     - 0
+     - +9.9 (after repair)
+     - 0 (global route)
+     - 0
+     - 3,303
+     - release_1_1
+   * - pec_cluster
+     - release 1.1, flat across the hierarchy, functional and shift modes
+     - own checks at SS and FF
+     - +39.7
+     - 0
+     - +6.6
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1

@@ -14,74 +14,107 @@ sustains eight multiply-accumulates per cycle.
 
 ![Routed cluster](runs/pec_cluster_route.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit dd333c1, with the RTL frozen at commit 5115b6d. On its
-files, `make signoff` in a clean clone with an empty `build/` rebuilt both
-levels to GDS and gave SIGNOFF PASS at each, with every own check passing, and
-the sign-off command's release bars (`--release`) then passed at both levels.
-The commits after dd333c1 add only documents, run records, the layout picture
-of that build and the script of its clock insertion report. The release
-record is `runs/release_1_0.rst`.
+| Release | Commit | What it holds | `pec_tile` | `pec_cluster` |
+| --- | --- | --- | --- | --- |
+| 1.0 | dd333c1 | RTL frozen at 5115b6d, SRAM views scaled for SS and FF, the locked outlines | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
+| 1.1 | fdec6cf | the RTL and outlines of 1.0, spare cells in the base layers of both levels, the cluster's hold repaired on routed wires | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 
-| Level | Run on the files of dd333c1 | Verdict |
+| Figure | 1.0 | 1.1 |
 | --- | --- | --- |
-| `pec_tile` | `make signoff` (whole sign-off) | SIGNOFF PASS, 27 checks passed |
-| `pec_cluster` | `make signoff` (whole sign-off, on that tile) | SIGNOFF PASS, 30 checks passed |
-| `pec_tile` | `signoff run signoff/pec_tile.toml --release` | SIGNOFF PASS, 27 checks passed |
-| `pec_cluster` | `signoff run signoff/pec_cluster.toml --release` | SIGNOFF PASS, 30 checks passed |
-| both | own checks (`make checks`, part of `make signoff`) | flat timing, clock arrival, Vt mix, cluster floorplan, reset from all-X and scan shift all passed |
+| tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps |
+| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps |
+| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps |
+| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW |
+| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 |
+| spare groups, tile and top | none | 40 and 36 |
+
+A release is built from its commit alone. In a clean clone with an empty
+`build/`, check out the commit and run `make signoff` (with
+`SIGNOFF_FLAGS=--release` for the release bars), then `make views`. Release
+1.0 stays buildable that way from dd333c1, and its record is
+`runs/release_1_0.rst`.
+
+## Release 1.1
+
+Release 1.1 is commit fdec6cf. In a clean clone of it with an empty `build/`,
+`make signoff SIGNOFF_FLAGS=--release` built both levels to GDS, passed each
+level's whole sign-off with the release bars, and passed every own check, and
+`make views` then passed. The commits after fdec6cf add only documents, run
+records and the pictures of this build. The release record is
+`runs/release_1_1.rst`.
+
+| Level | Run on the files of fdec6cf | Verdict |
+| --- | --- | --- |
+| `pec_tile` | `signoff run signoff/pec_tile.toml --release`, inside `make signoff` | SIGNOFF PASS, 27 checks passed |
+| `pec_cluster` | `signoff run signoff/pec_cluster.toml --release`, inside `make signoff` | SIGNOFF PASS, 30 checks passed |
+| both | own checks (`make checks`, part of `make signoff`) | flat timing in the functional and the shift mode, clock arrival, Vt mix, cluster floorplan, spare cells, reset from all-X and scan shift all passed |
 
 The lock check needs the specification's lock beside the checkout, which a
 clean clone does not have, so it was not applicable there. In the working
-checkout `signoff lock` passed at dd333c1. `signoff/pending` is empty: no
+checkout `signoff lock` passed at fdec6cf. `signoff/pending` is empty: no
 check is open at either level.
 
+Both levels carry spare cells for a fix in metal alone (specification, Spare
+cells): 40 groups of 14 cells in the tile, in all eight copies, and 36 at the
+top, 1.43% of each level's cell area, with every register within 11.0 um of
+a group in the tile and 21.6 um at the top. The integration notes say what a
+metal-only fix may use.
+
+![Spare groups of the cluster](runs/pec_cluster_spares.png)
+
 Targets of the requirements against the measured results. Every figure comes
-from the release build of dd333c1 unless its row says otherwise. The records
-under `runs/` give the report lines: the release record (`runs/release_1_0.rst`)
-for the sign-off runs and the clock insertion, and the flat-timing record of
-the release build (`runs/pec_cluster_analyses.rst`) for the own checks.
+from the build of fdec6cf unless its row says otherwise. The release record
+(`runs/release_1_1.rst`) gives the report lines.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| 800 MHz, setup at SS with 40 ps uncertainty and 5% OCV | tile +31.3 ps, cluster +81.6 ps; flat over every endpoint +71.3 ps | sign-off of each level; own flat timing |
-| hold at SS and FF with 10 ps uncertainty | tile +9.0 ps, cluster +8.5 ps (FF); flat +8.1 ps (FF) | sign-off of each level; own flat timing |
-| SRAM paths at SS setup and SS and FF hold, with SRAM views scaled from the kit's cells | every SRAM path met, thinnest +13.5 ps (FF hold into a column memory) | SRAM corners record (layout of 4a8f2b2, equal to the release build) |
-| the stall in two cycles and the issue loop in one, flat, SS and FF | stall +485.7 ps setup and +29.1 ps hold, issue loop +378.8 ps setup and +83.5 ps hold, worst of both corners | own flat timing |
-| scan shift at 100 MHz | setup +6.3 ns, hold +8.5 ps in the shift mode (cluster) | cluster sign-off |
-| APB at 200 MHz, asynchronous | 1,264 crossings, each listed with its scheme | cluster sign-off |
-| network links 500 ps in, 550 ps out, south edge | output setup +187.5 ps; link output registers at 419.3 ps at the latest (cap 490 ps) | cluster sign-off; insertion report |
-| tile near-square, 62% utilization, M1 to M6 | 79.704 x 72.090 um (1.11 to 1), 62% at floorplan, 66.6% after the clock tree and repair | tile sign-off |
+| 800 MHz, setup at SS with 40 ps uncertainty and 5% OCV | tile +26.0 ps, cluster +123.5 ps; flat over every endpoint +39.7 ps | sign-off of each level; own flat timing |
+| hold at SS and FF with 10 ps uncertainty | tile +29.2 and +9.3 ps, cluster +32.1 and +9.9 ps; flat +29.2 and +6.6 ps | sign-off of each level; own flat timing |
+| SRAM paths at SS setup and SS and FF hold, with SRAM views scaled from the kit's cells | every SRAM path met, thinnest +14.9 ps (FF hold into a column memory's write data) | SRAM path report on the cluster's sign-off outputs |
+| the stall in two cycles and the issue loop in one, flat, SS and FF | stall +442.4 ps setup and +31.4 ps hold, issue loop +380.3 ps setup and +46.1 ps hold, worst of both corners | own flat timing |
+| scan shift at 100 MHz | flat over every endpoint in the shift mode: setup +1,089.5 ps at SS, hold +29.2 ps at SS and +6.6 ps at FF | own flat timing |
+| APB at 200 MHz, asynchronous | every crossing listed with its scheme | cluster sign-off |
+| network links 500 ps in, 550 ps out, south edge | output setup +123.5 ps; link output registers at 424.6 ps at the latest (cap 490 ps) | cluster sign-off; insertion report |
+| tile near-square, 62% utilization, M1 to M6 | 79.704 x 72.090 um (1.11 to 1), 62% at floorplan, 68.1% with the tree, repair and spares | tile sign-off |
 | top about 2 to 1, channels at most 8 um, signals to M7, power on M8 and M9 | 371.52 x 204.12 um (1.82 to 1), channels 7.782 to 7.848 um, no net above M7, M8 and M9 power only | cluster sign-off; own floorplan check |
 | outline frozen with the RTL | tile 5,745.9 um2 (limit 5,746.0), cluster 75,834.7 um2 (limit 75,835.0) | sign-off goals |
-| compute-clock skew within 100 ps, insertion at most 595 ps | flat over all 43,570 registers: 79.0 ps skew and 445.8 ps latest at SS, 48.6 ps and 276.1 ps at FF; tile port registers 45.9 ps and 412.8 ps at SS | own clock arrival |
-| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.090%, cluster 1.51% (VSS) and 0.81% (VDD) | sign-off of each level |
-| SLVT at most 25% of cells | tile 5.4%, top 0.6%, whole cluster 4.8% | own Vt check |
-| chains of at most 400 flops | 124 chains, 43,682 flops, 354 at most in a tile and 363 at the top at placement | own scan-shift check; placement record |
+| compute-clock skew within 100 ps, insertion at most 595 ps | flat over every register: 57.9 ps skew and 421.7 ps latest at SS, 61.6 ps and 261.9 ps at FF | own clock arrival |
+| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.083%, cluster 1.51% (VSS) and 0.81% (VDD) | sign-off of each level |
+| SLVT at most 25% of cells | tile 4.1%, top 0.2%, whole cluster 3.6% | own Vt check |
+| chains of at most 400 flops | 124 chains, 354 flops at most in a tile and 363 at the top | own scan-shift check; placement record |
 | 8 MACs per cycle in SIMD | 8 | bench `workload` |
-| tile about 24,000 cells, `NUM_THREADS` 2 to 5 | 5 threads: 16,334 cells synthesized, 21,496 placed | tile sign-off |
-| top about 14,000 cells of its own | 13,103 synthesized, 23,022 placed with scan, tree and repair buffers | cluster sign-off |
+| tile about 24,000 cells, `NUM_THREADS` 2 to 5 | 5 threads: 16,334 cells synthesized, 22,416 placed | tile sign-off |
+| top about 14,000 cells of its own | 13,103 synthesized, 25,111 placed with scan, spares, tree and repair buffers | cluster sign-off |
 | mutants at least 85%, coverage 90% | tile 90% and 100% of lines and branches; cluster 93.3% and 100% of lines and branches | sign-off of each level |
-| power | tile 3.09 mW, cluster 60.4 mW (TT, workload) | sign-off of each level |
+| power | tile 3.20 mW, cluster 61.3 mW (TT, workload) | sign-off of each level |
 
 What is open:
 
+- The tile lost 5.3 ps of setup against 1.0, on a mailbox output register
+  whose clock now arrives later than the mean register's, and the top carries
+  2,131 hold buffers more than in 1.0 (112 um2, 0.9 mW). Both were traced
+  (`runs/release_1_1.rst`) and not fixed. The cluster's output path to
+  `net_in_ready` lost 64 ps, with +123.5 ps left, and its cause was not
+  traced.
+- At FF the tiles of the middle columns are clocked 35.3 ps ahead of
+  `u_tile_r1c0`, over the 30 ps that the plan gives neighbouring tiles. The
+  routed tree was evened out at SS only (`runs/release_1_1.rst`).
 - Six surviving mutants stay, four in the tile and two in the top. Each was
   traced, and none can reach a port or a response (`runs/pec_bench_faults.rst`).
   The sign-off's equivalence proof of the cluster's survivors did not finish,
   so they count as survivors.
 - The reference model checks the played cycles of a kernel run only where no
-  playing row can stall. The other runs' fields stay unchecked, because how
-  long a stall lasts depends on the link's timing, which the interface does
-  not fix. The bench checks a 65,536-cycle kernel in its long-kernel case.
+  playing row can stall. The bench checks a 65,536-cycle kernel in its
+  long-kernel case.
 - The SRAMs have a typical view only in the kit. Their SS and FF views are
   scaled from the kit's flip-flop and buffers (specification, Timing
   budgets), so every SRAM path and all SRAM power are estimates.
 - The DRC deck runs on a sample of the die's windows, and ASAP7 has no
   device-level LVS deck.
-- Flat timing covers the functional mode at SS and FF, not TT or the shift
-  mode.
+- Flat timing covers the functional and the shift mode at SS and FF, not TT.
+- No metal-only fix has been made on the spares yet.
 
 ## Hand-off views
 
@@ -125,8 +158,9 @@ and only its `SIGNOFF PASS` signs a level off.
 | --- | --- |
 | `make ci` | the test command: reference model and cases, bench and mutants at both levels, the own checks' failure tests, the tile through placement with its floorplan check, equivalence of the placed tile, early sign-off of both levels |
 | `make model` | the Murphi models (outside CI, needs the `rumur` package) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars of one level, after `make signoff` |
+| `make spare-cells`, `make picture-spares` | the spare report of both levels from their routed DEFs, and their pictures |
 | `make views` | the hand-off views of both levels, each read back |
 
 `build/` holds every output. Netlists, databases, GDS, views and logs are
