@@ -33,8 +33,8 @@ sustains eight multiply-accumulates per cycle.
 A release is built from its commit alone. In a clean clone with an empty
 `build/`, check out the commit and run `make signoff` (with
 `SIGNOFF_FLAGS=--release` for the release bars), then `make views`. Release
-1.0 stays buildable that way from dd333c1, and its record is
-`runs/release_1_0.rst`.
+1.0 is built that way from dd333c1, as its record (`runs/release_1_0.rst`)
+shows, and release 1.1 from fdec6cf.
 
 ## Release 1.1
 
@@ -59,10 +59,9 @@ check is open at either level.
 Both levels carry spare cells for a fix in metal alone (specification, Spare
 cells): 40 groups of 14 cells in the tile, in all eight copies, and 36 at the
 top, 1.43% of each level's cell area, with every register within 11.0 um of
-a group in the tile and 21.6 um at the top. The integration notes say what a
-metal-only fix may use.
-
-![Spare groups of the cluster](runs/pec_cluster_spares.png)
+a group in the tile and 21.6 um at the top (`runs/pec_tile_spares.png`,
+`runs/pec_cluster_spares.png`). The integration notes say what a metal-only
+fix may use.
 
 Targets of the requirements against the measured results. Every figure comes
 from the build of fdec6cf unless its row says otherwise. The release record
