@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Holds the spare cell groups of a routed level to their mix, their ties, their count, area and reach."""
+"""Holds a routed level's spare groups to their mix, ties, count, area and reach, and a change's spares to its record."""
 
 import argparse
+import json
 import math
 import os
 import re
@@ -23,6 +24,10 @@ MIX = {
     "tielo": "TIELOx1_ASAP7_75t_L",
     "hold": "TIELOx1_ASAP7_75t_L",
 }
+# a group is free while each of these has at least one cell left
+FUNCTIONS = {"inverter": ("inv0", "inv1"), "NAND": ("nand0", "nand1"), "NOR": ("nor0", "nor1"),
+             "AO21": ("ao21",), "OA21": ("oa21",), "buffer": ("buf",), "XOR": ("xor",), "flip-flop": ("dff",)}
+TIES = ("tiehi", "tielo", "hold")
 SPARE_NAME = re.compile(r"spare_g(\d+)_(\w+)")
 TIE_NAME = re.compile(r"spare_g\d+_tie")
 REGISTER = re.compile(r"(DFF|SDF)")
@@ -229,6 +234,18 @@ def read_def(path, keep=None):
     return design
 
 
+def read_used(path):
+    with open_text(path) as handle:
+        try:
+            record = json.load(handle)
+        except ValueError as error:
+            raise InputError(f"{path}: not JSON ({error})")
+    used = record.get("used") if isinstance(record, dict) else None
+    if not isinstance(used, list) or not all(isinstance(name, str) for name in used):
+        raise InputError(f"{path}: no list \"used\" of instance names")
+    return used
+
+
 def outline(cells, master, place, units):
     """Lower left corner, width and height in um."""
     width, height = cells[master]["size"]
@@ -259,7 +276,36 @@ def find_groups(components):
     return groups, strays
 
 
-def check(design, cells, plan, failures):
+def check_clock(name, net, nets, failures):
+    if net is None:
+        failures.append(f"{name} CLK is on no net")
+    elif TIE_NAME.fullmatch(net):
+        failures.append(f"{name} CLK is on the tie net {net}")
+    elif len(nets[net]) < 2:
+        failures.append(f"{name} CLK is on {net}, which has no other pin")
+
+
+def check_used(name, kind, cell, nets, on_net, failures):
+    """The nets on each pin of a spare that the change uses, which must leave no input tied and the output loaded."""
+    pins = []
+    for pin, direction in sorted(cell["pins"].items()):
+        net = on_net.get((name, pin))
+        pins.append((pin, net))
+        if kind == "dff" and pin == "CLK":
+            check_clock(name, net, nets, failures)
+        elif direction == "INPUT":
+            if net is None:
+                failures.append(f"{name} {pin} is on no net, though listed as used")
+            elif TIE_NAME.fullmatch(net):
+                failures.append(f"{name} {pin} is still on the tie net {net}, though listed as used")
+            elif len(nets[net]) < 2:
+                failures.append(f"{name} {pin} is on {net}, which has no other pin")
+        elif net is None or len(nets[net]) < 2:
+            failures.append(f"{name} {pin} drives no load, though listed as used")
+    return pins
+
+
+def check(design, cells, plan, failures, used=None):
     units = design["units"]
     components = design["components"]
     figures = {"groups": {}}
@@ -288,6 +334,21 @@ def check(design, cells, plan, failures):
             if master != MIX[kind]:
                 failures.append(f"{name} is {master}, planned {MIX[kind]}")
 
+    # the used list against the groups
+    listed = set()
+    if used is not None:
+        spares = {name: (index, kind) for index, group in groups.items() for kind, (name, _, _) in group.items()}
+        for name in used:
+            if name in listed:
+                failures.append(f"{name} is listed twice as used")
+            elif name not in spares:
+                failures.append(f"{name} is listed as used but is no spare cell of the DEF")
+            elif spares[name][1] == "hold":
+                failures.append(f"{name} holds the tie net of group g{spares[name][0]} and cannot be used")
+            listed.add(name)
+        figures.update(used=[], free={}, units=units, roles={
+            kind: sum(kind in group for group in groups.values()) for kind in MIX if kind != "hold"})
+
     # ties and open outputs
     nets = design["nets"]
     on_net = {}
@@ -298,30 +359,42 @@ def check(design, cells, plan, failures):
     for index, group in sorted(groups.items()):
         tie = f"spare_g{index}_tie"
         members = {name for name, _, _ in group.values()}
+        # once every cell with inputs is used, the change may have removed the tie net
+        needs_tie = used is None or any(kind not in TIES and name not in listed
+                                        for kind, (name, _, _) in group.items())
         if tie not in nets:
-            failures.append(f"group g{index} has no tie net {tie}")
+            if needs_tie:
+                failures.append(f"group g{index} has no tie net {tie}")
         else:
             for instance, pin in nets[tie]:
                 if instance not in members:
                     failures.append(f"{tie} reaches {instance} {pin}, outside its group")
-        for kind, (name, master, _) in sorted(group.items()):
+        for kind, (name, master, place) in sorted(group.items()):
+            if name in listed and kind != "hold":
+                figures["used"].append((name, master, place, check_used(name, kind, cells[master], nets, on_net,
+                                                                         failures)))
+                continue
+            busy = False
             for pin, direction in sorted(cells[master]["pins"].items()):
                 net = on_net.get((name, pin))
                 if kind == "dff" and pin == "CLK":
-                    if net is None:
-                        failures.append(f"{name} CLK is on no net")
-                    elif TIE_NAME.fullmatch(net):
-                        failures.append(f"{name} CLK is on the tie net {net}")
-                    elif len(nets[net]) < 2:
-                        failures.append(f"{name} CLK is on {net}, which has no other pin")
+                    check_clock(name, net, nets, failures)
                 elif kind == "hold" and pin == "L":
-                    if net != tie:
+                    if net != tie and needs_tie:
                         failures.append(f"{name} L drives {net or 'no net'}, not {tie}")
                 elif direction == "INPUT":
                     if net != tie:
                         failures.append(f"{name} {pin} is on {net or 'no net'}, not on {tie}")
+                        busy = busy or net is not None
                 elif net is not None and len(nets[net]) > 1:
                     failures.append(f"{name} {pin} drives {net}, which has {len(nets[net]) - 1} more pins")
+                    busy = True
+            if used is None or kind == "hold":
+                continue
+            if busy:
+                failures.append(f"{name} is in use but not listed as used")
+            else:
+                figures["free"].setdefault(index, set()).add(kind)
 
     # area
     logic_area = 0.0
@@ -354,6 +427,12 @@ def check(design, cells, plan, failures):
         figures["groups"][index] = {"cells": len(group), "centre": centres.get(index), "registers": 0, "reach": 0.0}
 
     # reach from the registers
+    free_centres = {}
+    if used is not None:
+        figures["free_groups"] = sorted(index for index in groups if all(
+            any(kind in figures["free"].get(index, ()) for kind in kinds) for kinds in FUNCTIONS.values()))
+        free_centres = {index: centres[index] for index in figures["free_groups"] if index in centres}
+        figures["free_worst"] = None
     registers = 0
     worst = None
     for name, master, place in components:
@@ -373,6 +452,10 @@ def check(design, cells, plan, failures):
         served["reach"] = max(served["reach"], distance)
         if worst is None or distance > worst[0]:
             worst = (distance, name, index)
+        if free_centres:
+            distance, index = min((math.hypot(x - cx, y - cy), index) for index, (cx, cy) in free_centres.items())
+            if figures["free_worst"] is None or distance > figures["free_worst"][0]:
+                figures["free_worst"] = (distance, name, index)
     figures["registers"] = registers
     figures["worst"] = worst
     if registers == 0:
@@ -385,7 +468,41 @@ def check(design, cells, plan, failures):
     return figures
 
 
-def summary(name, path, plan, figures, failures):
+def usage(figures, used_path):
+    units = figures["units"]
+    used = sorted(figures["used"])
+    names = ", ".join(name for name, _, _, _ in used) or "none"
+    lines = [f"spares used: {len(used)} ({names}), listed in {used_path}"]
+    if used:
+        lines.append(f"{'instance':<22}{'master':<24}{'x um':>9}{'y um':>9}  {'orient':<8}nets")
+        for name, master, place, pins in used:
+            x, y, orientation = place or (math.nan, math.nan, "-")
+            nets = ", ".join(f"{pin} {net or '(none)'}" for pin, net in pins)
+            lines.append(f"{name:<22}{master:<24}{x / units:>9.3f}{y / units:>9.3f}  {orientation:<8}{nets}")
+    lines.append("")
+
+    free = {kind: sum(kind in kinds for kinds in figures["free"].values()) for kind in figures["roles"]}
+    lines.append(f"spares left: {sum(free.values())} free cells of {sum(figures['roles'].values())}, "
+                 "the hold cells not counted")
+    lines.append(f"{'role':<7}{'master':<24}{'free':>6}{'of':>6}")
+    for kind, total in figures["roles"].items():
+        lines.append(f"{kind:<7}{MIX[kind]:<24}{free[kind]:>6}{total:>6}")
+    taken = sorted(set(figures["groups"]) - set(figures["free_groups"]))
+    functions = list(FUNCTIONS)
+    lines.append(f"free groups: {len(figures['free_groups'])} of {len(figures['groups'])}, each with a free "
+                 f"{', '.join(functions[:-1])} and {functions[-1]}"
+                 + (f" (not free: {', '.join('g' + index for index in taken)})" if taken else ""))
+    if figures.get("free_worst"):
+        distance, register, index = figures["free_worst"]
+        lines.append(f"worst register distance to a free group: {distance:.2f} um, {register} to group g{index} "
+                     "(not judged)")
+    else:
+        lines.append("worst register distance to a free group: none left (not judged)")
+    lines.append("")
+    return lines
+
+
+def summary(name, path, plan, figures, failures, used_path=None):
     lines = [f"spare cells of {name}, from {path}"]
     if "group_count" in figures:
         lines.append(f"groups: {figures['group_count']} (planned {plan['groups']}), "
@@ -406,6 +523,8 @@ def summary(name, path, plan, figures, failures):
             lines.append(f"{'g' + index:<7}{x:>9.2f}{y:>9.2f}{group['cells']:>7}"
                          f"{group['registers']:>11}{group['reach']:>10.2f}")
         lines.append("")
+    if "free_groups" in figures:
+        lines += usage(figures, used_path)
     lines += [f"FAIL {failure}" for failure in failures]
     lines.append(f"spare cells of {name}: {'FAIL' if failures else 'PASS'}")
     return lines
@@ -421,18 +540,20 @@ def main():
     parser.add_argument("--share-max", type=float, required=True, help="most spare area, percent")
     parser.add_argument("--distance", type=float, required=True, help="longest register distance, um")
     parser.add_argument("--report", help="text report for the run record")
+    parser.add_argument("--used", help="the change's record, whose list \"used\" names the spares it uses")
     arguments = parser.parse_args()
     plan = {"groups": arguments.groups, "share_min": arguments.share_min,
             "share_max": arguments.share_max, "distance": arguments.distance}
     failures = []
     figures = {}
     try:
+        used = read_used(arguments.used) if arguments.used is not None else None
         cells = read_lef(arguments.lef)
         design = read_def(arguments.def_file, keep=lambda master: not PHYSICAL.match(master))
-        figures = check(design, cells, plan, failures)
+        figures = check(design, cells, plan, failures, used)
     except InputError as error:
         failures.append(str(error))
-    lines = summary(arguments.name, arguments.def_file, plan, figures, failures)
+    lines = summary(arguments.name, arguments.def_file, plan, figures, failures, arguments.used)
     print("\n".join(lines))
     if arguments.report:
         os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)

@@ -10,12 +10,16 @@ SPARES_CLUSTER_DEF ?= build/pec_cluster/6_final.def
 SPARES_TILE_LEF ?= build/pec_cluster/tile_views/pec_tile.lef
 SPARES_SHARE ?= --share-min 1.0 --share-max 2.0
 SPARES_PICTURES ?= runs
+SPARES_USED ?=
 
-.PHONY: spare-cells spare-cells-fails picture-spares
+.PHONY: spare-cells spare-cells-fails spare-cells-eco-fails picture-spares
 
 # name, DEF, LEFs, groups, distance in um and report
 spare_run = python3 checks/spare_cells.py --name $(1) --def $(2) --lef $(3) --groups $(4) --distance $(5) \
   $(SPARES_SHARE) --report $(6)
+
+# a change's record of the spares it uses, read at the top only, since the tile is never changed
+spare_used = $(if $(SPARES_USED), --used $(SPARES_USED))
 
 # the status and the verdict line must agree
 spare_verdict = [ $$status -eq 0 ] && grep -qx "spare cells of $(1): PASS" $(2)
@@ -24,7 +28,7 @@ spare-cells:
 	mkdir -p $(SPARES_WORK)
 	$(call spare_run,pec_tile,$(SPARES_TILE_DEF),$(SPARES_CELL_LEF),40,15,$(SPARES_WORK)/pec_tile.txt); \
 	  status=$$?; $(call spare_verdict,pec_tile,$(SPARES_WORK)/pec_tile.txt); tile=$$?; \
-	$(call spare_run,pec_cluster,$(SPARES_CLUSTER_DEF),$(SPARES_CELL_LEF) $(SPARES_SRAM_LEF) $(SPARES_TILE_LEF),36,30,$(SPARES_WORK)/pec_cluster.txt); \
+	$(call spare_run,pec_cluster,$(SPARES_CLUSTER_DEF),$(SPARES_CELL_LEF) $(SPARES_SRAM_LEF) $(SPARES_TILE_LEF),36,30,$(SPARES_WORK)/pec_cluster.txt)$(spare_used); \
 	  status=$$?; $(call spare_verdict,pec_cluster,$(SPARES_WORK)/pec_cluster.txt) && [ $$tile -eq 0 ]
 
 SPARES_FAULTS ?= $(SPARES_WORK)/faults
@@ -45,6 +49,45 @@ spare-cells-fails:
 	grep "^FAIL worst register distance .* (u_core.state_r1[0-9]_c1[0-9]_reg to group g[0-9]*), limit 15 um$$" $(SPARES_FAULTS)/bare_northeast.txt
 	test $$(grep -c "^FAIL" $(SPARES_FAULTS)/bare_northeast.txt) -eq 1
 	grep -x "spare cells of bare_northeast: FAIL" $(SPARES_FAULTS)/bare_northeast.txt
+
+SPARES_ECO_FAULTS ?= $(SPARES_WORK)/eco_faults
+
+checks-fail: spare-cells-eco-fails
+
+# two NANDs and an inverter of group g05 wired in: listed, listed with one input still tied, and one left unlisted
+spare-cells-eco-fails:
+	rm -rf $(SPARES_ECO_FAULTS)
+	for change in used still_tied unlisted; do \
+	  python3 tests/cases/spare_case.py --out $(SPARES_ECO_FAULTS)/$$change.def --change $$change \
+	    --record $(SPARES_ECO_FAULTS)/$$change.json || exit 1; \
+	done
+	$(call spare_run,used,$(SPARES_ECO_FAULTS)/used.def,$(SPARES_CASE_LEF),16,15,$(SPARES_ECO_FAULTS)/used.txt) \
+	    --used $(SPARES_ECO_FAULTS)/used.json > /dev/null; \
+	  status=$$?; $(call spare_verdict,used,$(SPARES_ECO_FAULTS)/used.txt) || \
+	  { cat $(SPARES_ECO_FAULTS)/used.txt; echo "the check failed a change whose spares are wired and listed"; exit 1; }
+	grep -x "spares used: 3 (spare_g05_inv0, spare_g05_nand0, spare_g05_nand1), listed in $(SPARES_ECO_FAULTS)/used.json" \
+	  $(SPARES_ECO_FAULTS)/used.txt
+	grep -x "spares left: 205 free cells of 208, the hold cells not counted" $(SPARES_ECO_FAULTS)/used.txt
+	grep "^free groups: 15 of 16, .* (not free: g05)$$" $(SPARES_ECO_FAULTS)/used.txt
+	grep -x "spare cells of used: PASS" $(SPARES_ECO_FAULTS)/used.txt
+	if $(call spare_run,still_tied,$(SPARES_ECO_FAULTS)/still_tied.def,$(SPARES_CASE_LEF),16,15,$(SPARES_ECO_FAULTS)/still_tied.txt) \
+	    --used $(SPARES_ECO_FAULTS)/still_tied.json > /dev/null; then \
+	  echo "the check passed a used NAND with an input still on its tie net"; exit 1; \
+	fi
+	grep -x "FAIL spare_g05_nand1 B is still on the tie net spare_g05_tie, though listed as used" $(SPARES_ECO_FAULTS)/still_tied.txt
+	test $$(grep -c "^FAIL" $(SPARES_ECO_FAULTS)/still_tied.txt) -eq 1
+	if $(call spare_run,unlisted,$(SPARES_ECO_FAULTS)/unlisted.def,$(SPARES_CASE_LEF),16,15,$(SPARES_ECO_FAULTS)/unlisted.txt) \
+	    --used $(SPARES_ECO_FAULTS)/unlisted.json > /dev/null; then \
+	  echo "the check passed an inverter in use that the record leaves out"; exit 1; \
+	fi
+	grep -x "FAIL spare_g05_inv0 is in use but not listed as used" $(SPARES_ECO_FAULTS)/unlisted.txt
+	grep -x "spare cells of unlisted: FAIL" $(SPARES_ECO_FAULTS)/unlisted.txt
+	echo '{"cells": []}' > $(SPARES_ECO_FAULTS)/no_list.json
+	if $(call spare_run,no_list,$(SPARES_ECO_FAULTS)/used.def,$(SPARES_CASE_LEF),16,15,$(SPARES_ECO_FAULTS)/no_list.txt) \
+	    --used $(SPARES_ECO_FAULTS)/no_list.json > /dev/null; then \
+	  echo "the check passed a record without its list of used spares"; exit 1; \
+	fi
+	grep -x 'FAIL $(SPARES_ECO_FAULTS)/no_list.json: no list "used" of instance names' $(SPARES_ECO_FAULTS)/no_list.txt
 
 # DEF, LEFs, picture, width in pixels
 spare_picture = klayout -zz -r checks/spare_picture.py -rd in_def=$(1) -rd lefs="$(2)" -rd picture=$(3) -rd width=$(4)

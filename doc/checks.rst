@@ -211,6 +211,37 @@ from its entries or a DEF without spares is a failure. ``make picture-spares``
 draws both levels with their groups marked (``runs/pec_tile_spares.png``,
 ``runs/pec_cluster_spares.png``).
 
+A metal-only change rewires some spares of the top and names them in its
+record (``build/eco/patch/patch.json``), as a list of instance names under the
+key ``used``. Given the record with ``--used``, the check holds every spare
+that is not listed to the rules above, unchanged, and each listed spare to its
+use. ``make spare-cells`` gives the record to the top's run when ``SPARES_USED``
+names it. Every listed spare must have:
+
+* no input on a tie net, and every input on a net with another pin
+* the output on a net with at least one load
+* the flip-flop's ``CLK`` on a net of the clock tree, as above
+* the group's tie net and hold cell still in place, while a cell of the group
+  with inputs is free
+
+A listed name that is not a spare of the DEF, a name listed twice and a
+listed hold cell are failures, and so is a spare in use (an input off its tie
+net or an output with a load) that the record does not list. A missing or
+unreadable record, or one without the list, fails the check.
+
+The report then lists each used spare with its master, placement and the net
+on every pin, and gives the count and names of the spares used. A free cell
+is a spare that is neither listed nor in use. The spares left are given as
+the free cells of each role and in total, with the hold cells left out, since
+they hold the tie nets, and as the number of free groups. A free group still
+has a free cell of each logic function: an inverter (``inv0`` or ``inv1``), a
+NAND (``nand0`` or ``nand1``), a NOR (``nor0`` or ``nor1``), the AO21, the
+OA21, the buffer, the XOR and the flip-flop. The tie-high and tie-low cells
+do not count towards it. Last comes the worst distance from a register to the
+nearest free group, which is not judged. Registers are those counted above,
+so a used spare flip-flop is not among them. The limit on the distance to the
+nearest group, used or not, still holds.
+
 Reset and scan simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -278,6 +309,42 @@ Report                                    Contents
                                           register with its clock branch
 ========================================= ==================================================
 
+Checks of the metal-only change
+-------------------------------
+
+``make checks-eco`` runs the checks of ``make checks`` on the build of the
+metal-only change of the cluster and writes its reports and logs to
+``build/checks_eco``, apart from the base's reports in ``build/checks``. It
+sets the inputs of the checks from the variables below and runs the checks in
+a make of its own. Because the tile does not change, its netlist, parasitics
+and DEF, the tile's abstract and the router's script are still those of the
+base. The four-state reset check reads the RTL named in the
+change's design description, and the spare report reads the change's record
+for the top. The tile's spares are checked as in the base.
+
+====================== ===================================== ==========================================
+Variable               Default                               Sets
+====================== ===================================== ==========================================
+``CHECKS_ECO_SIGNOFF`` ``build/signoff/pec_cluster_eco``     ``CLUSTER_SIGNOFF``, and with it the
+                                                             cluster's netlist, parasitics and shift
+                                                             libraries
+``CHECKS_ECO_DEF``     ``build/pec_cluster_eco/6_final.def`` ``CLUSTER_CHECKED_DEF`` and
+                                                             ``SPARES_CLUSTER_DEF``
+``CHECKS_ECO_USED``    ``build/eco/patch/patch.json``        ``SPARES_USED``, the record given to the
+                                                             spare report with ``--used``
+``CHECKS_ECO_DESIGN``  ``designs/pec_cluster_eco.json``      ``CLUSTER_RTL``, from its ``files``
+``CHECKS_ECO_WORK``    ``build/checks_eco``                  ``CHECKS_WORK``, ``SIM_WORK`` and
+                                                             ``SPARES_WORK`` (its ``spares`` folder)
+``CHECKS_ECO_TARGETS`` the eight checks of ``make checks``   the checks that are run
+====================== ===================================== ==========================================
+
+Before any check runs, ``checks-eco-inputs`` prints every input as the checks
+themselves will read it, with the report folders, and fails if an input
+cannot be read, if the design description names no RTL or if a report folder
+lies inside ``build/checks``. Reports keep the names and layout of the
+base's, under ``build/checks_eco``. Give ``-k`` to run the remaining checks
+after one has failed.
+
 Failure tests
 -------------
 
@@ -308,6 +375,13 @@ Target                         Bad input                                    Expe
 ``spare-cells-fails``          ``tests/cases/spare_case.py --fault          worst register distance in the empty
                                bare_northeast``, a block of 16 groups       quarter, and no other failure
                                with the four north-east ones deleted
+``spare-cells-eco-fails``      ``tests/cases/spare_case.py --change``, two  with ``used`` and its record, a pass with
+                               NANDs and an inverter of group g05 wired     3 spares used and 15 of 16 free groups;
+                               before a register's ``D`` (``used``), one    with ``still_tied``, the NAND's ``B``
+                               NAND input left on the tie net               still on the tie net and nothing else;
+                               (``still_tied``), the inverter left out of   with ``unlisted``, the inverter in use
+                               the record (``unlisted``), and a record      but not listed; a record without its
+                               without its list                             list
 ``xcheck-fails``               ``tests/cases/xcheck_link_out_reset.patch``  ``net_out_valid`` unknown after reset
                                on a copy of the RTL
 ``scan-shift-fails``           ``tests/cases/scan_broken_chain.sed`` on a   the cut chain in each of the eight tiles

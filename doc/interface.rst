@@ -176,7 +176,7 @@ Compute-domain registers answer after the handshake, in four to eight
 ====== =========== ====== ======= =========================================================
 Addr   Name        Access Domain  Contents
 ====== =========== ====== ======= =========================================================
-0x000  ``ID``      RO     pclk    0x5045_4301
+0x000  ``ID``      RO     pclk    0x5045_43 in [31:8], the slave's revision in [7:0]
 0x004  ``SCRATCH`` RW     pclk    32 bits, reset 0
 0x008  ``STATUS``  RO     pclk    [0] compute domain in reset, [9:2] tiles with a running
                                   thread, [11:10] rows playing; each bit synchronized alone
@@ -187,13 +187,36 @@ Addr   Name        Access Domain  Contents
 0x184  ``ERR``     RW1C   clk     [0] unknown command seen
 ====== =========== ====== ======= =========================================================
 
-A write to a read-only register is ignored and completes without error.
-An address in the index range that is not word-aligned is unmapped.
+A write to a read-only register leaves it unchanged, and whether the write
+completes with ``apb_pslverr`` depends on the revision of the slave (see
+below). An address in the index range that is not word-aligned is unmapped.
 ``CMDCNT`` counts each known command once: a ``KERNEL_RUN`` when its
 completion is queued, a ``COL_READ``, ``STATUS`` or ``FENCE`` when its last
 beat is queued, any other command when its last action is issued. Unknown
 codes are not counted. When an unknown command and a write of 1 to ``ERR[0]``
 fall on one edge, the bit stays set.
+
+Revisions
+~~~~~~~~~
+
+The APB slave exists in two revisions, and software tells them apart by
+``ID[7:0]``. Releases 1.0 and 1.1 carry revision 1.
+
+==================================== ========================= ==========================
+Behaviour                            Revision 1                Revision 2
+==================================== ========================= ==========================
+``ID`` reads                         0x5045_4301               0x5045_4302
+write to ``ID``, ``STATUS`` or       completes without error   completes with
+``CMDCNT``                                                     ``apb_pslverr``
+==================================== ========================= ==========================
+
+In both revisions a write to a read-only register completes in the same
+cycle, for ``ID`` and ``STATUS`` in the access phase with no wait state and
+for ``CMDCNT`` after the handshake. Reads, writes to the other registers,
+unmapped addresses, both resets and the crossing behave alike in both
+revisions. A ``CMDCNT`` write that ``rst_n`` cuts before its handshake ends
+completes with ``apb_pslverr`` in both, as every compute-domain access that
+``rst_n`` cuts does.
 
 Requests that meet
 ------------------

@@ -335,6 +335,13 @@ and reached through a four-phase request and acknowledge handshake, so an
 access to them takes wait states. The register map is in the interface
 description.
 
+The slave exists in two revisions, and ``ID[7:0]`` holds the revision number.
+A write to a read-only register (``ID``, ``STATUS`` or ``CMDCNT``) leaves it
+unchanged. Revision 1 completes such a write without error. Revision 2
+completes it with ``apb_pslverr`` in the same cycle, which is the access phase
+for ``ID`` and ``STATUS`` and the end of the handshake for ``CMDCNT``. Nothing
+else differs between the two (interface description, APB registers).
+
 Resets
 ------
 

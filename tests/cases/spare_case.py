@@ -2,6 +2,7 @@
 """Writes a small routed block with registers and spare groups spread over it, for the kit's LEF."""
 
 import argparse
+import json
 import os
 
 DIE = 80.0
@@ -20,6 +21,12 @@ MIX = [("inv0", "INVx2", ["A"]), ("inv1", "INVx2", ["A"]), ("nand0", "NAND2x1", 
        ("tielo", "TIELOx1", []), ("hold", "TIELOx1", [])]
 # bare_northeast leaves the quarter north-east of the middle without a group
 FAULTS = {"bare_northeast": lambda x, y: x > DIE / 2 and y > DIE / 2}
+
+# A change puts two NANDs and an inverter of group g05 before the D pin of u_core.state_r7_c7_reg.
+# still_tied leaves the second NAND's B on the tie net, and unlisted leaves the inverter out of the record.
+CHANGES = ("used", "still_tied", "unlisted")
+CHANGED_GROUP = "spare_g05"
+CHANGED_REGISTER = "u_core.state_r7_c7_reg"
 
 
 def dbu(value):
@@ -77,6 +84,26 @@ def block(fault):
     return components, nets
 
 
+def change(nets, kind):
+    """Rewires the nets for the change and returns the spares that its record lists."""
+    group = CHANGED_GROUP
+    tie = nets[f"{group}_tie"]
+    nets["u_core.next_r7_c7"].remove((CHANGED_REGISTER, "D"))
+    joins = [(f"{group}_nand0", "A", "u_core.next_r7_c7"), (f"{group}_nand0", "B", "u_core.next_r7_c6"),
+             (f"{group}_nand1", "A", "eco_fix_0"), (f"{group}_nand1", "B", "u_core.next_r6_c7"),
+             (f"{group}_inv0", "A", "eco_fix_1")]
+    if kind == "still_tied":
+        joins.remove((f"{group}_nand1", "B", "u_core.next_r6_c7"))
+    for instance, pin, net in joins:
+        tie.remove((instance, pin))
+        nets.setdefault(net, []).append((instance, pin))
+    nets["eco_fix_0"].insert(0, (f"{group}_nand0", "Y"))
+    nets["eco_fix_1"].insert(0, (f"{group}_nand1", "Y"))
+    nets["eco_fix_2"] = [(f"{group}_inv0", "Y"), (CHANGED_REGISTER, "D")]
+    used = [f"{group}_nand0", f"{group}_nand1", f"{group}_inv0"]
+    return used[:2] if kind == "unlisted" else used
+
+
 def write(path, components, nets):
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spare_case ;",
              f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {dbu(DIE)} {dbu(DIE)} ) ;",
@@ -105,8 +132,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="DEF to write")
     parser.add_argument("--fault", choices=sorted(FAULTS))
+    parser.add_argument("--change", choices=CHANGES, help="rewire spares of group g05 as a metal-only change")
+    parser.add_argument("--record", help="the change's record, listing the spares it uses")
     arguments = parser.parse_args()
-    write(arguments.out, *block(arguments.fault))
+    if bool(arguments.change) != bool(arguments.record):
+        parser.error("--change and --record go together")
+    components, nets = block(arguments.fault)
+    if arguments.change:
+        used = change(nets, arguments.change)
+        os.makedirs(os.path.dirname(os.path.abspath(arguments.record)), exist_ok=True)
+        with open(arguments.record, "w") as handle:
+            json.dump({"used": used}, handle, indent=2)
+            handle.write("\n")
+    write(arguments.out, components, nets)
 
 
 if __name__ == "__main__":
