@@ -15,7 +15,7 @@ $(ECO_SYNTH)/pec_cluster.v: tools/synth.tcl $(ECO_SOURCE)/applied.txt $(SRAM_VIE
 
 # the ECO's layout stages after the cluster's final stage, each a laypnr session: the edits on the
 # routed database, the patch's nets routed in a scratch session from the DEF, and the final checks
-ECO_LAYERS ?= M2-M3
+ECO_LAYERS ?= M1-M3
 ECO_ENV = $(CLUSTER_ENV) ECO_RESULTS=$(ECO_RESULTS) ECO_EDITS=$(ECO_PATCH)/edits.tcl ECO_NETS=$(ECO_RESULTS)/patch_nets.txt \
   ECO_START=$(CLUSTER_BUILD)/6_final.odb ECO_LAYERS=$(ECO_LAYERS)
 ECO_PNR = $(ECO_ENV) taskset -c $(CLUSTER_CPUS) laypnr -exit -no_splash -threads $(CLUSTER_THREADS)
