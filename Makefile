@@ -34,6 +34,8 @@ ci-flow:
 	$(STEP) model-test $(MAKE) --no-print-directory model-test
 	$(STEP) xcheck $(MAKE) --no-print-directory xcheck
 	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails spare-cells-eco-fails xcheck-fails
+	$(STEP) eco-function $(MAKE) --no-print-directory eco-function
+	$(STEP) eco-bench-rev1-fails $(MAKE) --no-print-directory eco-bench-rev1-fails
 	$(STEP) place-tile $(MAKE) --no-print-directory place-tile
 	$(STEP) check-floorplan $(MAKE) --no-print-directory check-floorplan
 	$(STEP) check-floorplan-fails $(MAKE) --no-print-directory check-floorplan-fails
@@ -55,6 +57,11 @@ function-cluster: sram-views
 
 function-tile:
 	signoff run signoff/pec_tile.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/function_tile
+
+# revision 2 of the APB slave: the copy with the patches applied, and its bench at RTL
+.PHONY: eco-function
+eco-function: $(ECO_SOURCE)/applied.txt
+	signoff run signoff/pec_cluster_eco.toml --only design,bench -j 5 --out build/ci/eco_function
 
 early-tile: place-tile
 	signoff run signoff/pec_tile.toml --early $(TILE_PLACED) --out build/ci/early_tile

@@ -2,6 +2,7 @@
 
 ECO_WORK ?= build/eco
 ECO_SOURCE = $(ECO_WORK)/src
+ECO_SYNTH ?= $(ECO_WORK)/synth
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl tb designs constraints model
 
@@ -20,3 +21,50 @@ $(ECO_SOURCE)/applied.txt: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard tb/*.sv) des
 	  echo $$patch >> $@.part; \
 	done
 	mv $@.part $@
+
+# the start: release 1.1's routed layouts, rebuilt by the unchanged flow, must match their recorded checksums
+.PHONY: eco-base
+eco-base:
+	sha256sum --check eco/release_1_1.sha256 --ignore-missing --strict
+	@test $$(sha256sum --check eco/release_1_1.sha256 --ignore-missing 2>/dev/null | grep -c ': OK$$') -ge 2 \
+	  || { echo "FAIL the base's final DEFs are not both checked"; exit 1; }
+
+# the patch: the registers whose next state differs, and the fewest spare gates that mend them
+ECO_PATCH = $(ECO_WORK)/patch
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz))) \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  $(SRAM_VIEWS)/fakeram_256x128_slow.lib $(SRAM_VIEWS)/fakeram_256x64_slow.lib
+
+$(ECO_PATCH)/patch.json $(ECO_PATCH)/edits.tcl &: scripts/eco_patch.py $(ECO_SYNTH)/pec_cluster.v $(CLUSTER_BUILD)/6_final.v \
+    $(CLUSTER_BUILD)/6_final.def $(SRAM_VIEW_FILES)
+	$(MAKE) --no-print-directory eco-base
+	mkdir -p $(ECO_PATCH)
+	python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --boxes $(ECO_SYNTH)/reference.v.boxes \
+	  --routed $(CLUSTER_BUILD)/6_final.v --new $(ECO_SYNTH)/pec_cluster.v --def $(CLUSTER_BUILD)/6_final.def \
+	  --out $(ECO_PATCH)/patch.json --tcl $(ECO_PATCH)/edits.tcl > $(ECO_PATCH)/patch.log 2>&1 \
+	  || { tail -20 $(ECO_PATCH)/patch.log; exit 1; }
+	grep -E "^(registers|  |PASS|spare)" $(ECO_PATCH)/patch.log
+
+# the patch's wiring spliced into the edited layout, whose other nets keep theirs
+ECO_RESULTS ?= build/pec_cluster_eco
+$(ECO_RESULTS)/6_final.def: scripts/def_splice.py $(ECO_RESULTS)/7_1_edit.def $(ECO_RESULTS)/7_2_scratch.def
+	python3 scripts/def_splice.py --into $(ECO_RESULTS)/7_1_edit.def --from $(ECO_RESULTS)/7_2_scratch.def \
+	  --nets $(ECO_RESULTS)/patch_nets.txt --out $@.part
+	mv $@.part $@
+
+# the GDS merge as for the base, from the ECO's DEF
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(CLUSTER_TILE_GDS) $(CLUSTER_TILE_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CLUSTER_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO_RESULTS)/klayout.lyt --lef-files $(CLUSTER_LEFS) --reference-dir $(ECO_RESULTS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pec_cluster -rd in_def=$< \
+	  -rd in_files="$(CLUSTER_GDS_CELLS)" -rd seal_file="" -rd out_file=$(ECO_RESULTS)/6_final_part.gds \
+	  -rd tech_file=$(ECO_RESULTS)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_RESULTS)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_RESULTS)/logs/6_gds.log; exit 1; }
+	mv $(ECO_RESULTS)/6_final_part.gds $@
+
+.PHONY: gds-eco signoff-eco
+gds-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
+
+ECO_SIGNOFF ?= build/signoff/pec_cluster_eco
+signoff-eco: gds-eco
+	signoff run signoff/pec_cluster_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
