@@ -20,6 +20,7 @@ sustains eight multiply-accumulates per cycle.
 | --- | --- | --- | --- | --- |
 | 1.0 | dd333c1 | RTL frozen at 5115b6d, SRAM views scaled for SS and FF, the locked outlines | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 | 1.1 | fdec6cf | the RTL and outlines of 1.0, spare cells in the base layers of both levels, the cluster's hold repaired on routed wires | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
+| 1.2 | not released | revision 2 of the APB slave as a metal-only change on 1.1's routed cluster (interface, Revisions) | not run | ECO not signed off: the patch's routing ends with one violation (`runs/release_1_2.rst`) |
 
 | Figure | 1.0 | 1.1 |
 | --- | --- | --- |
@@ -113,7 +114,17 @@ What is open:
 - The DRC deck runs on a sample of the die's windows, and ASAP7 has no
   device-level LVS deck.
 - Flat timing covers the functional and the shift mode at SS and FF, not TT.
-- No metal-only fix has been made on the spares yet.
+- Release 1.2 is open. Revision 2 passes the bench at RTL, and the bench
+  fails on revision 1 as it should. The patch is computed: 11 spare gates for
+  the 3 registers that differ. The edits run on 1.1's routed database, and the
+  base rebuilt from the committed files matches 1.1's checksums. The patch's
+  nets still end with one short (on M1 to M3) at the pins of the spare AO21
+  of group 29. So `make signoff` does not yet build or sign off the ECO.
+  `signoff/pec_cluster_eco.toml` with its `[frozen]` table and planted wrong
+  patches has not been run whole. The `[frozen]` layers list (M8, M9, V7, V8)
+  is the minimum and has not been set from a routed patch. The DRC windows of
+  the patch and the before-and-after figures are not made. Runs, causes and
+  the next fixes: `runs/release_1_2.rst`.
 
 ## Hand-off views
 
