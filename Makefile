@@ -33,7 +33,7 @@ ci-flow:
 	$(STEP) cases-check $(MAKE) --no-print-directory cases-check
 	$(STEP) model-test $(MAKE) --no-print-directory model-test
 	$(STEP) xcheck $(MAKE) --no-print-directory xcheck
-	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails spare-cells-eco-fails xcheck-fails
+	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails spare-cells-eco-fails xcheck-fails eco-layers-fails
 	$(STEP) eco-function $(MAKE) --no-print-directory eco-function
 	$(STEP) eco-bench-rev1-fails $(MAKE) --no-print-directory eco-bench-rev1-fails
 	$(STEP) place-tile $(MAKE) --no-print-directory place-tile
@@ -72,8 +72,14 @@ early-cluster: synth-cluster
 .PHONY: signoff
 
 # both levels from the committed files to GDS, the sign-off command on each,
-# then the project's own checks on their results, three at a time
+# then the project's own checks on their results, three at a time; then the
+# metal-only change of revision 2 on the cluster's routed base, its sign-off,
+# the own checks on it and the revision-2 bench's failure on the 1.1 netlists
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-cluster
 	$(MAKE) --no-print-directory -j3 checks
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory eco-layers
+	$(MAKE) --no-print-directory -j3 checks-eco
+	$(MAKE) --no-print-directory eco-bench-netlist-rev1-fails

@@ -31,17 +31,21 @@ eco-base:
 
 # the patch: the registers whose next state differs, and the fewest spare gates that mend them
 ECO_PATCH = $(ECO_WORK)/patch
+# spares that the patch must not use: spare_g29_ao21's A2 and B pins cannot both be reached on M1-M3 with
+# every other wire held (the route of its first patch ended with one M2 short between the nets on them,
+# and again with its A inputs swapped; runs/release_1_2.rst)
+ECO_AVOID = spare_g29_ao21
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz))) \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
   $(SRAM_VIEWS)/fakeram_256x128_slow.lib $(SRAM_VIEWS)/fakeram_256x64_slow.lib
 
-$(ECO_PATCH)/patch.json $(ECO_PATCH)/edits.tcl &: scripts/eco_patch.py $(ECO_SYNTH)/pec_cluster.v $(CLUSTER_BUILD)/6_final.v \
+$(ECO_PATCH)/patch.json $(ECO_PATCH)/edits.tcl &: eco/eco.mk scripts/eco_patch.py $(ECO_SYNTH)/pec_cluster.v $(CLUSTER_BUILD)/6_final.v \
     $(CLUSTER_BUILD)/6_final.def $(SRAM_VIEW_FILES)
 	$(MAKE) --no-print-directory eco-base
 	mkdir -p $(ECO_PATCH)
 	python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --boxes $(ECO_SYNTH)/reference.v.boxes \
 	  --routed $(CLUSTER_BUILD)/6_final.v --new $(ECO_SYNTH)/pec_cluster.v --def $(CLUSTER_BUILD)/6_final.def \
-	  --out $(ECO_PATCH)/patch.json --tcl $(ECO_PATCH)/edits.tcl > $(ECO_PATCH)/patch.log 2>&1 \
+	  --avoid $(ECO_AVOID) --out $(ECO_PATCH)/patch.json --tcl $(ECO_PATCH)/edits.tcl > $(ECO_PATCH)/patch.log 2>&1 \
 	  || { tail -20 $(ECO_PATCH)/patch.log; exit 1; }
 	grep -E "^(registers|  |PASS|spare)" $(ECO_PATCH)/patch.log
 
@@ -68,3 +72,23 @@ gds-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
 ECO_SIGNOFF ?= build/signoff/pec_cluster_eco
 signoff-eco: gds-eco
 	signoff run signoff/pec_cluster_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+# the layers whose shapes the change removed or added, against the base (the masks that it needs)
+.PHONY: eco-layers eco-layers-fails
+eco-layers: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO_RESULTS)/reports
+	python3 scripts/eco_layers.py --start $(CLUSTER_BUILD)/6_final.def --final $< > $(ECO_RESULTS)/reports/eco_layers.txt \
+	  || { cat $(ECO_RESULTS)/reports/eco_layers.txt; exit 1; }
+	cat $(ECO_RESULTS)/reports/eco_layers.txt
+
+# the comparison stops on wiring that it cannot read, here a segment with a stray word in it
+eco-layers-fails:
+	mkdir -p $(ECO_WORK)/layers_test
+	printf 'NETS 1 ;\n    - n1 ( a Y ) ( b A ) + USE SIGNAL\n      + ROUTED M2 ( 0 0 ) ( 100 * )\n      NEW M2 ( 100 0 ) VIA23 ;\nEND NETS\nSPECIALNETS 0 ;\nEND SPECIALNETS\n' > $(ECO_WORK)/layers_test/start.def
+	sed 's/NEW M2 (/NEW M2 STRAY (/' $(ECO_WORK)/layers_test/start.def > $(ECO_WORK)/layers_test/bad.def
+	python3 scripts/eco_layers.py --start $(ECO_WORK)/layers_test/start.def --final $(ECO_WORK)/layers_test/start.def | grep -q '^layers changed: none$$' \
+	  || { echo "$@: FAIL, the good input was not read as unchanged"; exit 1; }
+	if python3 scripts/eco_layers.py --start $(ECO_WORK)/layers_test/start.def --final $(ECO_WORK)/layers_test/bad.def \
+	  > $(ECO_WORK)/layers_test/bad.txt; then echo "$@: FAIL, the bad input passed"; exit 1; fi
+	grep -q '^FAIL .*unread wiring of n1' $(ECO_WORK)/layers_test/bad.txt || { echo "$@: FAIL, no unread-wiring message"; exit 1; }
+	@echo "$@: PASS, the unreadable wiring stopped the comparison"

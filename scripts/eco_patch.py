@@ -552,7 +552,7 @@ def or_chain(target, old, candidates, mask, most=3):
     for (first, a), (second, b) in itertools.combinations(candidates, 2):
         inner.append((~(first & second) & mask, ("nand", [a, b])))
         inner.append((~(first | second) & mask, ("nor", [a, b])))
-        inner.append((first & second, ("oa21", [a, a, b])))
+        inner.append((first & second, ("oa21", [a, CONSTANT_ZERO, b])))
         inner.append((first | second, ("ao21", [a, a, b])))
     for first, a in candidates:
         inner.append((~first & mask, ("inv", [a])))
@@ -606,7 +606,7 @@ def or_chain(target, old, candidates, mask, most=3):
 def or_cubes(target, old, candidates, mask, most_literals=6):
     """Where the change only adds ones and no short chain serves: each cube of the change is grown
     greedily from nets and their complements until it lies inside the target, then built of
-    NOR, inverter and AND gates (an OA21 with its A inputs joined) and chained to the old next
+    NOR, inverter and AND gates (an OA21 with A2 left on its low tie) and chained to the old next
     state by AO21 gates."""
     if old & ~target & mask:
         return None
@@ -659,7 +659,7 @@ def or_cubes(target, old, candidates, mask, most_literals=6):
             signals.append(f"@{len(gates) - 1}")
         while len(signals) > 2:
             first, second = signals.pop(), signals.pop()
-            gates.append(("oa21", [first, first, second]))
+            gates.append(("oa21", [first, CONSTANT_ZERO, second]))
             signals.append(f"@{len(gates) - 1}")
         if len(signals) == 1:
             signals.append(signals[0])
@@ -734,6 +734,8 @@ def main():
     parser.add_argument("--out", required=True, help="the patch record (JSON)")
     parser.add_argument("--tcl", required=True, help="the edits, as Tcl lists for the layout script")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--avoid", nargs="*", default=[],
+                        help="spare instances that the patch must not use, such as one whose pins the router cannot reach")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -799,6 +801,9 @@ def main():
         sys.exit(1)
 
     places = read_places(arguments.def_path)
+    for name in arguments.avoid:
+        if not SPARE.match(name) or name not in places:
+            raise InputError(f"{name}, to be avoided, is not a spare of the layout")
     groups = {}
     for name, place in places.items():
         match = SPARE.match(name)
@@ -960,7 +965,7 @@ def main():
         best = None
         for number, members in free.items():
             for role in ROLES[gate["kind"]]:
-                if role in members:
+                if role in members and members[role][0] not in arguments.avoid:
                     reach_length = distance(members[role][1], anchor)
                     if best is None or reach_length < best[0]:
                         best = (reach_length, number, role)
@@ -984,7 +989,9 @@ def main():
               f"{gate['output']} = {gate['kind']}({', '.join(gate['inputs'])})" +
               (f" -> {gate['load']}" if "load" in gate else ""))
 
-    record = {"registers": differing, "gates": patch_gates, "used": sorted(used),
+    for name in arguments.avoid:
+        print(f"spare {name} avoided, as asked")
+    record = {"registers": differing, "gates": patch_gates, "used": sorted(used), "avoided": arguments.avoid,
               "new_netlist": arguments.new, "routed_netlist": arguments.routed}
     with open(arguments.out, "w") as handle:
         json.dump(record, handle, indent=1)

@@ -13,8 +13,8 @@ gds = "build/pec_cluster_eco/6_final.gds"
 [frozen]
 start = "build/pec_cluster/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "a metal-only change leaves every cell in place and keeps the upper masks"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change leaves every cell in place; the patch routes on M1 to M3, and the nets that it routes again lose their old wiring, which reached M5 at most, so V5 and every layer above it keep their masks"
 
 [[mode]]
 name = "func"

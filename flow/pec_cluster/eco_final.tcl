@@ -1,7 +1,4 @@
 source [file join [file dirname [info script]] corners.tcl]
-if {[info exists ::env(PNR_SETTINGS)]} {
-    source $::env(PNR_SETTINGS)
-}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -10,6 +7,10 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $::env(TILE_LEF)
 read_def $::env(ECO_RESULTS)/6_final.def
+# the flow's settings act on a design, so they come after it is read
+if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+}
 read_sdc $::env(CLUSTER_SDC)
 source [file join [file dirname [info script]] budgets.tcl]
 set ::clock_tree_built 1
