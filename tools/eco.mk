@@ -28,7 +28,8 @@ $(ECO_RESULTS)/7_1_edit.def $(ECO_RESULTS)/patch_nets.txt &: $(CLUSTER_FLOW)/eco
 $(ECO_RESULTS)/7_2_scratch.def: $(CLUSTER_FLOW)/eco_route.tcl $(ECO_RESULTS)/7_1_edit.def $(CLUSTER_TILE_LEF)
 	$(ECO_PNR) -log $(ECO_RESULTS)/logs/7_2_route.log $<
 
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v &: $(CLUSTER_FLOW)/eco_final.tcl $(CLUSTER_LATE) $(ECO_RESULTS)/6_final.def
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def &: $(CLUSTER_FLOW)/eco_final.tcl $(CLUSTER_LATE) \
+    $(ECO_RESULTS)/7_1_edit.def $(ECO_RESULTS)/7_3_spliced.def
 	$(ECO_PNR) -log $(ECO_RESULTS)/logs/7_3_final.log $<
 
 # the ECO's stages again from the edits, with no look at the stages before them; a planted fault
@@ -38,7 +39,7 @@ eco-stages:
 	mkdir -p $(ECO_RESULTS)/logs $(ECO_RESULTS)/reports
 	$(ECO_PNR) -log $(ECO_RESULTS)/logs/7_1_edit.log $(CLUSTER_FLOW)/eco_edit.tcl
 	$(ECO_PNR) -log $(ECO_RESULTS)/logs/7_2_route.log $(CLUSTER_FLOW)/eco_route.tcl
-	rm -f $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/7_1_edit.def -o $(ECO_RESULTS)/7_2_scratch.def $(ECO_RESULTS)/6_final.def
+	rm -f $(ECO_RESULTS)/7_3_spliced.def $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/7_1_edit.def -o $(ECO_RESULTS)/7_2_scratch.def $(ECO_RESULTS)/7_3_spliced.def
 	$(ECO_PNR) -log $(ECO_RESULTS)/logs/7_3_final.log $(CLUSTER_FLOW)/eco_final.tcl
 	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/6_final.def -o $(CLUSTER_TILE_GDS) -o $(CLUSTER_TILE_LEF) $(ECO_RESULTS)/6_final.gds

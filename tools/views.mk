@@ -7,7 +7,8 @@ VIEWS_FLOW = flow/views
 VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_JOBS ?= 4
 VIEWS_TILE_RESULTS ?= build/pec_tile/results/asap7/pec_tile/base
-VIEWS_CLUSTER_RESULTS ?= build/pec_cluster
+# release 1.2's cluster is the metal-only change of revision 2 on release 1.1's routed base
+VIEWS_CLUSTER_RESULTS ?= $(ECO_RESULTS)
 
 # the SRAMs' Liberty at each corner: the scaled views at SS and FF, the kit's own at TT
 SRAM_LIB_SLOW ?= $(SRAM_VIEWS)/fakeram_256x128_slow.lib $(SRAM_VIEWS)/fakeram_256x64_slow.lib
@@ -39,9 +40,11 @@ VIEWS_READ = $(addprefix $(VIEWS_WORK)/read/,pec_tile_gds pec_tile_slow pec_tile
 
 .PHONY: views views-only views-fails
 
-# the routed layouts first, then the views and their read-back
-views: gds-tile gds-cluster
+# the routed layouts first, then the views and their read-back; the cluster's abstract must
+# equal release 1.1's, since the change is in metal alone
+views: gds-tile gds-eco
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-only
+	$(MAKE) --no-print-directory eco-lef-same
 
 # the views of the routed results as they stand
 views-only: $(VIEWS_TILE) $(VIEWS_CLUSTER) $(VIEWS_READ)
