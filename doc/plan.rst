@@ -576,6 +576,92 @@ own between the cluster's global and detailed placement. Detailed placement
 then legalizes them with the other cells. The outlines, pins, channels and
 power grids do not change.
 
+Metal-only changes
+------------------
+
+A logic fix after a release is made in metal alone on that release's routed
+cluster, and signed off as a release of its own. Release 1.2 (revision 2 of
+the APB slave) is the first. The steps below are what ``make signoff`` runs
+after the base's sign-off, and the next change follows them.
+
+Start
+~~~~~
+
+The released commit's RTL, constraints and flow stay as they are, so that
+``make`` rebuilds its routed layouts. The sha256 of both levels' final DEFs
+and of the cluster's abstract, taken once from a clean clone of the released
+commit, are committed (``eco/release_1_1.sha256``). ``make eco-base`` compares
+the rebuilt base with them before any patch is made, and ``make views``
+compares the new abstract.
+
+Sources
+~~~~~~~
+
+Every change to the RTL, the bench or the reference model is a patch in
+``eco/``. Make applies the patches to a copy of the sources under
+``build/eco/src`` and leaves the frozen files alone. The copy is synthesized
+with the unchanged synthesis script, and its bench runs at RTL in CI, beside
+a test that the new bench fails on the released RTL.
+
+Patch
+~~~~~
+
+The patch is computed, never drawn. ``scripts/eco_patch.py`` pairs the
+registers of the new netlist with those of the released routed netlist by
+name and compares their next-state functions with scan held off: exactly over
+every value of the leaves where they are at most 20, over random values where
+they are more. For each register that differs, it finds the fewest gates of
+the spare mix that give the new next state from nets that the routed layout
+already carries, and checks each answer over every value of its leaves. An
+OA21 with A2 left on its low tie serves as a two-input AND. Each gate goes to
+the free spare of its kind nearest the register that it feeds. A spare whose
+pins the router cannot reach is named in ``eco/eco.mk`` with its reason, and
+the patch is computed again without it.
+
+Edits and routing
+~~~~~~~~~~~~~~~~~
+
+The edits are a Tcl stage on the routed database. It releases dont_touch on
+the spares it uses and on their groups' tie nets, cuts each used input from
+its tie net and joins it to its signal, joins each new output to its load,
+and holds the spares again. An old gate whose function is replaced keeps its
+place with its output open. The stage stops if any cell was added, removed,
+moved or resized.
+
+Every net whose pins changed loses its wiring and is routed again, alone, on
+M1 to M3. The router moves the neighbours of the nets it routes whatever
+their wire type, so the routing runs in a session of its own, read from the
+edited DEF, in which every other net's wiring is held as special wiring. The
+new wiring is then spliced into the edited DEF. The stage stops if the router
+leaves a violation. The final stage writes the database, the netlist and the
+GDS, runs the router's check on every wire, and times the paths through the
+patch at both corners.
+
+A rerouted net loses all its old wiring, including any on M4 and above, so the
+layers that a change needs are those whose shapes it removes or adds.
+``make eco-layers`` lists them against the base. Every other layer is named
+under ``[frozen]`` ``layers`` of the change's sign-off configuration, and
+each changed layer costs a mask.
+
+Sign-off
+~~~~~~~~
+
+The change has its own configuration (``signoff/pec_cluster_eco.toml``). It
+includes the cluster's locked limits and bump sources unchanged, reads the
+patched copy as the design and the new netlist as ``files.synth``, so that
+``equiv`` proves the patched layout against the new RTL's synthesis, and
+holds under ``[frozen]`` the base layers, the ports, pins, pin order, outline,
+clock tree and unchanged layers of the base. Its goals hold added, removed,
+moved and resized cells at zero. Planted wrong patches, run through the
+change's stages again, must fail ``equiv`` and ``gatesim``. The project's own
+checks run on the change's build as on the base's (``make checks-eco``), the
+spare report among them with the used spares read from the patch record.
+
+The DRC deck draws a sample of windows, so the windows that the rerouted
+nets cross are listed, and ``drc`` runs with further seeds until each of them
+has been drawn. The abstract written from the change's build must equal the
+released one.
+
 Clocks
 ------
 

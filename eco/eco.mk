@@ -31,27 +31,26 @@ eco-base:
 
 # the patch: the registers whose next state differs, and the fewest spare gates that mend them
 ECO_PATCH = $(ECO_WORK)/patch
-# spares that the patch must not use: spare_g29_ao21's A2 and B pins cannot both be reached on M1-M3 with
-# every other wire held (the route of its first patch ended with one M2 short between the nets on them,
-# and again with its A inputs swapped; runs/release_1_2.rst)
-ECO_AVOID = spare_g29_ao21
+# spares that the patch must not use, each with its reason
+ECO_AVOIDED = eco/spares_avoided.txt
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz))) \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
   $(SRAM_VIEWS)/fakeram_256x128_slow.lib $(SRAM_VIEWS)/fakeram_256x64_slow.lib
 
-$(ECO_PATCH)/patch.json $(ECO_PATCH)/edits.tcl &: eco/eco.mk scripts/eco_patch.py $(ECO_SYNTH)/pec_cluster.v $(CLUSTER_BUILD)/6_final.v \
+$(ECO_PATCH)/patch.json $(ECO_PATCH)/edits.tcl &: scripts/eco_patch.py $(ECO_AVOIDED) $(ECO_SYNTH)/pec_cluster.v $(CLUSTER_BUILD)/6_final.v \
     $(CLUSTER_BUILD)/6_final.def $(SRAM_VIEW_FILES)
 	$(MAKE) --no-print-directory eco-base
 	mkdir -p $(ECO_PATCH)
 	python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --boxes $(ECO_SYNTH)/reference.v.boxes \
 	  --routed $(CLUSTER_BUILD)/6_final.v --new $(ECO_SYNTH)/pec_cluster.v --def $(CLUSTER_BUILD)/6_final.def \
-	  --avoid $(ECO_AVOID) --out $(ECO_PATCH)/patch.json --tcl $(ECO_PATCH)/edits.tcl > $(ECO_PATCH)/patch.log 2>&1 \
+	  --avoid $$(grep -v "^#" $(ECO_AVOIDED)) --out $(ECO_PATCH)/patch.json --tcl $(ECO_PATCH)/edits.tcl > $(ECO_PATCH)/patch.log 2>&1 \
 	  || { tail -20 $(ECO_PATCH)/patch.log; exit 1; }
 	grep -E "^(registers|  |PASS|spare)" $(ECO_PATCH)/patch.log
 
-# the patch's wiring spliced into the edited layout, whose other nets keep theirs
+# the patch's wiring spliced into the edited layout, whose other nets keep theirs; the final stage
+# takes it into the edited database and writes the final DEF from there
 ECO_RESULTS ?= build/pec_cluster_eco
-$(ECO_RESULTS)/6_final.def: scripts/def_splice.py $(ECO_RESULTS)/7_1_edit.def $(ECO_RESULTS)/7_2_scratch.def
+$(ECO_RESULTS)/7_3_spliced.def: scripts/def_splice.py $(ECO_RESULTS)/7_1_edit.def $(ECO_RESULTS)/7_2_scratch.def
 	python3 scripts/def_splice.py --into $(ECO_RESULTS)/7_1_edit.def --from $(ECO_RESULTS)/7_2_scratch.def \
 	  --nets $(ECO_RESULTS)/patch_nets.txt --out $@.part
 	mv $@.part $@
@@ -92,3 +91,16 @@ eco-layers-fails:
 	  > $(ECO_WORK)/layers_test/bad.txt; then echo "$@: FAIL, the bad input passed"; exit 1; fi
 	grep -q '^FAIL .*unread wiring of n1' $(ECO_WORK)/layers_test/bad.txt || { echo "$@: FAIL, no unread-wiring message"; exit 1; }
 	@echo "$@: PASS, the unreadable wiring stopped the comparison"
+
+# the cluster's abstract written from the ECO build is release 1.1's, byte for byte
+.PHONY: eco-lef-same
+eco-lef-same:
+	grep ' build/views/pec_cluster.lef$$' eco/release_1_1.sha256 | sed 's| build/views/| $(VIEWS)/|' | sha256sum --check --strict
+
+# the picture of the patch: its spares and its nets' old and new wiring around the APB slave
+.PHONY: picture-eco
+picture-eco: $(ECO_RESULTS)/6_final.def $(ECO_PATCH)/patch.json
+	mkdir -p $(ECO_RESULTS)/reports
+	PLATFORM_DIR=$(CLUSTER_PLATFORM) TILE_LEF=$(CLUSTER_TILE_LEF) PICTURE_DEF=$< PICTURE_BASE=$(CLUSTER_BUILD)/6_final.def \
+	  PICTURE_NETS=$(ECO_RESULTS)/patch_nets.txt PICTURE_PATCH=$(ECO_PATCH)/patch.json PICTURE_AREA="5 15 75 140" \
+	  PICTURE=$(ECO_RESULTS)/reports/eco.png klayout -zz -r $(CLUSTER_FLOW)/picture_eco.py

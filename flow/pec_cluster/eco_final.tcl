@@ -1,12 +1,66 @@
 source [file join [file dirname [info script]] corners.tcl]
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+# The edited database, whose other nets and pins stand as in the base, takes the patch's wiring from
+# the spliced DEF. A database read from the DEF would order the supply pins apart from the base's,
+# and the abstract written from it would differ from the released one in that order.
+read_db $::env(ECO_RESULTS)/7_1_edit.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set channel [open $::env(ECO_RESULTS)/7_3_spliced.def]
+set text [read $channel]
+close $channel
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text $start]
+if {$start < 0 || $end < 0} {
+    error "7_3_spliced.def has no NETS section"
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $::env(TILE_LEF)
-read_def $::env(ECO_RESULTS)/6_final.def
+set channel [open $::env(ECO_NETS)]
+set names [split [string trim [read $channel]] \n]
+close $channel
+set imported 0
+foreach name $names {
+    set key "\n    - [string map [list "\[" "\\\[" "\]" "\\\]"] $name] "
+    set from [string first $key $text $start]
+    if {$from < 0 || $from > $end} {
+        error "net $name is not in 7_3_spliced.def"
+    }
+    set entry [string range $text $from [string first ";" $text $from]]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "net $name is not in the edited database"
+    }
+    if {[$net getWire] ne "NULL"} {
+        error "net $name still has wiring in the edited database"
+    }
+    set routed [string first "+ ROUTED" $entry]
+    if {$routed < 0} {
+        continue
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin $wire
+    foreach statement [regexp -all -inline {(?:ROUTED|NEW)[^\n;]*} [string range $entry $routed end]] {
+        set statement [string trim $statement]
+        if {[regexp {^(?:ROUTED|NEW) (M\d+) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$} $statement - layer x y x2 y2]} {
+            $encoder newPath [$tech findLayer $layer] ROUTED
+            $encoder addPoint $x $y
+            $encoder addPoint [expr {$x2 eq "*" ? $x : $x2}] [expr {$y2 eq "*" ? $y : $y2}]
+        } elseif {[regexp {^(?:ROUTED|NEW) (M\d+) \( (-?\d+) (-?\d+) \) (VIA\d+)$} $statement - layer x y via]} {
+            $encoder newPath [$tech findLayer $layer] ROUTED
+            $encoder addPoint $x $y
+            $encoder addTechVia [$tech findVia $via]
+        } elseif {[regexp {^(?:ROUTED|NEW) (M\d+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)$} $statement - layer x y a b c d]} {
+            $encoder newPath [$tech findLayer $layer] ROUTED
+            $encoder addPoint $x $y
+            $encoder addRect $a $b $c $d
+        } else {
+            error "net $name: unread wiring statement: $statement"
+        }
+    }
+    $encoder end
+    incr imported
+}
+puts "the wiring of $imported patch nets taken from 7_3_spliced.def"
+
 # the flow's settings act on a design, so they come after it is read
 if {[info exists ::env(PNR_SETTINGS)]} {
     source $::env(PNR_SETTINGS)
@@ -21,6 +75,7 @@ set reports $::env(ECO_RESULTS)/reports
 file mkdir $reports
 
 write_db $::env(ECO_RESULTS)/6_final.odb
+write_def $::env(ECO_RESULTS)/6_final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $::env(ECO_RESULTS)/6_final.v
 
 # the router's rules on every wire, the patch's and the held ones alike
