@@ -43,3 +43,19 @@ eco-stages:
 	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/7_1_edit.def -o $(ECO_RESULTS)/7_2_scratch.def $(ECO_RESULTS)/7_3_spliced.def
 	$(ECO_PNR) -log $(ECO_RESULTS)/logs/7_3_final.log $(CLUSTER_FLOW)/eco_final.tcl
 	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/6_final.def -o $(CLUSTER_TILE_GDS) -o $(CLUSTER_TILE_LEF) $(ECO_RESULTS)/6_final.gds
+
+# the worst setup at SS and hold at FF into the registers that the patch changes, on the base and on the
+# ECO, each a session of its own
+.PHONY: eco-paths
+eco-paths: $(ECO_PATCH)/patch.json $(ECO_RESULTS)/6_final.odb
+	python3 -c "import json; print('\n'.join(json.load(open('$(ECO_PATCH)/patch.json'))['registers']))" \
+	  > $(ECO_RESULTS)/reports/eco_registers.txt
+	for level in base eco; do \
+	  db=$$( [ $$level = base ] && echo $(CLUSTER_BUILD)/6_final.odb || echo $(ECO_RESULTS)/6_final.odb ); \
+	  $(ECO_ENV) PATHS_DB=$$db PATHS_REGISTERS=$(ECO_RESULTS)/reports/eco_registers.txt taskset -c $(CLUSTER_CPUS) \
+	    laypnr -exit -no_splash -threads $(CLUSTER_THREADS) -log $(ECO_RESULTS)/logs/paths_$$level.log \
+	    $(CLUSTER_FLOW)/eco_paths.tcl > /dev/null || { tail -5 $(ECO_RESULTS)/logs/paths_$$level.log; exit 1; }; \
+	  grep ' slack ' $(ECO_RESULTS)/logs/paths_$$level.log | sed "s/^/$$level /" || exit 1; \
+	done | tee $(ECO_RESULTS)/reports/eco_paths.txt
+	test $$(grep -c ' slack ' $(ECO_RESULTS)/reports/eco_paths.txt) -eq $$((4 * $$(wc -l < $(ECO_RESULTS)/reports/eco_registers.txt))) \
+	  || { echo "FAIL a path of the patched registers is missing"; exit 1; }
