@@ -33,7 +33,7 @@ ci-flow:
 	$(STEP) cases-check $(MAKE) --no-print-directory cases-check
 	$(STEP) model-test $(MAKE) --no-print-directory model-test
 	$(STEP) xcheck $(MAKE) --no-print-directory xcheck
-	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails spare-cells-eco-fails xcheck-fails eco-layers-fails
+	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails spare-cells-eco-fails xcheck-fails eco-layers-fails eco-drc-windows-fails
 	$(STEP) eco-function $(MAKE) --no-print-directory eco-function
 	$(STEP) eco-bench-rev1-fails $(MAKE) --no-print-directory eco-bench-rev1-fails
 	$(STEP) place-tile $(MAKE) --no-print-directory place-tile
@@ -81,5 +81,8 @@ signoff:
 	$(MAKE) --no-print-directory -j3 checks
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory eco-layers
+	$(MAKE) --no-print-directory eco-paths
+	$(MAKE) --no-print-directory eco-drc-seeds
+	$(MAKE) --no-print-directory eco-drc-windows
 	$(MAKE) --no-print-directory -j3 checks-eco
 	$(MAKE) --no-print-directory eco-bench-netlist-rev1-fails

@@ -104,3 +104,43 @@ picture-eco: $(ECO_RESULTS)/6_final.def $(ECO_PATCH)/patch.json
 	PLATFORM_DIR=$(CLUSTER_PLATFORM) TILE_LEF=$(CLUSTER_TILE_LEF) PICTURE_DEF=$< PICTURE_BASE=$(CLUSTER_BUILD)/6_final.def \
 	  PICTURE_NETS=$(ECO_RESULTS)/patch_nets.txt PICTURE_PATCH=$(ECO_PATCH)/patch.json PICTURE_AREA="5 15 75 140" \
 	  PICTURE=$(ECO_RESULTS)/reports/eco.png klayout -zz -r $(CLUSTER_FLOW)/picture_eco.py
+
+# The DRC deck draws a sample of the die's windows. The windows that the patch's nets cross (in the base or
+# in the change) were each drawn by the ECO's sign-off run or by the drc check with one of these seeds.
+ECO_DRC_SEEDS ?= 2 3
+ECO_DRC_RUNS = $(ECO_SIGNOFF) $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/pec_cluster_eco_drc_seed$(seed))
+
+.PHONY: eco-drc-seeds eco-drc-windows eco-drc-windows-fails
+eco-drc-seeds: gds-eco
+	mkdir -p build/signoff; pids=; \
+	for seed in $(ECO_DRC_SEEDS); do \
+	  signoff run signoff/pec_cluster_eco.toml --only drc --seed $$seed -j $(ECO_DRC_JOBS) \
+	    --out build/signoff/pec_cluster_eco_drc_seed$$seed > build/signoff/pec_cluster_eco_drc_seed$$seed.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for seed in $(ECO_DRC_SEEDS); do tail -3 build/signoff/pec_cluster_eco_drc_seed$$seed.log; done; \
+	exit $$failed
+ECO_DRC_JOBS ?= 4
+
+eco-drc-windows:
+	mkdir -p $(ECO_RESULTS)/reports
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py --start $(CLUSTER_BUILD)/6_final.def --final $(ECO_RESULTS)/6_final.def \
+	  --nets $(ECO_RESULTS)/patch_nets.txt --runs $(ECO_DRC_RUNS) > $(ECO_RESULTS)/reports/eco_drc_windows.txt \
+	  || { cat $(ECO_RESULTS)/reports/eco_drc_windows.txt; exit 1; }
+	cat $(ECO_RESULTS)/reports/eco_drc_windows.txt
+	grep -q ' 0 not drawn$$' $(ECO_RESULTS)/reports/eco_drc_windows.txt \
+	  || { echo "FAIL a window of the patch was not drawn"; exit 1; }
+
+# the listing stops on a run folder without drawn windows
+eco-drc-windows-fails:
+	rm -rf $(ECO_WORK)/drc_windows_test && mkdir -p $(ECO_WORK)/drc_windows_test/run/drc
+	printf 'NETS 1 ;\n    - n1 ( a Y ) ( b A ) + USE SIGNAL\n      + ROUTED M2 ( 1000 1000 ) ( 25000 * ) ;\nEND NETS\n' \
+	  | sed '1i DIEAREA ( 0 0 ) ( 40000 40000 ) ;' | sed '1i UNITS DISTANCE MICRONS 1000 ;' > $(ECO_WORK)/drc_windows_test/start.def
+	echo n1 > $(ECO_WORK)/drc_windows_test/nets.txt
+	if $(or $(PYTHON_EXE),python3) scripts/drc_windows.py --start $(ECO_WORK)/drc_windows_test/start.def \
+	  --final $(ECO_WORK)/drc_windows_test/start.def --nets $(ECO_WORK)/drc_windows_test/nets.txt \
+	  --runs $(ECO_WORK)/drc_windows_test/run > $(ECO_WORK)/drc_windows_test/out.txt; then \
+	  echo "$@: FAIL, a run without drawn windows passed"; exit 1; fi
+	grep -q '^FAIL .*holds no drawn windows' $(ECO_WORK)/drc_windows_test/out.txt || { echo "$@: FAIL, no message"; exit 1; }
+	@echo "$@: PASS, a run folder without drawn windows stopped the listing"
