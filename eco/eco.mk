@@ -102,7 +102,7 @@ eco-lef-same:
 picture-eco: $(ECO_RESULTS)/6_final.def $(ECO_PATCH)/patch.json
 	mkdir -p $(ECO_RESULTS)/reports
 	PLATFORM_DIR=$(CLUSTER_PLATFORM) TILE_LEF=$(CLUSTER_TILE_LEF) PICTURE_DEF=$< PICTURE_BASE=$(CLUSTER_BUILD)/6_final.def \
-	  PICTURE_NETS=$(ECO_RESULTS)/patch_nets.txt PICTURE_PATCH=$(ECO_PATCH)/patch.json PICTURE_AREA="5 15 75 140" \
+	  PICTURE_NETS=$(ECO_RESULTS)/patch_nets.txt PICTURE_PATCH=$(ECO_PATCH)/patch.json PICTURE_AREA="0 0 75 75" \
 	  PICTURE=$(ECO_RESULTS)/reports/eco.png klayout -zz -r $(CLUSTER_FLOW)/picture_eco.py
 
 # The DRC deck draws a sample of the die's windows. The windows that the patch's nets cross (in the base or

@@ -949,19 +949,12 @@ def main():
         print(f"{register}: {len(local)} gate(s), equal to the new next state over all 2^{len(support)} leaf values: " +
               "; ".join(f"{g['output']} = {g['kind']}({', '.join(g['inputs'])})" for g in local))
 
-    # spares: each gate goes to the nearest group with a free spare of its kind, nearest to the loads first
-    def gate_place(gate):
-        register = gate["register"]
-        return places[register]
-    for gate in sorted(patch_gates, key=lambda g: 0 if "load" in g else 1):
-        pass
+    # spares: each gate goes to the free spare of its kind nearest the register that it feeds, the gates
+    # that drive a register first
     assigned = {}
+    # every gate is placed by the register that it feeds, so that a chain of gates stays by that register
     for gate in reversed(patch_gates):
-        consumers = [g for g in patch_gates if gate["output"] in g["inputs"]]
-        if "load" in gate:
-            anchor = places[gate["register"]][:2]
-        else:
-            anchor = assigned[consumers[0]["output"]][1][:2]
+        anchor = places[gate["register"]][:2]
         best = None
         for number, members in free.items():
             for role in ROLES[gate["kind"]]:
@@ -985,7 +978,7 @@ def main():
             raise InputError(f"{name} is a {places[name][2]}, not a {gate['master']}")
 
     for gate in patch_gates:
-        print(f"{gate['instance']} ({gate['master']}, group {gate['group']}, {gate['distance_um']} um from its load): "
+        print(f"{gate['instance']} ({gate['master']}, group {gate['group']}, {gate['distance_um']} um from its register): "
               f"{gate['output']} = {gate['kind']}({', '.join(gate['inputs'])})" +
               (f" -> {gate['load']}" if "load" in gate else ""))
 
