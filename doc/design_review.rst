@@ -6,7 +6,9 @@ in it. They worked concrete cases through it and reported only faults that
 they could show. The table keeps each fault, its fix and the test or run that
 covers it. Rows S1 to S5 come from a second reading of the plan and the
 requirements. Rows M1 and M2 are faults that the Murphi models found in the
-specification's text.
+specification's text. Rows E1 to E6 are faults found in the plan of release 1.2, the
+metal-only change that carries revision 2 of the APB slave (specification,
+Metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +195,67 @@ specification's text.
        schedules allow it.
      - Pipeline model (trace in its notes); bench case ``model_cases``
        (column 0 running ahead of its row)
+   * - E1
+     - high
+     - The plan listed under ``[frozen]`` ``layers`` the layers that the patch
+       touches. The sign-off command holds the listed layers unchanged, so each
+       would fail on the first wire moved from a spare's tie net. The router
+       also moves neighbouring wires and clock trunks whatever their wire
+       type, so "only the touched nets rerouted" would not hold.
+     - ``layers`` names the layers that the patch leaves unchanged: V5 and
+       every layer above it, M8, M9, V7 and V8 among them. The patch's nets
+       route in a session of their own on M1 to M3, with every other net's
+       wiring held as special wiring, and their wiring is spliced into the
+       edited layout. ``make eco-layers`` lists the layers whose shapes the
+       change removed or added: M1 to M3 and their vias, and V3, M4, V4 and
+       M5, which lose the old wiring of the nets routed again.
+     - ``frozen`` of the ECO configuration with its ``layer/`` items, and the
+       changed layers, in the Release 1.2 record (Patch, Layers)
+   * - E2
+     - medium
+     - The spares and their tie nets carry dont_touch from insertion into the
+       routed database, so the first disconnect or connect of the ECO script
+       is refused.
+     - The edit stage releases dont_touch on the spares it uses and on their
+       groups' tie nets, makes the edits, holds the spares and tie nets again,
+       and stops if any cell was added, removed, moved or resized.
+     - ECO edit stage log; ``frozen`` and ``equiv`` of the ECO configuration
+   * - E3
+     - medium
+     - The ``bench`` check simulates the RTL only, so a planted wrong patch
+       leaves it passing and a ``[[fault]]`` naming it fails the
+       configuration. A swap of like pins (A and B of a NAND2) is the same
+       function and cannot be caught.
+     - Planted faults name ``equiv`` and ``gatesim``, and change the function:
+       the gate of ``ID`` bit 1 left out, and the A2 and B signals of the AO21
+       that drives ``apb_pslverr``'s register swapped. Each is run through the
+       ECO's stages again from release 1.1's database.
+     - ``faults`` of the ECO configuration
+   * - E4
+     - medium
+     - No checksum of release 1.1's routed DEFs or cluster LEF was recorded,
+       so the claim that the ECO starts on 1.1's base cannot be checked.
+     - The checksums of both levels' final DEFs and of the cluster's
+       abstract, built from fdec6cf in a clean clone, are committed.
+       ``make eco-base`` compares the rebuilt base before the patch is made,
+       and ``make views`` compares the abstract written from the ECO build.
+     - ``eco/release_1_1.sha256``; Release 1.2 record (Base, Views)
+   * - E5
+     - medium
+     - The DRC deck draws 160 of the cluster's 798 windows, weighted by wire
+       density, so a patch that crosses four windows near the APB slave is
+       checked whole with a chance under 1%. The router's own count does not
+       apply the deck's rules.
+     - ``scripts/drc_windows.py`` lists the windows that the patch's nets
+       cross, in the base and in the change, and which sign-off DRC runs drew
+       each. ``drc`` ran with further seeds until every one had been drawn.
+     - Release 1.2 record (DRC windows), with the seeds and markers
+   * - E6
+     - medium
+     - The spare report fails every used spare's input and output on the ECO
+       layout, so it cannot give the spares used and left.
+     - The report reads which spares the patch used from the patch record,
+       checks the free ones as before and reports the used ones, and still
+       fails on a bad input.
+     - Spare report on the ECO build (``make checks-eco``) and its failure
+       test (``spare-cells-eco-fails``)

@@ -358,6 +358,11 @@ record). The tile's groups sit in every copy, so the cluster carries 356
 groups. ``build/checks/spares`` lists each group's centre and the registers it
 serves.
 
+Release 1.2 uses 11 spare gates at the top, in groups 3, 24, 29, 33 and
+35, and no spare of the tile (Release 1.2 record, Patch). The spare report on
+that build lists the spares left and the worst distance from a register to a
+group with a free spare.
+
 A metal-only fix may use any spare gate, flip-flop or tie cell. It frees an
 input by cutting its wire to the tie net, and it may route on M2 to M6 in the
 tile and on M2 to M7 at the top. It must not move or add a cell, nor change
@@ -411,7 +416,14 @@ margin.
 Views
 -----
 
-``make views`` writes every view to ``build/views/``:
+``make views`` writes every view to ``build/views/``. From release 1.2 on,
+the cluster's views are written from the metal-only change on release 1.1's
+routed cluster, and they carry revision 2 of the APB slave: ``ID`` reads
+0x5045_4302, and a write to ``ID``, ``STATUS`` or ``CMDCNT`` completes with
+``apb_pslverr`` (interface, Revisions). Views built from release 1.0 or 1.1
+carry revision 1. The cluster's abstract is the same file in 1.1 and 1.2,
+since the change moves no pin and no cell, and ``make views`` stops if it is
+not. The tile's views do not change.
 
 ============================================ ==================================================
 File                                         Contents

@@ -107,7 +107,7 @@ picture-eco: $(ECO_RESULTS)/6_final.def $(ECO_PATCH)/patch.json
 
 # The DRC deck draws a sample of the die's windows. The windows that the patch's nets cross (in the base or
 # in the change) were each drawn by the ECO's sign-off run or by the drc check with one of these seeds.
-ECO_DRC_SEEDS ?= 2 3
+ECO_DRC_SEEDS ?= 2 9 12
 ECO_DRC_RUNS = $(ECO_SIGNOFF) $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/pec_cluster_eco_drc_seed$(seed))
 
 .PHONY: eco-drc-seeds eco-drc-windows eco-drc-windows-fails

@@ -4,8 +4,8 @@
 The die is cut into as many columns and rows as 10 um windows would need, of equal size (38 by 21 of
 9.777 by 9.720 um on the cluster), as the sign-off's DRC sample draws them. A net's wiring is read from the start DEF and
 from the final DEF, so that a window that only lost wiring counts too. A run's drawn windows are read
-from the clipped layouts in its drc folder (windowN.gds): the centre of the clip's shapes on its first via
-layer (V1 in ASAP7's GDS numbers, else the next via up) gives the window. The markers in each drawn window's report are counted. Needs KLayout's Python module."""
+from the clipped layouts in its drc folder (windowN.gds): the centre of the clip's shapes on the via layers
+(V1 to V8 in ASAP7's GDS numbers) gives the window, and two clips of one run on one window stop the listing. The markers in each drawn window's report are counted. Needs KLayout's Python module."""
 
 import argparse
 import glob
@@ -72,20 +72,21 @@ def drawn(folder, size):
         layout = db.Layout()
         layout.read(clip)
         top = layout.top_cell()
-        # the first via layer that the clip holds: its small shapes end where the clip does
-        box = None
+        # the via layers: their small shapes end where the clip does, and the grid's vias reach over macros
+        box = db.DBox()
         for number in (21, 25, 35, 45, 55, 65, 75, 85):
             index = layout.find_layer(number, 0)
-            if index is not None and not top.dbbox_per_layer(index).empty():
-                box = top.dbbox_per_layer(index)
-                break
-        if box is None:
+            if index is not None:
+                box += top.dbbox_per_layer(index)
+        if box.empty():
             raise InputError(f"{clip} holds no via")
         window = (int(box.center().x // size[0]), int(box.center().y // size[1]))
         report = clip[:-4] + ".lyrdb"
         if not os.path.exists(report):
             raise InputError(f"{clip} has no report {report}")
         markers = open(report).read().count("<item>")
+        if window in found:
+            raise InputError(f"{clip} falls on window {window}, which another clip of {folder} holds too")
         found[window] = markers
     return found
 
