@@ -243,7 +243,17 @@ def read_used(path):
     used = record.get("used") if isinstance(record, dict) else None
     if not isinstance(used, list) or not all(isinstance(name, str) for name in used):
         raise InputError(f"{path}: no list \"used\" of instance names")
-    return used
+    # inputs that the change leaves on their group's low tie on purpose, as "0" among a gate's pins
+    tied = set()
+    for gate in record.get("gates", []):
+        if not isinstance(gate, dict) or not isinstance(gate.get("pins", {}), dict):
+            raise InputError(f"{path}: a gate of \"gates\" is not an object with \"pins\"")
+        for pin, signal in gate.get("pins", {}).items():
+            if signal == "0":
+                if "instance" not in gate:
+                    raise InputError(f"{path}: a gate with a tied pin names no instance")
+                tied.add((gate["instance"], pin))
+    return used, tied
 
 
 def outline(cells, master, place, units):
@@ -285,14 +295,18 @@ def check_clock(name, net, nets, failures):
         failures.append(f"{name} CLK is on {net}, which has no other pin")
 
 
-def check_used(name, kind, cell, nets, on_net, failures):
-    """The nets on each pin of a spare that the change uses, which must leave no input tied and the output loaded."""
+def check_used(name, kind, cell, nets, on_net, failures, tied=frozenset(), tie=None):
+    """The nets on each pin of a spare that the change uses, which must leave no input tied but those that its
+    record leaves on the group's low tie, and the output loaded."""
     pins = []
     for pin, direction in sorted(cell["pins"].items()):
         net = on_net.get((name, pin))
         pins.append((pin, net))
         if kind == "dff" and pin == "CLK":
             check_clock(name, net, nets, failures)
+        elif direction == "INPUT" and (name, pin) in tied:
+            if net != tie:
+                failures.append(f"{name} {pin} is on {net or 'no net'}, not on {tie}, though listed as tied low")
         elif direction == "INPUT":
             if net is None:
                 failures.append(f"{name} {pin} is on no net, though listed as used")
@@ -305,7 +319,7 @@ def check_used(name, kind, cell, nets, on_net, failures):
     return pins
 
 
-def check(design, cells, plan, failures, used=None):
+def check(design, cells, plan, failures, used=None, tied=frozenset()):
     units = design["units"]
     components = design["components"]
     figures = {"groups": {}}
@@ -372,7 +386,7 @@ def check(design, cells, plan, failures, used=None):
         for kind, (name, master, place) in sorted(group.items()):
             if name in listed and kind != "hold":
                 figures["used"].append((name, master, place, check_used(name, kind, cells[master], nets, on_net,
-                                                                         failures)))
+                                                                         failures, tied, tie)))
                 continue
             busy = False
             for pin, direction in sorted(cells[master]["pins"].items()):
@@ -547,10 +561,10 @@ def main():
     failures = []
     figures = {}
     try:
-        used = read_used(arguments.used) if arguments.used is not None else None
+        used, tied = read_used(arguments.used) if arguments.used is not None else (None, frozenset())
         cells = read_lef(arguments.lef)
         design = read_def(arguments.def_file, keep=lambda master: not PHYSICAL.match(master))
-        figures = check(design, cells, plan, failures, used)
+        figures = check(design, cells, plan, failures, used, tied)
     except InputError as error:
         failures.append(str(error))
     lines = summary(arguments.name, arguments.def_file, plan, figures, failures, arguments.used)

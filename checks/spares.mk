@@ -82,6 +82,18 @@ spare-cells-eco-fails:
 	fi
 	grep -x "FAIL spare_g05_inv0 is in use but not listed as used" $(SPARES_ECO_FAULTS)/unlisted.txt
 	grep -x "spare cells of unlisted: FAIL" $(SPARES_ECO_FAULTS)/unlisted.txt
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); \
+	  r['gates'] = [{'instance': 'spare_g05_nand1', 'pins': {'A': 'x', 'B': '0'}}]; \
+	  json.dump(r, open(sys.argv[2], 'w'))" $(SPARES_ECO_FAULTS)/still_tied.json $(SPARES_ECO_FAULTS)/tied_low.json
+	$(call spare_run,tied_low,$(SPARES_ECO_FAULTS)/still_tied.def,$(SPARES_CASE_LEF),16,15,$(SPARES_ECO_FAULTS)/tied_low.txt) \
+	    --used $(SPARES_ECO_FAULTS)/tied_low.json > /dev/null; \
+	  status=$$?; $(call spare_verdict,tied_low,$(SPARES_ECO_FAULTS)/tied_low.txt) || \
+	  { cat $(SPARES_ECO_FAULTS)/tied_low.txt; echo "the check failed an input that the record leaves on the low tie"; exit 1; }
+	if $(call spare_run,not_tied,$(SPARES_ECO_FAULTS)/used.def,$(SPARES_CASE_LEF),16,15,$(SPARES_ECO_FAULTS)/not_tied.txt) \
+	    --used $(SPARES_ECO_FAULTS)/tied_low.json > /dev/null; then \
+	  echo "the check passed an input that the record leaves on the low tie but that is wired to a signal"; exit 1; \
+	fi
+	grep -E "^FAIL spare_g05_nand1 B is on \S+, not on spare_g05_tie, though listed as tied low$$" $(SPARES_ECO_FAULTS)/not_tied.txt
 	echo '{"cells": []}' > $(SPARES_ECO_FAULTS)/no_list.json
 	if $(call spare_run,no_list,$(SPARES_ECO_FAULTS)/used.def,$(SPARES_CASE_LEF),16,15,$(SPARES_ECO_FAULTS)/no_list.txt) \
 	    --used $(SPARES_ECO_FAULTS)/no_list.json > /dev/null; then \
