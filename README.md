@@ -20,22 +20,51 @@ sustains eight multiply-accumulates per cycle.
 | --- | --- | --- | --- | --- |
 | 1.0 | dd333c1 | RTL frozen at 5115b6d, SRAM views scaled for SS and FF, the locked outlines | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 | 1.1 | fdec6cf | the RTL and outlines of 1.0, spare cells in the base layers of both levels, the cluster's hold repaired on routed wires | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
-| 1.2 | not released | revision 2 of the APB slave as a metal-only change on 1.1's routed cluster (interface, Revisions) | not run | ECO not signed off: the patch's routing ends with one violation (`runs/release_1_2.rst`) |
+| 1.2 | dc4c96c | 1.1's tile and base, with revision 2 of the APB slave made in metal alone on 1.1's routed cluster: 11 spare gates, 30 nets rerouted, no cell added, moved or resized (interface, Revisions) | SIGNOFF PASS, 28 passed (tile unchanged) | base SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed |
 
-| Figure | 1.0 | 1.1 |
-| --- | --- | --- |
-| tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps |
-| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps |
-| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps |
-| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW |
-| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 |
-| spare groups, tile and top | none | 40 and 36 |
+| Figure | 1.0 | 1.1 | 1.2 |
+| --- | --- | --- | --- |
+| tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps | as 1.1 |
+| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps | +121.9 ps, +9.9 ps |
+| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps | +39.7 ps, +6.8 ps |
+| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW | 3.20 mW, 61.3 mW |
+| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 | as 1.1 |
+| spare groups, tile and top | none | 40 and 36 | 40 and 36, 11 gates of 5 top groups used |
+| APB slave | revision 1 | revision 1 | revision 2 |
 
 A release is built from its commit alone. In a clean clone with an empty
 `build/`, check out the commit and run `make signoff` (with
 `SIGNOFF_FLAGS=--release` for the release bars), then `make views`. Release
 1.0 is built that way from dd333c1, as its record (`runs/release_1_0.rst`)
-shows, and release 1.1 from fdec6cf.
+shows, release 1.1 from fdec6cf and release 1.2 from dc4c96c. The
+commits of 1.0 and 1.1 build revision 1 and their own views; from 1.2 on,
+`make signoff` also builds the metal-only change on 1.1's routed cluster and
+signs it off, and `make views` writes the cluster's views from it.
+
+## Release 1.2
+
+Release 1.2 is commit dc4c96c. It carries revision 2 of the APB slave (`ID`
+reads 0x5045_4302, and a write to a read-only register completes with
+`apb_pslverr`), made in metal alone on release 1.1's routed cluster. The RTL,
+bench, constraints and flow of 1.1 are unchanged; the revision-2 sources are
+patches in `eco/` that make applies to a copy under `build/eco/src`. The patch
+is computed from the revision-2 synthesis: 11 spare gates in top groups 3, 24,
+29, 33 and 35 replace the next-state logic of `prdata_q[0]`, `prdata_q[1]` and
+`pslverr_q`. The ECO stages edit the routed database, route the 30 changed
+nets on M1 to M3 with every other wire held, and write the final database,
+DEF and GDS (specification, Metal-only changes). The release record is
+`runs/release_1_2.rst`.
+
+| Level | Run | Verdict |
+| --- | --- | --- |
+| `pec_tile` | unchanged since 1.1 | SIGNOFF PASS, 28 passed (working checkout) |
+| `pec_cluster` ECO | `signoff run signoff/pec_cluster_eco.toml --record`, files of ce2ce95 | SIGNOFF PASS, 31 passed: `frozen` holds base layers, ports, pins, outline, clock tree and V5 to M9, with 0 cells added, removed, moved or resized and 30 nets rerouted; the four planted wrong patches caught by `equiv` and `gatesim` |
+| ECO own checks | `make checks-eco`, files of dc4c96c | flat timing, clock arrival, Vt mix, floorplan, spare report, reset from all-X and scan shift all passed |
+| DRC windows | sign-off draw and seeds 2, 9 and 12 | all 17 windows that the patch's nets cross drawn, drc passed in each |
+| views | `make views` | the cluster's abstract equals 1.1's byte for byte |
+
+The clean-clone `make signoff SIGNOFF_FLAGS=--release` of dc4c96c is recorded
+in `runs/release_1_2.rst` (Release build).
 
 ## Release 1.1
 
@@ -114,17 +143,15 @@ What is open:
 - The DRC deck runs on a sample of the die's windows, and ASAP7 has no
   device-level LVS deck.
 - Flat timing covers the functional and the shift mode at SS and FF, not TT.
-- Release 1.2 is open. Revision 2 passes the bench at RTL, and the bench
-  fails on revision 1 as it should. The patch is computed: 11 spare gates for
-  the 3 registers that differ. The edits run on 1.1's routed database, and the
-  base rebuilt from the committed files matches 1.1's checksums. The patch's
-  nets still end with one short (on M1 to M3) at the pins of the spare AO21
-  of group 29. So `make signoff` does not yet build or sign off the ECO.
-  `signoff/pec_cluster_eco.toml` with its `[frozen]` table and planted wrong
-  patches has not been run whole. The `[frozen]` layers list (M8, M9, V7, V8)
-  is the minimum and has not been set from a routed patch. The DRC windows of
-  the patch and the before-and-after figures are not made. Runs, causes and
-  the next fixes: `runs/release_1_2.rst`.
+- Release 1.2's change needs nine masks (M1 to M5 and V1 to V4). The patch's
+  new wiring lies on M1 to M3, but seven rerouted nets lose their old wiring
+  on M4 and M5. A route that keeps that wiring and adds only branches was
+  tried and left 8 violations (`runs/release_1_2.rst`, Layers).
+- `spare_g29_ao21` is kept out of 1.2's patch, because the router could not
+  reach its A2 and B pins with every other wire held; the cause inside the
+  router was not traced (`eco/spares_avoided.txt`).
+- The DRC sample of 1.2 reaches every window that the patch's nets cross only
+  with the drc check's seeds 2, 9 and 12 beside the sign-off's own draw.
 
 ## Hand-off views
 
@@ -168,10 +195,11 @@ and only its `SIGNOFF PASS` signs a level off.
 | --- | --- |
 | `make ci` | the test command: reference model and cases, bench and mutants at both levels, the own checks' failure tests, the tile through placement with its floorplan check, equivalence of the placed tile, early sign-off of both levels |
 | `make model` | the Murphi models (outside CI, needs the `rumur` package) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; then release 1.2's metal-only change on the cluster's routed base, its sign-off, its changed layers, the paths into the patched registers, the drc seeds of its windows, the own checks on it and the revision-2 bench on the 1.1 netlists; `SIGNOFF_FLAGS=--release` applies the release bars (`--record` is for a single level's run) |
+| `make gds-eco`, `make eco-stages` | the metal-only change alone: patch, edits, route, splice, final database and GDS (`eco-stages` again without looking at file dates) |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars of one level, after `make signoff` |
 | `make spare-cells`, `make picture-spares` | the spare report of both levels from their routed DEFs, and their pictures |
-| `make views` | the hand-off views of both levels, each read back |
+| `make views` | the hand-off views of the tile and of the cluster with the metal-only change, each read back, and the cluster's abstract compared with 1.1's |
 
 `build/` holds every output. Netlists, databases, GDS, views and logs are
 never committed; the run records under `runs/` keep short excerpts.
