@@ -427,3 +427,23 @@ the spare cells), and later runs compare their main figures with it.
      - n/a
      - n/a
      - release_1_1
+   * - pec_cluster_eco
+     - release 1.2, revision 2 in metal on 1.1's routed cluster: 11 spares, 30 nets rerouted on M1 to M3
+     - whole ECO sign-off with --record
+     - +121.9
+     - 0
+     - +9.9 (FF)
+     - n/a
+     - 0
+     - 3,303
+     - release_1_2
+   * - pec_cluster_eco
+     - release 1.2, flat across the hierarchy, functional and shift modes
+     - own checks at SS and FF
+     - +39.7
+     - 0
+     - +6.8
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2
