@@ -141,7 +141,7 @@ ECO sign-off
 ------------
 
 ``signoff run signoff/pec_cluster_eco.toml --record`` on the working checkout
-(39 min, 10 cores)::
+(39 min, 9 cores)::
 
     PASS  frozen       14 of 14 items passed
     PASS  equiv        6 of 6 items passed
@@ -300,6 +300,16 @@ Release build
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of dc4c96c with an
 empty ``build/`` was started at 18:37 UTC; its result is not yet in this
 record.
+
+CI
+--
+
+``.ci/run`` in a clean clone of dc4c96c with an empty ``HOME``: 14 passed,
+0 failed, 19 min 27 s, beside the release build. Its steps include the
+revision-2 design and bench (``eco-function``, 72 s), the revision-2 bench's
+failure on revision 1 (``eco-bench-rev1-fails``, 6 s), and the failure tests of
+the spare report, the layer listing and the window listing
+(``own-checks-fail``).
 
 Open
 ----
