@@ -297,9 +297,34 @@ wired to a signal failing and one whose tied input is on the tie passing.
 Release build
 -------------
 
-``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of dc4c96c with an
-empty ``build/`` was started at 18:37 UTC; its result is not yet in this
-record.
+A clean clone of dc4c96c with an empty ``build/`` ran
+``make signoff SIGNOFF_FLAGS=--release``. Its tile step passed; the cluster's
+sign-off then refused its output folder, which an earlier run in a removed
+clone of the same path had written into while being stopped. The folder was
+emptied, and the rest of ``make signoff``'s recipe was run in the same clone
+as the same commands, in order (``signoff-cluster``, ``checks``,
+``signoff-eco``, ``eco-layers``, ``eco-paths``, ``eco-drc-seeds``,
+``eco-drc-windows``, ``checks-eco``, ``eco-bench-netlist-rev1-fails``, 94 min,
+exit 0), and ``make views`` after it::
+
+    SIGNOFF PASS pec_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    build/pec_tile/results/asap7/pec_tile/base/6_final.def: OK
+    build/pec_cluster/6_final.def: OK
+    SIGNOFF PASS pec_cluster: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+    SIGNOFF PASS pec_cluster_eco: 31 passed; not applicable: lock, antenna, rebuilt
+    layers changed: M1, V1, M2, V2, M3, V3, M4, V4, M5
+    17 windows crossed by the change's nets, 17 drawn, 0 not drawn
+    eco-bench-netlist-rev1-fails: PASS, the revision-2 bench failed on revision 1 with 10 errors, ...
+    build/views/pec_cluster.lef: OK
+
+The record check compared each level's figures with ``runs/signoff.csv``
+(``record`` passed, 16 of 16 items, at the cluster and the ECO). Every own
+check passed on both the base and the ECO build, with the same lines as in
+the working checkout. The drc checks of seeds 2, 9 and 12 passed (29 to 30
+min each, side by side). The ECO's final DEF has the sha256 of the working
+checkout's. The lock check needs the specification's lock beside the
+checkout, which a clean clone does not have; in the working checkout
+``signoff lock`` passed. ``signoff/pending`` is empty.
 
 CI
 --

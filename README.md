@@ -20,7 +20,7 @@ sustains eight multiply-accumulates per cycle.
 | --- | --- | --- | --- | --- |
 | 1.0 | dd333c1 | RTL frozen at 5115b6d, SRAM views scaled for SS and FF, the locked outlines | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 | 1.1 | fdec6cf | the RTL and outlines of 1.0, spare cells in the base layers of both levels, the cluster's hold repaired on routed wires | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
-| 1.2 | dc4c96c | 1.1's tile and base, with revision 2 of the APB slave made in metal alone on 1.1's routed cluster: 11 spare gates, 30 nets rerouted, no cell added, moved or resized (interface, Revisions) | SIGNOFF PASS, 28 passed (tile unchanged) | base SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed |
+| 1.2 | dc4c96c | 1.1's tile and base, with revision 2 of the APB slave made in metal alone on 1.1's routed cluster: 11 spare gates, 30 nets rerouted, no cell added, moved or resized (interface, Revisions) | SIGNOFF PASS, 27 passed (tile unchanged) | base SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed |
 
 | Figure | 1.0 | 1.1 | 1.2 |
 | --- | --- | --- | --- |
@@ -57,14 +57,19 @@ DEF and GDS (specification, Metal-only changes). The release record is
 
 | Level | Run | Verdict |
 | --- | --- | --- |
-| `pec_tile` | unchanged since 1.1 | SIGNOFF PASS, 28 passed (working checkout) |
+| `pec_tile` | unchanged since 1.1, `signoff run signoff/pec_tile.toml --release` in the clean clone | SIGNOFF PASS, 27 passed |
 | `pec_cluster` ECO | `signoff run signoff/pec_cluster_eco.toml --record`, files of ce2ce95 | SIGNOFF PASS, 31 passed: `frozen` holds base layers, ports, pins, outline, clock tree and V5 to M9, with 0 cells added, removed, moved or resized and 30 nets rerouted; the four planted wrong patches caught by `equiv` and `gatesim` |
 | ECO own checks | `make checks-eco`, files of dc4c96c | flat timing, clock arrival, Vt mix, floorplan, spare report, reset from all-X and scan shift all passed |
 | DRC windows | sign-off draw and seeds 2, 9 and 12 | all 17 windows that the patch's nets cross drawn, drc passed in each |
 | views | `make views` | the cluster's abstract equals 1.1's byte for byte |
 
-The clean-clone `make signoff SIGNOFF_FLAGS=--release` of dc4c96c is recorded
-in `runs/release_1_2.rst` (Release build).
+In a clean clone of dc4c96c, the steps of `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS for the tile (27 passed), the cluster's base (30 passed)
+and the ECO (31 passed) with the release bars, every own check passed on both
+cluster builds, and `make views` then passed with the abstract equal to 1.1's.
+The cluster's step was started again by hand after a stale output folder
+stopped it (`runs/release_1_2.rst`, Release build). The commits after dc4c96c
+add only documents and run records.
 
 ## Release 1.1
 
