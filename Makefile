@@ -10,7 +10,6 @@ include checks/checks.mk
 include checks/eco.mk
 include eco/eco.mk
 include tools/eco.mk
-include tools/eco_bench.mk
 
 STEP = scripts/ci_step.sh
 
@@ -34,8 +33,6 @@ ci-flow:
 	$(STEP) model-test $(MAKE) --no-print-directory model-test
 	$(STEP) xcheck $(MAKE) --no-print-directory xcheck
 	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails spare-cells-eco-fails xcheck-fails eco-layers-fails eco-drc-windows-fails
-	$(STEP) eco-function $(MAKE) --no-print-directory eco-function
-	$(STEP) eco-bench-rev1-fails $(MAKE) --no-print-directory eco-bench-rev1-fails
 	$(STEP) place-tile $(MAKE) --no-print-directory place-tile
 	$(STEP) check-floorplan $(MAKE) --no-print-directory check-floorplan
 	$(STEP) check-floorplan-fails $(MAKE) --no-print-directory check-floorplan-fails
@@ -58,11 +55,6 @@ function-cluster: sram-views
 function-tile:
 	signoff run signoff/pec_tile.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/function_tile
 
-# revision 2 of the APB slave: the copy with the patches applied, and its bench at RTL
-.PHONY: eco-function
-eco-function: $(ECO_SOURCE)/applied.txt
-	signoff run signoff/pec_cluster_eco.toml --only design,bench -j 5 --out build/ci/eco_function
-
 early-tile: place-tile
 	signoff run signoff/pec_tile.toml --early $(TILE_PLACED) --out build/ci/early_tile
 
@@ -72,17 +64,8 @@ early-cluster: synth-cluster
 .PHONY: signoff
 
 # both levels from the committed files to GDS, the sign-off command on each,
-# then the project's own checks on their results, three at a time; then the
-# metal-only change of revision 2 on the cluster's routed base, its sign-off,
-# the own checks on it and the revision-2 bench's failure on the 1.1 netlists
+# then the project's own checks on their results, three at a time
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-cluster
 	$(MAKE) --no-print-directory -j3 checks
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory eco-layers
-	$(MAKE) --no-print-directory eco-paths
-	$(MAKE) --no-print-directory eco-drc-seeds
-	$(MAKE) --no-print-directory eco-drc-windows
-	$(MAKE) --no-print-directory -j3 checks-eco
-	$(MAKE) --no-print-directory eco-bench-netlist-rev1-fails

@@ -200,7 +200,9 @@ Revisions
 ~~~~~~~~~
 
 The APB slave exists in two revisions, and software tells them apart by
-``ID[7:0]``. Releases 1.0 and 1.1 carry revision 1.
+``ID[7:0]``. Releases 1.0 and 1.1 carry revision 1. Release 1.2 carries
+revision 2 as a change in metal, and release 1.3 and later carry it in the
+RTL.
 
 ==================================== ========================= ==========================
 Behaviour                            Revision 1                Revision 2

@@ -581,18 +581,21 @@ Metal-only changes
 
 A logic fix after a release is made in metal alone on that release's routed
 cluster, and signed off as a release of its own. Release 1.2 (revision 2 of
-the APB slave) is the first. The steps below are what ``make signoff`` runs
-after the base's sign-off, and the next change follows them.
+the APB slave on release 1.1) was the first, and its steps stay in the
+project for the next change. Release 1.3 then took revision 2 into the RTL and
+rebuilt both levels, so release 1.2 builds only from its own commit
+(dc4c96c). The next change starts from release 1.3's routed cluster.
 
 Start
 ~~~~~
 
 The released commit's RTL, constraints and flow stay as they are, so that
-``make`` rebuilds its routed layouts. The sha256 of both levels' final DEFs
-and of the cluster's abstract, taken once from a clean clone of the released
-commit, are committed (``eco/release_1_1.sha256``). ``make eco-base`` compares
-the rebuilt base with them before any patch is made, and ``make views``
-compares the new abstract.
+``make`` rebuilds its routed layouts. In a clean clone of the released commit,
+``make signoff`` and ``make views`` build the base, and ``make
+eco-base-record`` writes the sha256 of both levels' final DEFs and of the
+cluster's abstract to ``eco/base.sha256``, which the change commits.
+``make eco-base`` compares the rebuilt base with them before any patch is
+made, and ``make eco-lef-same`` compares the new abstract.
 
 Sources
 ~~~~~~~
@@ -600,8 +603,8 @@ Sources
 Every change to the RTL, the bench or the reference model is a patch in
 ``eco/``. Make applies the patches to a copy of the sources under
 ``build/eco/src`` and leaves the frozen files alone. The copy is synthesized
-with the unchanged synthesis script, and its bench runs at RTL in CI, beside
-a test that the new bench fails on the released RTL.
+with the unchanged synthesis script. Its bench must pass at RTL and fail on
+the released RTL, and both runs go into CI.
 
 Patch
 ~~~~~
@@ -615,8 +618,8 @@ the spare mix that give the new next state from nets that the routed layout
 already carries, and checks each answer over every value of its leaves. An
 OA21 with A2 left on its low tie serves as a two-input AND. Each gate goes to
 the free spare of its kind nearest the register that it feeds. A spare whose
-pins the router cannot reach is named in ``eco/eco.mk`` with its reason, and
-the patch is computed again without it.
+pins the router cannot reach is named in ``eco/spares_avoided.txt`` with its
+reason, and the patch is computed again without it.
 
 Edits and routing
 ~~~~~~~~~~~~~~~~~
@@ -646,8 +649,8 @@ each changed layer costs a mask.
 Sign-off
 ~~~~~~~~
 
-The change has its own configuration (``signoff/pec_cluster_eco.toml``). It
-includes the cluster's locked limits and bump sources unchanged, reads the
+The change has its own configuration (``signoff/pec_cluster_eco.toml``, as
+release 1.2 wrote it at dc4c96c). It includes the cluster's locked limits and bump sources unchanged, reads the
 patched copy as the design and the new netlist as ``files.synth``, so that
 ``equiv`` proves the patched layout against the new RTL's synthesis, and
 holds under ``[frozen]`` the base layers, the ports, pins, pin order, outline,

@@ -1,4 +1,6 @@
-# revision 2 of the APB slave, as a metal-only change on release 1.1's routed cluster
+# a metal-only change on the released cluster's routed base: its RTL and bench patches
+# in eco/, the base's checksums in eco/base.sha256 and its sign-off configuration in
+# signoff/pec_cluster_eco.toml
 
 ECO_WORK ?= build/eco
 ECO_SOURCE = $(ECO_WORK)/src
@@ -10,9 +12,10 @@ ECO_COPIED = rtl tb designs constraints model
 
 eco-source: $(ECO_SOURCE)/applied.txt
 
-# a copy of the sources with the revision-2 patches applied; the frozen files stay as they are
+# a copy of the sources with the change's patches applied; the frozen files stay as they are
 $(ECO_SOURCE)/applied.txt: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard tb/*.sv) designs/pec_cluster.json \
     $(wildcard constraints/*.sdc) $(wildcard model/*.py)
+	@[ -n "$(ECO_PATCHES)" ] || { echo "FAIL no change: eco/ holds no patch"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
@@ -22,17 +25,26 @@ $(ECO_SOURCE)/applied.txt: $(ECO_PATCHES) $(RTL_SOURCES) $(wildcard tb/*.sv) des
 	done
 	mv $@.part $@
 
-# the start: release 1.1's routed layouts, rebuilt by the unchanged flow, must match their recorded checksums
-.PHONY: eco-base
+# the start: the released routed layouts, rebuilt by the unchanged flow, must match their recorded checksums
+ECO_BASE_SUMS ?= eco/base.sha256
+BASE_SUM_FILES = build/pec_tile/results/asap7/pec_tile/base/6_final.def $(CLUSTER_BUILD)/6_final.def $(VIEWS)/pec_cluster.lef
+
+.PHONY: eco-base eco-base-record
 eco-base:
-	sha256sum --check eco/release_1_1.sha256 --ignore-missing --strict
-	@test $$(sha256sum --check eco/release_1_1.sha256 --ignore-missing 2>/dev/null | grep -c ': OK$$') -ge 2 \
+	@test -r $(ECO_BASE_SUMS) || { echo "FAIL no checksums of the base in $(ECO_BASE_SUMS) (make eco-base-record on the release)"; exit 1; }
+	sha256sum --check $(ECO_BASE_SUMS) --ignore-missing --strict
+	@test $$(sha256sum --check $(ECO_BASE_SUMS) --ignore-missing 2>/dev/null | grep -c ': OK$$') -ge 2 \
 	  || { echo "FAIL the base's final DEFs are not both checked"; exit 1; }
+
+# the checksums of the release that the next change starts from, written once from its build and views
+eco-base-record:
+	sha256sum $(BASE_SUM_FILES) | sed 's| $(VIEWS)/| build/views/|' > $(ECO_BASE_SUMS)
+	cat $(ECO_BASE_SUMS)
 
 # the patch: the registers whose next state differs, and the fewest spare gates that mend them
 ECO_PATCH = $(ECO_WORK)/patch
 # spares that the patch must not use, each with its reason
-ECO_AVOIDED = eco/spares_avoided.txt
+ECO_AVOIDED = $(wildcard eco/spares_avoided.txt)
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz))) \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
   $(SRAM_VIEWS)/fakeram_256x128_slow.lib $(SRAM_VIEWS)/fakeram_256x64_slow.lib
@@ -43,7 +55,7 @@ $(ECO_PATCH)/patch.json $(ECO_PATCH)/edits.tcl &: scripts/eco_patch.py $(ECO_AVO
 	mkdir -p $(ECO_PATCH)
 	python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --boxes $(ECO_SYNTH)/reference.v.boxes \
 	  --routed $(CLUSTER_BUILD)/6_final.v --new $(ECO_SYNTH)/pec_cluster.v --def $(CLUSTER_BUILD)/6_final.def \
-	  --avoid $$(grep -v "^#" $(ECO_AVOIDED)) --out $(ECO_PATCH)/patch.json --tcl $(ECO_PATCH)/edits.tcl > $(ECO_PATCH)/patch.log 2>&1 \
+	  $(if $(ECO_AVOIDED),--avoid $$(grep -v "^#" $(ECO_AVOIDED))) --out $(ECO_PATCH)/patch.json --tcl $(ECO_PATCH)/edits.tcl > $(ECO_PATCH)/patch.log 2>&1 \
 	  || { tail -20 $(ECO_PATCH)/patch.log; exit 1; }
 	grep -E "^(registers|  |PASS|spare)" $(ECO_PATCH)/patch.log
 
@@ -92,10 +104,10 @@ eco-layers-fails:
 	grep -q '^FAIL .*unread wiring of n1' $(ECO_WORK)/layers_test/bad.txt || { echo "$@: FAIL, no unread-wiring message"; exit 1; }
 	@echo "$@: PASS, the unreadable wiring stopped the comparison"
 
-# the cluster's abstract written from the ECO build is release 1.1's, byte for byte
+# the cluster's abstract written from the ECO build is the base's, byte for byte
 .PHONY: eco-lef-same
 eco-lef-same:
-	grep ' build/views/pec_cluster.lef$$' eco/release_1_1.sha256 | sed 's| build/views/| $(VIEWS)/|' | sha256sum --check --strict
+	grep ' build/views/pec_cluster.lef$$' $(ECO_BASE_SUMS) | sed 's| build/views/| $(VIEWS)/|' | sha256sum --check --strict
 
 # the picture of the patch: its spares and its nets' old and new wiring around the APB slave
 .PHONY: picture-eco

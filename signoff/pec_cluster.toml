@@ -129,3 +129,9 @@ fails = "bench:run/test=apb,seed=6,long_kernel"
 name = "index_write_no_wait"
 patch = "tests/cases/bench_index_write_no_wait.patch"
 fails = "bench:run/test=apb,seed=6,long_kernel"
+
+# the locked bench holds revision 2 of the APB slave (interface, Revisions) and must fail on revision 1
+[[fault]]
+name = "apb_revision1"
+patch = "tests/cases/apb_revision1.patch"
+fails = "bench:run/test=apb,seed=6,long_kernel"

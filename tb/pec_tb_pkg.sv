@@ -13,7 +13,7 @@ package pec_tb_pkg;
   localparam logic [11:0] REG_IDX1 = 12'h140;
   localparam logic [11:0] REG_CMDCNT = 12'h180;
   localparam logic [11:0] REG_ERR = 12'h184;
-  localparam logic [31:0] ID_VALUE = 32'h5045_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5045_4302;
 
   int unsigned error_count = 0;
   int unsigned error_limit = 12;

@@ -37,9 +37,17 @@ A release is built from its commit alone. In a clean clone with an empty
 `SIGNOFF_FLAGS=--release` for the release bars), then `make views`. Release
 1.0 is built that way from dd333c1, as its record (`runs/release_1_0.rst`)
 shows, release 1.1 from fdec6cf and release 1.2 from dc4c96c. The
-commits of 1.0 and 1.1 build revision 1 and their own views; from 1.2 on,
-`make signoff` also builds the metal-only change on 1.1's routed cluster and
-signs it off, and `make views` writes the cluster's views from it.
+commits of 1.0 and 1.1 build revision 1 and their own views. The commit of
+1.2 also builds the metal-only change on 1.1's routed cluster, signs it off,
+and writes the cluster's views from it.
+
+Since 1.2, main carries revision 2 of the APB slave in the RTL
+(`rtl/pec_apb.sv` equals 1.2's patched copy) and the locked testbench, which
+passes on revision 2 at both levels and must fail on revision 1 (the planted
+fault `apb_revision1` of the cluster's configuration). The revision-2 patches,
+1.1's checksums and the ECO's configuration left `eco/`, `make signoff` and
+CI, and the ECO scripts stay for the next change (specification, Metal-only
+changes). Release 1.3 is a respin of both levels from this RTL.
 
 ## Release 1.2
 
@@ -200,8 +208,8 @@ and only its `SIGNOFF PASS` signs a level off.
 | --- | --- |
 | `make ci` | the test command: reference model and cases, bench and mutants at both levels, the own checks' failure tests, the tile through placement with its floorplan check, equivalence of the placed tile, early sign-off of both levels |
 | `make model` | the Murphi models (outside CI, needs the `rumur` package) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; then release 1.2's metal-only change on the cluster's routed base, its sign-off, its changed layers, the paths into the patched registers, the drc seeds of its windows, the own checks on it and the revision-2 bench on the 1.1 netlists; `SIGNOFF_FLAGS=--release` applies the release bars (`--record` is for a single level's run) |
-| `make gds-eco`, `make eco-stages` | the metal-only change alone: patch, edits, route, splice, final database and GDS (`eco-stages` again without looking at file dates) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars (`--record` is for a single level's run) |
+| `make gds-eco`, `make eco-stages` | a metal-only change alone, once `eco/` holds its patches and its base's checksums: patch, edits, route, splice, final database and GDS (`eco-stages` again without looking at file dates) |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars of one level, after `make signoff` |
 | `make spare-cells`, `make picture-spares` | the spare report of both levels from their routed DEFs, and their pictures |
 | `make views` | the hand-off views of the tile and of the cluster with the metal-only change, each read back, and the cluster's abstract compared with 1.1's |
