@@ -1,4 +1,4 @@
-# the revision-2 copy through the unchanged synthesis script, and its compare with release 1.1's netlist
+# the changed copy through the unchanged synthesis script
 
 
 

@@ -7,8 +7,7 @@ VIEWS_FLOW = flow/views
 VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_JOBS ?= 4
 VIEWS_TILE_RESULTS ?= build/pec_tile/results/asap7/pec_tile/base
-# release 1.2's cluster is the metal-only change of revision 2 on release 1.1's routed base
-VIEWS_CLUSTER_RESULTS ?= $(ECO_RESULTS)
+VIEWS_CLUSTER_RESULTS ?= $(CLUSTER_BUILD)
 
 # the SRAMs' Liberty at each corner: the scaled views at SS and FF, the kit's own at TT
 SRAM_LIB_SLOW ?= $(SRAM_VIEWS)/fakeram_256x128_slow.lib $(SRAM_VIEWS)/fakeram_256x64_slow.lib
@@ -41,10 +40,14 @@ VIEWS_READ = $(addprefix $(VIEWS_WORK)/read/,pec_tile_gds pec_tile_slow pec_tile
 .PHONY: views views-only views-fails
 
 # the routed layouts first, then the views and their read-back; the cluster's abstract must
-# equal release 1.1's, since the change is in metal alone
-views: gds-tile gds-eco
+# equal release 1.2's, so that the chip's floorplan stays as it is
+views: gds-tile gds-cluster
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-only
-	$(MAKE) --no-print-directory eco-lef-same
+	$(MAKE) --no-print-directory views-lef-same
+
+.PHONY: views-lef-same
+views-lef-same:
+	sed 's| build/views/| $(VIEWS)/|' flow/views/release_1_2_lef.sha256 | sha256sum --check --strict
 
 # the views of the routed results as they stand
 views-only: $(VIEWS_TILE) $(VIEWS_CLUSTER) $(VIEWS_READ)
