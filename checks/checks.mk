@@ -24,11 +24,13 @@ CLUSTER_LEF = $(addprefix $(CHECKS_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.le
 .PHONY: checks checks-fail flat-timing flat-shift clock-arrival vt-mix cluster-floorplan \
   $(FLAT_CORNERS:%=flat-timing-%) $(FLAT_CORNERS:%=flat-shift-%) $(FLAT_CORNERS:%=clock-arrival-%) \
   flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails \
+  clock-insertion-fails clock-link-fails clock-neighbours-fails clock-stall-fails \
   vt-mix-fails cluster-floorplan-fails
 
-checks: flat-timing flat-shift clock-arrival vt-mix cluster-floorplan spare-cells xcheck scan-shift
+checks: flat-timing flat-shift clock-arrival vt-mix cluster-floorplan spare-cells xcheck scan-shift power-split hold-census
 
-checks-fail: flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails xcheck-fails scan-shift-fails
+checks-fail: flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails \
+  clock-insertion-fails clock-link-fails clock-neighbours-fails clock-stall-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails xcheck-fails scan-shift-fails
 
 # one timer session a corner: corner, script, tile netlist, cluster netlist, their
 # parasitics, constraints, the folder of the reports, that of the srams' views
@@ -129,6 +131,30 @@ clock-arrival-fails:
 	  echo "the check passed a tile clocked far late"; exit 1; \
 	fi
 	grep "^FAIL every register of the cluster: skew" $(FAULT_WORK)/late_clock/clock_arrival_SS.log
+
+# each further item of the clock plan on a case where it alone misses at SS:
+# the run must fail, with the item's own FAIL line and no other FAIL line
+# (case, what the check must not pass, the FAIL line as a pattern)
+clock_fault = rm -rf $(FAULT_WORK)/$(1) && python3 tests/cases/flat_case.py --out $(FAULT_WORK)/$(1) --fault $(1) && \
+  if $(call flat_run,SS,clock_arrival,$(FAULT_WORK)/$(1)/tile/final.v,$(FAULT_WORK)/$(1)/cluster/final.v,$(FAULT_WORK)/$(1)/tile/SS.spef,$(FAULT_WORK)/$(1)/cluster/SS.spef,$(FAULT_WORK)/$(1)/flat.sdc,$(FAULT_WORK)/$(1)); then \
+    echo "the check passed $(2)"; exit 1; \
+  fi; \
+  grep -E "^FAIL $(3)$$" $(FAULT_WORK)/$(1)/clock_arrival_SS.log || { echo "no FAIL line of the planted item"; exit 1; }; \
+  if grep "^FAIL" $(FAULT_WORK)/$(1)/clock_arrival_SS.log | grep -vE "^FAIL $(3)$$"; then \
+    echo "$(2) is blamed on another item as well"; exit 1; \
+  fi
+
+clock-insertion-fails:
+	$(call clock_fault,late_tree,a tree late beyond 570 ps,every register of the cluster: insertion [0-9.]+ ps at SS$(comma) more than 570\.0 \([^ ]+\))
+
+clock-link-fails:
+	$(call clock_fault,late_link_clock,a link output register clocked late,link output registers: insertion [0-9.]+ ps at SS$(comma) more than 490\.0 \(u_frontend\.u_link_out\.value_q\))
+
+clock-neighbours-fails:
+	$(call clock_fault,tile_clock_gap,a tile clock pin far from its neighbours,neighbouring tiles: clock pins [0-9.]+ ps apart at SS$(comma) more than 30\.0 \(u_tile_r(0c3|1c2) and u_tile_r1c3\))
+
+clock-stall-fails:
+	$(call clock_fault,late_stall_q_clock,a stall_q register clocked far from its endpoints,stall_q: [0-9.]+ ps from the clock of an endpoint of the stall.s second cycle at SS$(comma) more than 50\.0 \(stall_q1 to [^ ]+\))
 
 vt-mix-fails:
 	mkdir -p $(FAULT_WORK)

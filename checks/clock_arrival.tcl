@@ -1,9 +1,17 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
+# the clock plan's items (specification, Clocks), each failing at the corners where it binds
 set skew_limit 100.0
-set insertion_limit 595.0
-set neighbour_plan 30.0
-set stall_plan 50.0
+set insertion_limit 570.0
+set requirement_limit 595.0
+set link_limit 490.0
+set neighbour_limit 30.0
+set stall_limit 50.0
+set failing_items [dict get {SS {skew insertion link neighbours stall_q} FF {skew insertion neighbours stall_q} TT {}} $corner]
+# for information: the mean clock arrival at the top's own registers in release
+# 1.2 at each corner, and how far this build may stray from it
+set release_top_mean [dict get {SS 396.3 TT 294.6 FF 236.5} $corner]
+set release_tolerance 15.0
 
 proc midway {pin edge} {
   set late [get_property $pin arrival_max_$edge]
@@ -163,61 +171,290 @@ if {![llength $stall_q]} {
   fail "no register drives the tiles' stall pins"
 }
 
+# Each tile's clock pin: the arrival at the input pins of the cells inside the
+# tile that its clk port drives, found on the net of the port (their mean, if
+# there are several). Neighbours are the tiles side by side in a row and the
+# two tiles of a column.
+set pin_arrival {}
+set pin_cells {}
+foreach tile $tiles {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $tile/clk]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]
+        && [string match $tile/* [get_full_name $pin]]} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads]} {
+    fail "no cell inside $tile on its clk port"
+  }
+  set times [lmap pin $loads {midway $pin rise}]
+  dict set pin_arrival $tile [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set pin_cells $tile [llength $loads]
+}
+set pairs {}
+foreach tile $tiles {
+  regexp {r(\d)c(\d)} $tile -> row column
+  foreach other [list u_tile_r${row}c[expr {$column + 1}] u_tile_r[expr {$row + 1}]c$column] {
+    if {$other in $tiles} {
+      lappend pairs [list $tile $other [expr {abs([dict get $pin_arrival $tile] - [dict get $pin_arrival $other])}]]
+    }
+  }
+}
+set pairs [lsort -real -decreasing -index 2 $pairs]
+lassign [lindex $pairs 0] near_a near_b neighbour_gap
+
+# The stall's second cycle. For each stall_q register, its endpoints are the
+# timing endpoints in the fan-out of its output, through the tiles' hierarchy:
+# register data pins, clock-gate enable pins and the SRAMs' input pins, in the
+# tiles, the row controllers and the top. Each is taken against the clock pin
+# of its own cell, the pin that its setup check refers to: a clock gate's CLK,
+# a register's CLK, an SRAM's clk. The figure is the largest |arrival at the
+# stall_q register's clock pin - arrival at the endpoint's clock pin| over every
+# stall_q register and endpoint. A scan register's SI while the mode holds its
+# SE at 0 is no data pin of this cycle, and is left out. A clock gate's enable
+# is timed against the gate's own clock, high in the tree, and the plan's budget
+# for the stall's second cycle counts that early clock already (plan, Timing
+# budgets), so the enables are only reported and the item reads the registers
+# and the SRAMs.
+proc setup_clock_pin {pin} {
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  set found ""
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "setup"} {
+      set found [list [$edge from_pin] [[lindex [$edge timing_arcs] 0] from_edge_name]]
+      break
+    }
+  }
+  $edges finish
+  return $found
+}
+
+proc scan_in_held_off {pin} {
+  if {[get_property $pin name] ne "SI"} {
+    return 0
+  }
+  set enable [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == SE"]
+  expr {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "0"}
+}
+
+proc part_of_endpoint {name} {
+  if {[regexp {^(u_tile_r\dc\d)/} $name -> tile]} {
+    return $tile
+  }
+  if {[string match u_rowctl* $name]} {
+    return "row controllers"
+  }
+  return "rest of the top"
+}
+
+# each part's or kind's count of endpoints and the widest of them
+proc widen {name key gap args} {
+  upvar $name table
+  if {![dict exists $table $key]} {
+    dict set table $key [list 0 -1.0]
+  }
+  set entry [dict get $table $key]
+  set count [expr {[lindex $entry 0] + 1}]
+  if {$gap > [lindex $entry 1]} {
+    set entry [list $count $gap {*}$args]
+  } else {
+    lset entry 0 $count
+  }
+  dict set table $key $entry
+}
+
+set stall_parts {}
+set stall_reached {}
+set stall_kinds {}
+set stall_srams {}
+set left_out {}
+foreach register $stall_q {
+  set source [dict get $arrival $register]
+  set outputs [get_pins -of_objects [get_cells -of_objects [dict get $clock_pin $register]] -filter "direction == output"]
+  foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+    if {[$pin is_top_level_port]} {
+      dict incr left_out "output ports"
+      continue
+    }
+    if {[scan_in_held_off $pin]} {
+      dict incr left_out "scan inputs held off by scan_en"
+      continue
+    }
+    set check [setup_clock_pin $pin]
+    if {$check eq ""} {
+      dict incr left_out "pins without a setup check"
+      continue
+    }
+    lassign $check target edge
+    set name [get_full_name $pin]
+    set time [midway $target $edge]
+    set gap [expr {abs($source - $time)}]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match fakeram_* [get_property $cell ref_name]]} {
+      dict set stall_srams [get_full_name $cell] 1
+      set kind "SRAM inputs"
+    } elseif {[dict exists $arrival [get_full_name $cell]]} {
+      set kind "register data pins"
+    } elseif {[string match ICG* [get_property $cell ref_name]]} {
+      set kind "clock-gate enables"
+    } else {
+      set kind "other endpoints"
+    }
+    dict set stall_reached [part_of_endpoint $name] 1
+    if {$kind ne "clock-gate enables"} {
+      widen stall_parts [part_of_endpoint $name] $gap $register $name [get_full_name $target] $time
+    }
+    widen stall_kinds $kind $gap $register $name [get_full_name $target] $time
+  }
+}
+foreach tile $tiles {
+  if {![dict exists $stall_reached $tile]} {
+    fail "stall_q reaches no endpoint in $tile"
+  }
+}
+if {![dict size $stall_parts]} {
+  fail "stall_q reaches no register or SRAM input"
+}
+if {[dict size $stall_srams] < 2} {
+  fail "stall_q reaches the inputs of [dict size $stall_srams] SRAMs, not those of both row controllers"
+}
+
+set stall_worst [lindex [lsort -real -decreasing -index 1 [dict values $stall_parts]] 0]
+lassign $stall_worst stall_count stall_gap stall_register stall_endpoint stall_target stall_target_time
+set stall_count [tcl::mathop::+ {*}[lmap entry [dict values $stall_parts] {lindex $entry 0}]]
+
+# the earliest and the latest register, the top's own and the link output registers
+set ranked [lsort -real -stride 2 -index 1 $arrival]
+lassign [lrange $ranked 0 1] earliest_register earliest
+lassign [lrange $ranked end-1 end] latest_register latest
+set top_registers [lsearch -all -inline -not -glob [dict keys $arrival] u_tile_r?c?/*]
+set link_registers [lsearch -all -inline -glob $top_registers u_frontend.u_link_out.*]
+set link_ports [get_ports -quiet -filter "direction == output" net_out_*]
+if {![llength $link_registers] && [llength $link_ports]} {
+  fail "[llength $link_ports] net_out ports and no link output register u_frontend.u_link_out.*"
+}
+if {[llength $link_registers]} {
+  set link_latest -1e30
+  foreach register $link_registers {
+    if {[dict get $arrival $register] > $link_latest} {
+      set link_latest [dict get $arrival $register]
+      set link_register $register
+    }
+  }
+}
+set top_mean [lindex [spread $top_registers] 4]
+set release_gap [expr {$top_mean - $release_top_mean}]
+
+# each item: its FAIL line (figure, corner, limit and what set the figure), its
+# line in the table, its figure and limit, what set it and a remark
+set items [list \
+  skew "every register of the cluster: skew %.1f ps at %s, more than %.1f (from %s)" \
+    "skew over every register of the cluster" [expr {$latest - $earliest}] $skew_limit \
+    "$earliest_register to $latest_register" [format "from %.1f to %.1f ps" $earliest $latest] \
+  insertion "every register of the cluster: insertion %.1f ps at %s, more than %.1f (%s)" \
+    "insertion, the latest register" $latest $insertion_limit $latest_register \
+    [format "the requirement's %.0f ps is %s" $requirement_limit \
+      [expr {$latest <= $requirement_limit ? "met as well" : "missed too"}]]]
+if {[llength $link_registers]} {
+  lappend items link "link output registers: insertion %.1f ps at %s, more than %.1f (%s)" \
+    "link output registers, the latest" $link_latest $link_limit $link_register \
+    [format "of %d registers%s" [llength $link_registers] [expr {"link" in $failing_items ? "" : ", reported only at $corner"}]]
+} else {
+  lappend items link "" "link output registers, the latest" "" $link_limit "none" "and no net_out port"
+}
+lappend items neighbours "neighbouring tiles: clock pins %.1f ps apart at %s, more than %.1f (%s)" \
+    "neighbouring tiles' clock pins apart" $neighbour_gap $neighbour_limit "$near_a and $near_b" \
+    "the widest of [llength $pairs] pairs" \
+  stall_q "stall_q: %.1f ps from the clock of an endpoint of the stall's second cycle at %s, more than %.1f (%s)" \
+    "stall_q against the stall's second cycle" $stall_gap $stall_limit "$stall_register to $stall_endpoint" \
+    [format "at %.1f ps against %s at %.1f ps, over %d endpoints" [dict get $arrival $stall_register] \
+      $stall_target $stall_target_time $stall_count]
+
 set failures 0
 set report [open $reports/clock_arrival_$corner.txt w]
+puts $report [format "%-50s %12s %11s  %s" "clock plan at $corner" "figure (ps)" "limit (ps)" verdict]
+set details {}
+foreach {key fail_line title figure limit who remark} $items {
+  lappend details "  $title: $who, $remark"
+  if {$figure eq ""} {
+    puts $report [format "%-50s %12s %11.1f  %s" $title none $limit none]
+    continue
+  }
+  set over [expr {$figure > $limit}]
+  if {$key in $failing_items} {
+    set verdict [expr {$over ? "FAIL" : "pass"}]
+  } else {
+    set verdict [expr {$over ? "over, reported only" : "within, reported only"}]
+  }
+  puts $report [format "%-50s %12.1f %11.1f  %s" $title $figure $limit $verdict]
+  if {$over && $key in $failing_items} {
+    puts "FAIL [format $fail_line $figure $corner $limit $who]"
+    incr failures
+  }
+}
+puts $report [format "%-50s %12.1f %11s  %s" "top's own registers, mean insertion (information)" $top_mean "" \
+  [format "release 1.2 %.1f ps, %+.1f ps, %s %.0f ps" $release_top_mean $release_gap \
+    [expr {abs($release_gap) <= $release_tolerance ? "within" : "NOT within"}] $release_tolerance]]
+puts $report [join $details \n]
+puts $report "  top's own registers: [llength $top_registers], neither in a tile nor an SRAM"
+puts $report ""
+puts $report "A tile's clock pin is the arrival at the input pins of the cells inside the tile that its"
+puts $report "clk port drives; neighbours are the tiles side by side in a row and the two of a column."
+puts $report "stall_q against the stall's second cycle: for each stall_q register, every timing endpoint"
+puts $report "in the fan-out of its output (register data pins, clock-gate enables and SRAM inputs, in"
+puts $report "the tiles, the row controllers and the top) against the clock pin of the endpoint's own"
+puts $report "cell (a clock gate's CLK, a register's CLK, an SRAM's clk); the figure is the largest"
+puts $report "|stall_q register's clock arrival - endpoint cell's clock arrival| over the register data"
+puts $report "pins and SRAM inputs, since the plan's budget counts a clock gate's early clock already."
+puts $report "Left out of the fan-out:"
+puts $report "  [expr {[dict size $left_out] ? [join [lmap {what count} $left_out {format "%d %s" $count $what}] {, }] : "none"}]"
+puts $report ""
+
 puts $report [format "%-36s %9s %14s %10s %14s" "clk at $corner" registers "earliest (ps)" "skew (ps)" "insertion (ps)"]
-foreach {title names} [list "every register of the cluster" [dict keys $arrival] "registers on tile port paths" $port_registers] {
-  lassign [spread $names] count earliest latest skew
-  puts $report [format "%-36s %9d %14.1f %10.1f %14.1f" $title $count $earliest $skew $latest]
-  if {$skew > $skew_limit} {
-    puts "FAIL $title: skew [format %.1f $skew] ps at $corner, more than $skew_limit"
-    incr failures
-  }
-  if {$latest > $insertion_limit} {
-    puts "FAIL $title: insertion [format %.1f $latest] ps at $corner, more than $insertion_limit"
-    incr failures
-  }
+foreach {title names} [list "every register of the cluster" [dict keys $arrival] \
+    "tile port path registers, information" $port_registers] {
+  lassign [spread $names] count earliest_time latest_time skew
+  puts $report [format "%-36s %9d %14.1f %10.1f %14.1f" $title $count $earliest_time $skew $latest_time]
 }
 puts $report [format "%-36s %9s %14s %10.1f %14.1f" "limit" "" "" $skew_limit $insertion_limit]
 puts $report ""
 
-puts $report [format "%-36s %9s %14s %10s %12s %10s" "tile at $corner" registers "earliest (ps)" "skew (ps)" "latest (ps)" "mean (ps)"]
+puts $report [format "%-16s %14s %6s %9s %14s %10s %12s %10s" "tile at $corner" "clock pin (ps)" cells \
+  registers "earliest (ps)" "skew (ps)" "latest (ps)" "mean (ps)"]
 dict for {tile figures} $tile_spreads {
-  puts $report [spread_row $tile $figures]
+  lassign $figures count earliest_time latest_time skew mean
+  puts $report [format "%-16s %14.1f %6d %9d %14.1f %10.1f %12.1f %10.1f" $tile [dict get $pin_arrival $tile] \
+    [dict get $pin_cells $tile] $count $earliest_time $skew $latest_time $mean]
+}
+puts $report ""
+puts $report [format "%-32s %14s" "neighbouring tiles at $corner" "apart (ps)"]
+foreach pair $pairs {
+  lassign $pair a b gap
+  puts $report [format "%-32s %14.1f" "$a and $b" $gap]
 }
 puts $report ""
 
-# figures of the clock plan, for information
-set widest 0.0
-set pair ""
-foreach tile $tiles {
-  regexp {r(\d)c(\d)} $tile -> row column
-  foreach other [list u_tile_r${row}c[expr {$column + 1}] u_tile_r[expr {$row + 1}]c${column}] {
-    if {[dict exists $means $other]} {
-      set gap [expr {abs([dict get $means $tile] - [dict get $means $other])}]
-      if {$gap >= $widest} {
-        set widest $gap
-        set pair "$tile and $other"
-      }
-    }
+puts $report [format "%-20s %9s %12s  %s" "stall_q at $corner" endpoints "widest (ps)" "stall_q register to endpoint (its clock pin at ps)"]
+foreach part [lsort -dictionary [dict keys $stall_parts]] {
+  lassign [dict get $stall_parts $part] count gap register name target time
+  puts $report [format "%-20s %9d %12.1f  %s to %s (%s at %.1f)" $part $count $gap $register $name $target $time]
+}
+puts $report [format "%-20s %9s %12s" "stall_q by kind" endpoints "widest (ps)"]
+foreach kind {"register data pins" "clock-gate enables" "SRAM inputs" "other endpoints"} {
+  if {[dict exists $stall_kinds $kind]} {
+    lassign [dict get $stall_kinds $kind] count gap register name target time
+    puts $report [format "%-20s %9d %12.1f  %s to %s (%s at %.1f)" $kind $count $gap $register $name $target $time]
   }
 }
-puts $report [format "neighbouring tiles: at most %.1f ps apart (%s), plan %.0f ps" $widest $pair $neighbour_plan]
-set widest 0.0
-foreach register $stall_q {
-  dict for {tile mean} $means {
-    set widest [expr {max($widest, abs([dict get $arrival $register] - $mean))}]
-  }
-}
-puts $report [format "stall_q: at most %.1f ps from a tile's mean, plan %.0f ps" $widest $stall_plan]
+puts $report "stall_q registers: [join [lmap register $stall_q {format "%s at %.1f ps" $register [dict get $arrival $register]}] {, }]"
 if {$macros} {
-  puts $report "$macros SRAM clock pins are left out"
+  puts $report "$macros SRAM clock pins are left out of skew and insertion"
 }
 puts $report ""
 
 # which branch sets the skew
-set top_registers [lsearch -all -inline -not -glob [dict keys $arrival] u_tile_r?c?/*]
-set link_registers [lsearch -all -inline -glob $top_registers u_frontend.u_link_out.*]
 set breakdown [list "top's own registers" $top_registers "link output registers" $link_registers \
   "every tile register" $tile_registers]
 puts $report [format "%-36s %9s %14s %10s %12s %10s" "branch at $corner" registers "earliest (ps)" "skew (ps)" "latest (ps)" "mean (ps)"]
@@ -231,16 +468,15 @@ foreach {title names} $breakdown {
 if {$macros} {
   puts $report [spread_row "SRAM clock pins, not in the skew" [spread [dict keys $sram_arrival] $sram_arrival]]
 }
-set ranked [lsort -real -stride 2 -index 1 $means]
-lassign [lrange $ranked 0 1] first_tile first_mean
-lassign [lrange $ranked end-1 end] last_tile last_mean
+set ranked_means [lsort -real -stride 2 -index 1 $means]
+lassign [lrange $ranked_means 0 1] first_tile first_mean
+lassign [lrange $ranked_means end-1 end] last_tile last_mean
 puts $report [format "tiles' means: %.1f ps apart, from %.1f ps (%s) to %.1f ps (%s)" \
   [expr {$last_mean - $first_mean}] $first_mean $first_tile $last_mean $last_tile]
 puts $report ""
 
 # the earliest and the latest register, each with its clock branch
-set ranked [lsort -real -stride 2 -index 1 $arrival]
-foreach {title register} [list earliest [lindex $ranked 0] latest [lindex $ranked end-1]] {
+foreach {title register} [list earliest $earliest_register latest $latest_register] {
   set branch [clock_branch [dict get $clock_pin $register]]
   puts $report [format "%s register at %s: %s, %.1f ps, %s" $title $corner $register \
     [dict get $arrival $register] [part_of $register $branch]]

@@ -144,11 +144,23 @@ foreach clock [all_clocks] {
     dict set clocked [get_full_name $cell] 1
   }
 }
+# spare flip-flops keep their clock pin on their group's tie net until a fix uses them
 set unclocked {}
+set spare_flops 0
 foreach cell [all_registers -edge_triggered -cells] {
-  if {![dict exists $clocked [get_full_name $cell]]} {
-    lappend unclocked [get_full_name $cell]
+  if {[dict exists $clocked [get_full_name $cell]]} {
+    continue
   }
+  set clock_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "name == CLK"]]
+  if {[string match *spare_g*_dff [get_full_name $cell]] && [llength $clock_net] == 1 \
+      && [string match *spare_g*_tie [get_full_name $clock_net]]} {
+    incr spare_flops
+    continue
+  }
+  lappend unclocked [get_full_name $cell]
+}
+if {$spare_flops} {
+  puts "note $spare_flops spare flip-flops with their clock pin on a tie net are left out"
 }
 if {[llength $unclocked]} {
   puts "reached by no clock: [lrange $unclocked 0 9]"

@@ -391,9 +391,7 @@ def check(design, cells, plan, failures, used=None, tied=frozenset()):
             busy = False
             for pin, direction in sorted(cells[master]["pins"].items()):
                 net = on_net.get((name, pin))
-                if kind == "dff" and pin == "CLK":
-                    check_clock(name, net, nets, failures)
-                elif kind == "hold" and pin == "L":
+                if kind == "hold" and pin == "L":
                     if net != tie and needs_tie:
                         failures.append(f"{name} L drives {net or 'no net'}, not {tie}")
                 elif direction == "INPUT":

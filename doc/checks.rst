@@ -20,9 +20,13 @@ Target                  Inputs                                Rule
 ``flat-shift``          the same, shift constraints           no negative setup or hold slack at SS and FF, on
                                                               the scan paths below and at every endpoint of the
                                                               cluster
-``clock-arrival``       the same                              skew at most 100 ps and insertion at most 595 ps at
-                                                              SS and FF, over every register of ``clk`` and over
-                                                              the registers on paths to and from the tile ports
+``clock-arrival``       the same                              the items of the clock plan (specification, Clocks)
+                                                              at SS and FF: skew at most 100 ps and insertion at
+                                                              most 570 ps over every register of ``clk``, the
+                                                              link output registers at most 490 ps (at SS),
+                                                              neighbouring tiles' clock pins within 30 ps, and
+                                                              ``stall_q`` within 50 ps of the endpoints of the
+                                                              stall's second cycle
 ``vt-mix``              final netlists of both levels         SLVT at most 25% of the cells of the tile, of the
                                                               top's own cells and of the cluster
 ``cluster-floorplan``   the cluster's final DEF, the tile's   aspect 1.8 to 2.2, channels between tiles at most
@@ -35,6 +39,14 @@ Target                  Inputs                                Rule
 ``scan-shift``          final netlists of both levels         every bit shifted into each of the 124 chains
                                                               arrives, no chain over 400 flops, and the chains
                                                               hold every scan flop
+``power-split``         the power reports of both levels'     the rows add up to sign-off's power within 0.5%,
+                        sign-off runs                         each tile counts at its own figure, and release
+                                                              1.3's bars: the tile at most 3.0888 mW, the top's
+                                                              own cells at most 5.4529 mW, the cluster at most
+                                                              60.3567 mW
+``hold-census``         final netlists of both levels, the    every hold buffer classed by the endpoint it
+                        LEFs                                  serves, and the top's at most 3,214 in count and
+                                                              259.349 um2 in area
 ======================= ===================================== ====================================================
 
 Flat timing
@@ -185,11 +197,12 @@ sizes, classes and pin directions. A group is known by the index in the names
 of its cells, ``spare_gNN_<kind>``, and must hold exactly the cells of the
 specification's group (Spare cells), each of its planned master.
 
-Every input of a group is on its tie net ``spare_gNN_tie``, which the hold
-cell's ``L`` drives and which reaches no cell outside the group. The
-flip-flop's ``CLK`` is the exception. It must be on a net of the clock tree,
-that is, not a tie net and with at least one more pin. An output drives
-nothing, so it is on no net or on a net without another pin.
+Every input of a group, the flip-flop's ``CLK`` among them, is on its tie
+net ``spare_gNN_tie``, which the hold cell's ``L`` drives and which reaches no
+cell outside the group. An output drives nothing, so it is on no net or on a
+net without another pin. The flat timing checks leave the spare flip-flops
+out of their count of clocked registers, since their clock pins are tied,
+and say how many they left out.
 
 ============ ======== ====================== ===========================
 Level        Groups   Spare area             Register to nearest group
@@ -220,7 +233,8 @@ names it. Every listed spare must have:
 
 * no input on a tie net, and every input on a net with another pin
 * the output on a net with at least one load
-* the flip-flop's ``CLK`` on a net of the clock tree, as above
+* the flip-flop's ``CLK`` on a net of the clock tree, that is, not a tie net and with at
+  least one more pin
 * the group's tie net and hold cell still in place, while a cell of the group
   with inputs is free
 

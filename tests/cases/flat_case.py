@@ -15,6 +15,19 @@ FAULTS = {"slow_stall": ("pec_tile", "take_inv", "A", 60),
           "late_operand": ("pec_cluster", "u_tile_r1c3", "bc_op", 60),
           "late_flag_clock": ("pec_tile", "flag_reg", "CLK", 12),
           "late_scan_clock": ("pec_cluster", "scan_tail", "CLK", 12)}
+# faults of the clock plan (checks/clock_arrival.tcl), each one or more pins of
+# the cluster behind a chain of buffers of a master, each chain named apart, so
+# that one item alone misses at SS: u_tile_r1c3's clock pin some 40 ps behind
+# its neighbours' (stall_q stays within 50 ps of it), stall_q1's clock some
+# 80 ps behind its endpoints' (the skew stays within 100 ps), the whole tree
+# late beyond 570 ps, and the tree late to near 520 ps with a link output
+# register, which only that fault adds, behind a buffer more, near 540 ps
+LINK_REGISTER = "\\u_frontend.u_link_out.value_q "
+CLOCK_FAULTS = {"tile_clock_gap": [("u_tile_r1c3", "clk", 1, "BUFx4f_ASAP7_75t_SL", "delay")],
+                "late_stall_q_clock": [("stall_q1", "CLK", 2, "BUFx2_ASAP7_75t_L", "delay")],
+                "late_tree": [("clock_root", "A", 18, "BUFx2_ASAP7_75t_L", "delay")],
+                "late_link_clock": [("clock_root", "A", 13, "BUFx2_ASAP7_75t_L", "delay"),
+                                    (LINK_REGISTER, "CLK", 1, "BUFx2_ASAP7_75t_L", "link_delay")]}
 
 
 # a stall request register, an intake register behind a clock gate that stall
@@ -87,14 +100,14 @@ def cluster():
     return "pec_cluster", ports, cells
 
 
-def delay(cells, instance, pin, stages):
+def delay(cells, instance, pin, stages, buffer="BUFx2_ASAP7_75t_L", prefix="delay"):
     """Moves a cell pin behind a chain of buffers from its net."""
     for master, name, pins in cells:
         if name == instance:
             net = pins[pin]
             for stage in range(stages):
-                cells.append(("BUFx2_ASAP7_75t_L", f"delay_{stage}", {"A": net, "Y": f"delay_{stage}"}))
-                net = f"delay_{stage}"
+                cells.append((buffer, f"{prefix}_{stage}", {"A": net, "Y": f"{prefix}_{stage}"}))
+                net = f"{prefix}_{stage}"
             pins[pin] = net
             return
     raise SystemExit(f"no cell {instance}")
@@ -115,6 +128,13 @@ def verilog(module, ports, cells):
     return "\n".join(lines) + "\n"
 
 
+def spef_name(name):
+    """An instance name as SPEF writes it: a Verilog escaped name with its special characters escaped."""
+    if not name.startswith("\\"):
+        return name
+    return "".join(c if c.isalnum() or c == "_" else "\\" + c for c in name[1:].rstrip())
+
+
 def spef(module, ports, cells):
     nets = {}
     for name, direction in ports:
@@ -129,7 +149,7 @@ def spef(module, ports, cells):
             if not net or net.startswith("1'b"):
                 continue
             nets.setdefault(net, {"driver": None, "loads": []})
-            node = (f"{name}:{pin}", "I", "O" if pin in OUTPUTS else "I")
+            node = (f"{spef_name(name)}:{pin}", "I", "O" if pin in OUTPUTS else "I")
             if pin in OUTPUTS:
                 nets[net]["driver"] = node
             else:
@@ -186,14 +206,20 @@ MODES = {"flat.sdc": {"mode": "func", "period": 1250, "scan_en": 0, "scan_in": 5
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder for the netlists, parasitics and constraints")
-    parser.add_argument("--fault", choices=sorted(FAULTS), help="the pin to put behind a chain of buffers")
+    parser.add_argument("--fault", choices=sorted([*FAULTS, *CLOCK_FAULTS]), help="the pin to put behind a chain of buffers")
     arguments = parser.parse_args()
     fault = FAULTS.get(arguments.fault)
+    plants = CLOCK_FAULTS.get(arguments.fault, [])
     for name in ("tile", "cluster"):
         os.makedirs(os.path.join(arguments.out, name), exist_ok=True)
     for name, design in (("tile", tile()), ("cluster", cluster())):
         if fault and fault[0] == design[0]:
             delay(design[2], *fault[1:])
+        if design[0] == "pec_cluster":
+            if any(plant[0] == LINK_REGISTER for plant in plants):
+                design[2].append(("DFFHQNx1_ASAP7_75t_L", LINK_REGISTER, {"CLK": "clk_root", "D": "1'b0", "QN": ""}))
+            for plant in plants:
+                delay(design[2], *plant)
         with open(os.path.join(arguments.out, name, "final.v"), "w") as handle:
             handle.write(verilog(*design))
         # one extraction serves both corners, as in sign-off

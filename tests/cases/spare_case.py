@@ -79,7 +79,7 @@ def block(fault):
                 run += WIDTH[master]
                 tie += [(f"{tag}_{kind}", pin) for pin in inputs]
             tie.append((f"{tag}_hold", "L"))
-            nets["clk"].append((f"{tag}_dff", "CLK"))
+            tie.append((f"{tag}_dff", "CLK"))
             index += 1
     return components, nets
 
