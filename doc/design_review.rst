@@ -8,7 +8,8 @@ covers it. Rows S1 to S5 come from a second reading of the plan and the
 requirements. Rows M1 and M2 are faults that the Murphi models found in the
 specification's text. Rows E1 to E6 are faults found in the plan of release 1.2, the
 metal-only change that carries revision 2 of the APB slave (specification,
-Metal-only changes).
+Metal-only changes). Rows P1 to P5 are faults found in the plan of release
+1.3, the respin of both levels that recovers power, area and clock balance.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +260,60 @@ Metal-only changes).
        fails on a bad input.
      - Spare report on the ECO build (``make checks-eco``) and its failure
        test (``spare-cells-eco-fails``)
+   * - P1
+     - high
+     - The plan capped the cluster at 1.0's 60.4 mW and the tile at 1.1's
+       3.20 mW. The cluster counts each tile at the tile's own sign-off
+       power, so the tiles' rise from 3.09 to 3.20 mW is 0.85 of the
+       cluster's 0.88 mW rise, and the top's own power moved only from
+       5.45 to 5.53 mW. The 0.9 mW that release 1.1's record charged to the
+       top's hold buffers was the tiles' rise.
+     - Targets per part: the tile at most 1.0's 3.0888 mW with its spares
+       kept, the top's own power at most 1.0's 5.4529 mW, and the cluster as
+       their sum with the SRAMs, at most 1.0's 60.3567 mW. A power split of
+       each level, the tiles and SRAMs as rows of the cluster's. Release
+       1.1's attribution is corrected in its record.
+     - Sign-off power of both levels (goals); ``make power-split`` with the
+       release bars; Release 1.3 record (Power)
+   * - P2
+     - medium
+     - The neighbouring tiles' 30 ps and the ``stall_q`` 50 ps were printed
+       by the clock arrival check for information only, so release 1.1
+       passed with the middle columns 35.3 ps ahead of ``u_tile_r1c0`` at
+       FF. The ``stall_q`` figure was taken against tile means.
+     - Both are failing items of the clock arrival check at SS and FF, each
+       with a failure test in CI. The ``stall_q`` figure is defined once
+       (specification, Clocks), and release 1.2's value is recorded under
+       that definition.
+     - ``make clock-arrival``; ``clock-neighbours-fails``,
+       ``clock-stall-fails``
+   * - P3
+     - medium
+     - Insertion was bounded only at 595 ps, while the specification gives
+       570 ps in all and 490 ps at the link output registers. A rebuilt tree
+       also moves the mean insertion that the chip's tree is balanced to.
+     - The 570 ps and the 490 ps (at SS) are failing items of the clock
+       arrival check, which ``make signoff`` runs. The integration notes give
+       release 1.3's mean insertion against 1.2's.
+     - ``make clock-arrival``; ``clock-insertion-fails``,
+       ``clock-link-fails``; integration notes (Clock)
+   * - P4
+     - medium
+     - A cap on the top's total cell area at 1.1's less 112 um2 leaves
+       0.27 um2 once the spares are kept, and synthesis drift alone is
+       larger than the effect being measured.
+     - The bar is set on the hold buffers: their count and area at the top
+       at most 1.0's 3,214 and 259.3 um2. Every hold buffer of both levels
+       is counted by the class of its endpoint, and total area is reported
+       with the tree, gating, spares and hold buffers apart.
+     - ``make hold-census`` with the release bars; Release 1.3 record
+       (Hold buffers)
+   * - P5
+     - medium
+     - With revision 2 in the RTL the revision-2 patch would fail to apply,
+       and the ECO targets would break the build.
+     - The revision-2 patches and 1.1's checksums left ``eco/``, and the
+       ECO's stages and configuration left ``make signoff`` and CI. The ECO
+       scripts stay, and the next change records its base's checksums with
+       ``make eco-base-record``. Release 1.2 builds from dc4c96c.
+     - ``make signoff`` and CI on the release 1.3 commit

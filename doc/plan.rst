@@ -553,19 +553,17 @@ Every input of a group is tied low by its holding tie cell and every output
 is open, so the spares do not switch. The gates, the tie cells and the tie
 nets are marked dont_touch, so that repair neither removes nor resizes them.
 The spare flip-flop is a plain ``DFFHQN`` and never joins a scan chain: the
-spares are inserted after the chains are stitched. Its data input is tied
-low, and its clock pin is a sink of the tree, from ``clk`` (``pclk`` for the
-group at the APB slave), balanced with the registers around it. A metal-only
-fix can neither add a clock buffer nor rebalance the tree, so a spare
-register is only of use if its clock is already in place, at the cost of one
-sink per group. The flip-flop is marked dont_touch once the tree is built,
-because the tree builder stops on a sink that is.
+spares are inserted after the chains are stitched. Its data input and its
+clock pin are tied low like every other spare input. A clock pin on the tree
+would cost a sink per group, with the branch that reaches it, and in releases
+1.1 and 1.2 that was 0.11 mW of the tile's 3.20 mW.
 
-A fix that needs a gated register moves the spare's clock pin to the nearest
-leaf net of that clock gate, a change in metal whose arrival differs from
-the gate's own registers by the wire alone. A fix frees a spare input by
-cutting its wire to the tie net, and routes on the signal layers (M2 to M6 in
-the tile, M2 to M7 at the top).
+A fix that needs a register moves the spare's clock pin from the tie net to
+the nearest leaf net of the clock it needs (``clk``, a clock gate's output or
+``pclk``), a change in metal whose arrival differs from that leaf's registers
+by the wire alone. A fix frees a spare input by cutting its wire to the tie
+net, and routes on the signal layers (M2 to M6 in the tile, M2 to M7 at the
+top).
 
 Insertion
 ~~~~~~~~~
@@ -668,10 +666,25 @@ released one.
 Clocks
 ------
 
-``clk`` enters at the centre of the south edge. The top builds a balanced
-tree to the eight tile clock pins, the six SRAMs and its own registers. The
-SRAM clock pins hang on the register tree and are not gated. ``pclk`` enters
-on the west edge and clocks only the APB slave.
+``clk`` enters at the centre of the south edge and drives one root buffer.
+Below it the top has two trees. The register tree, which the tree builder
+makes, clocks the top's own registers and clock gates, and the six SRAM clock
+pins hang on it, ungated, each through a buffer of its own. The tile tree
+clocks the eight tile clock pins and is built alike on every branch, so that
+the tiles stay matched at every corner: a trunk buffer in the channel between
+the rows at the centre, one buffer in each outer column channel halfway
+between the rows, and one per row and column pair on the row's line, which
+drives its two tiles' pins. Each tile pin so sees three buffers of the same
+cells and the same lengths of wire. The tiles block M1 to M6, so the tree's
+horizontal runs lie in the channel between the rows and below the lower row.
+
+A tile's registers sit behind the tile's own insertion, taken from its timing
+model as the mean of the shortest and the longest clock path (167 ps at SS in
+release 1.3). The tile tree is shorter than the register tree that the
+builder makes, so buffers at the root of the register tree hold it back until
+the tiles' registers and the top's come within 20 ps of each other on the
+placement's estimate. ``pclk`` enters on the west edge and clocks only the
+APB slave.
 
 ================================================= ============
 Item                                              Plan at SS
@@ -694,6 +707,15 @@ its derate. At 490 ps the same sum leaves 146 ps. They stay within the
 100 ps cluster skew. A routed tile's own insertion is near 180 ps rather than
 250 ps, so the whole tree stays below 490 ps and the link registers need no
 branch of their own.
+
+The arrival of ``stall_q`` is taken against the clock arrival at the
+endpoints of the stall's second cycle: the register data pins and SRAM inputs
+in the fan-out of ``stall_q``, in the tiles and the row controllers, each
+against its own cell's clock pin. A clock gate's enable is left out, because
+its check refers to the gate's own clock high in the tree, which the budget of
+that cycle already counts. The clock arrival check (``make clock-arrival``)
+fails on each item of the table at SS and FF, but the link output registers'
+insertion, which binds at SS only.
 
 Pipeline groups, the register file's write groups, the kernel buffer, the
 mailboxes and the repeaters are clock gated with the kit's ICG cell, whose

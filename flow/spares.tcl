@@ -70,7 +70,7 @@ proc spare_room {x y dbu} {
   utl::error FLW 905 "spares: no room within 32 um of ([expr {$x / $dbu}], [expr {$y / $dbu}])"
 }
 
-proc spare_groups {count seeds {clocks {}}} {
+proc spare_groups {count seeds} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -263,16 +263,7 @@ proc spare_groups {count seeds {clocks {}}} {
         if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
-        if {$kind eq "dff" && [$mterm getName] eq "CLK"} {
-          set clock clk
-          if {[dict exists $clocks $unit]} {
-            set clock [dict get $clocks $unit]
-          }
-          set net [[$block findBTerm $clock] getNet]
-          $iterm connect $net
-        } else {
-          $iterm connect $tie
-        }
+        $iterm connect $tie
       }
       if {$kind eq "hold"} {
         [$inst findITerm L] connect $tie
@@ -285,16 +276,4 @@ proc spare_groups {count seeds {clocks {}}} {
   global_connect
   utl::report [format "spares: %d cells, %.2f um2" [expr {$g * [llength $::spare_mix] / 2}] \
     [expr {$area / $dbu / $dbu}]]
-}
-
-# around the tree builder
-proc spare_flops_hold {hold} {
-  set n 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_*_dff [$inst getName]]} {
-      $inst setDoNotTouch $hold
-      incr n
-    }
-  }
-  utl::report "spares: $n flip-flops [expr {$hold ? {held} : {released}}]"
 }

@@ -118,6 +118,11 @@ figure = "die_height_um"
 min = 204.119
 max = 204.121
 
+# release 1.3: at most release 1.0's 60.3567 mW, eight tiles, six SRAMs and the top's own cells
+[[goal]]
+figure = "power_mw"
+max = 60.3567
+
 # the bench's long-kernel case must catch a played-cycle count that carries late and a row command
 # that lands while a kernel plays
 [[fault]]

@@ -151,3 +151,9 @@ max = 79.705
 figure = "die_height_um"
 min = 72.089
 max = 72.091
+
+# release 1.3 gives back the power that the spare flip-flops' clock took in 1.1: at most release
+# 1.0's 3.0888 mW with the spares kept
+[[goal]]
+figure = "power_mw"
+max = 3.0888

@@ -44,9 +44,6 @@ report_tns -min -digits 1
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(RESULTS_DIR)/5_1_route.odb
 
-# the tree was balanced on estimated wires, so it is evened out again on the routed ones
-repair_routed_clocks $platform/rcx_patterns.rules
-
 # last repairs on extracted wires, each round routed again
 repair_routed $platform/rcx_patterns.rules
 check_routed_wiring $reports/route_drc_final.rpt

@@ -18,6 +18,6 @@ spare_groups 36 {
   colctl3  {u_colctl3.*}
   stall0   {u_stall.stall_q*0*]*}
   stall1   {u_stall.stall_q*1*]*}
-} {apb pclk}
+}
 
 write_db $::env(RESULTS_DIR)/3_1_spares.odb

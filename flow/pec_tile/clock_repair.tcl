@@ -1,7 +1,3 @@
-# the spare flip-flops are held again once they are sinks of the tree
-source [file join [file dirname [info script]] .. spares.tcl]
-spare_flops_hold 1
-
 # the port delays count from the registers' mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
