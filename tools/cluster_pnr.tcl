@@ -4,14 +4,12 @@
 # and over the tiles at global route, so they are left out.
 set_signoff_parts -noise_cures 0
 
-# the routed repairs, with the router's own commands: the clock tree evened out on the routed
-# wires, then setup and hold, each round routed and extracted again
-proc repair_routed_clocks {extraction_rules} {
-  repair_clock_tree -max_skew 20 -extract_args [list -ext_model_file $extraction_rules]
-}
-
+# Setup and hold repaired on the routed wires, each round routed and extracted again. The hold
+# margin of 5 ps comes on top of the constraints' 10 ps uncertainty: the router's extraction read
+# the worst hold of release 1.1 within 0.1 ps of sign-off's, and the margin covers flat timing,
+# which reads paths across a tile's boundary a few ps worse than the tile's timing model does.
 proc repair_routed {extraction_rules} {
-  repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $extraction_rules]
+  repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $extraction_rules]
 }
 
 # the router's rules checked on the final wires, and the wiring's connectivity
