@@ -87,10 +87,13 @@ M5 up to M7 over the tiles overflowed there (cluster layout, Pins).
 Compute clock
 -------------
 
-``clk`` enters on M5 at the centre of the south edge. Inside, one tree of LVT
-buffers with a ``BUFx16f`` root drives the tiles' clock pins, the top's
-registers and clock gates, and the six SRAMs, which hang on the register
-tree through a buffer each. The constraints take ``clk`` as driven by a
+``clk`` enters on M5 at the centre of the south edge. Inside, a ``BUFx16f``
+root drives two trees of LVT buffers. The register tree clocks the top's
+registers and clock gates, and the six SRAMs, which hang on it through a
+buffer each. The tile tree clocks the eight tiles' clock pins with the same
+cells and wire on every branch (specification, Clocks). From release 1.3 on,
+buffers at the root of the register tree hold it back to the tiles, and the
+spare flip-flops' clock pins are tied low until a fix uses them. The constraints take ``clk`` as driven by a
 ``BUFx4_ASAP7_75t_L``, so the chip's driver at the pin must be at least as
 strong.
 

@@ -307,8 +307,9 @@ fence link [list [list $front_west $edge $front_east [expr {$edge + 16 * 0.27}]]
 # Inputs from a missing neighbour are tied off at the cluster's edge. Row 1's north pins and column
 # 3's east pins face a margin without rows, where a tie cell for each pin would stand in the nearest
 # channel and run a wire of its own along the margin, 41 to an edge. Instead a tie cell and a buffer
-# drive each run of eight pins along an edge, which keeps the slew at the far pins within their limit
-# over the 75 um from the nearest row, and dont_touch keeps later repairs from splitting the nets.
+# drive each run of eight pins along an edge, and dont_touch keeps later repairs from splitting the
+# nets. The buffer is an x8: the tile's mailbox inputs read up to 11.7 fF each in its timing model,
+# and eight of them on an x4 gave a slew of 307 ps at the far pin, over the pins' 303 ps limit.
 set groups {}
 foreach name [blocks_of pec_tile] {
   set tile [$block findInst $name]
@@ -352,7 +353,7 @@ dict for {key entries} $groups {
     set tie [odb::dbInst_create $block [$db findMaster TIE${level}x1_ASAP7_75t_L] ${tie_name}_cell]
     set constant [odb::dbNet_create $block ${tie_name}_constant]
     [$tie findITerm [expr {$level eq "LO" ? "L" : "H"}]] connect $constant
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${tie_name}_buffer]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] ${tie_name}_buffer]
     set net [odb::dbNet_create $block $tie_name]
     [$buffer findITerm A] connect $constant
     [$buffer findITerm Y] connect $net
