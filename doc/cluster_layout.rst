@@ -102,9 +102,11 @@ The mailbox inputs of a tile on the cluster's edge are tied low. Row 1's
 north edge and column 3's east edge face a margin of 1.08 um without rows, so
 the nearest place for a tie cell is a channel up to 75 um away. The tied pins
 of each tile edge are taken in runs of eight along the edge, and each run gets
-a tie cell and a ``BUFx4`` of its own, which keeps the slew at the farthest
-pin within the tile's 0.32 ns limit (one buffer for all 41 pins of an edge gave
-0.45 ns). These cells and nets are ``dont_touch``, so that later repairs do not
+a tie cell and a ``BUFx8`` of its own, which keeps the slew at the farthest
+pin within the tile's limit (one buffer for all 41 pins of an edge gave
+0.45 ns). Release 1.3's tile reads up to 11.7 fF at a mailbox input and a
+0.303 ns limit, and a ``BUFx4``, as in releases 1.0 to 1.2, left 0.307 ns at
+the farthest pin of column 3's east edge. These cells and nets are ``dont_touch``, so that later repairs do not
 give each pin a tie cell again.
 
 Pins
