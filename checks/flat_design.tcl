@@ -145,15 +145,18 @@ foreach clock [all_clocks] {
   }
 }
 # spare flip-flops keep their clock pin on their group's tie net until a fix uses them
+proc tied_spare_flop {cell} {
+  set clock_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "name == CLK"]]
+  expr {[string match *spare_g*_dff [get_full_name $cell]] && [llength $clock_net] == 1
+    && [string match *spare_g*_tie [get_full_name $clock_net]]}
+}
 set unclocked {}
 set spare_flops 0
 foreach cell [all_registers -edge_triggered -cells] {
   if {[dict exists $clocked [get_full_name $cell]]} {
     continue
   }
-  set clock_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "name == CLK"]]
-  if {[string match *spare_g*_dff [get_full_name $cell]] && [llength $clock_net] == 1 \
-      && [string match *spare_g*_tie [get_full_name $clock_net]]} {
+  if {[tied_spare_flop $cell]} {
     incr spare_flops
     continue
   }

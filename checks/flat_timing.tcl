@@ -20,6 +20,9 @@ source [file join [file dirname [info script]] flat_design.tcl]
 # at 1, which leaves the registers behind it reached by the clock yet unchecked.
 set blocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[tied_spare_flop [get_cells -of_objects $pin]]} {
+    continue
+  }
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $late] || abs($late) >= 1e20} {
     lappend blocked [get_full_name $pin]

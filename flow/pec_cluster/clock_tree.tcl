@@ -31,9 +31,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# compute and apb trees
+# Compute and apb trees. Left to itself, the builder filled leaf clusters to 12 or 13 sinks on one
+# placement and to 17 to 24 on a nearly equal one, which cost the top 0.18 mW of clock power, so the
+# clusters are bounded here: 24 sinks within 60 um, which a leaf meets at the 50 ps slew.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -max_skew 20 -max_slew 50
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 20 -max_slew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 60
 
 # a net is on the register tree when only buffers stand between it and the clock port
 proc ungated {net} {
