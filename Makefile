@@ -69,4 +69,4 @@ early-cluster: synth-cluster
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-cluster
-	$(MAKE) --no-print-directory -j3 checks
+	$(MAKE) --no-print-directory -k -j3 checks

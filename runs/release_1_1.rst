@@ -155,7 +155,15 @@ tree, which brought the tile clock pins to 14.8 ps apart and the top's
 registers to 33.9 ps. That build has 5,345 hold buffers. The rest of the
 rise over 1.0 is hold at the top's scan inputs and the column memories'
 write data, on a tree that the new placement gives. It is not fixed, and it
-costs 112 um2 (3.4% of the top's cell area) and about 0.9 mW.
+costs 112 um2 (3.4% of the top's cell area).
+
+*Correction, from release 1.3's power split.* An earlier text of this record
+charged about 0.9 mW to these hold buffers. They draw 0.155 mW at the top,
+0.052 mW more than 1.0's 3,214 (0.103 mW). The cluster's 0.88 mW rise over
+1.0 is the tiles' in the main: the cluster counts each tile at the tile's own
+sign-off power, which rose from 3.089 to 3.196 mW (8 x 0.107 mW = 0.85 mW),
+while the top's own cells went from 5.453 to 5.533 mW. The tile's rise is the
+clock tree over its spare flip-flops (release 1.3 record, Power).
 
 *Cluster setup.* The worst register path is the same in both releases,
 ``net_out_ready`` into an entry of the outbound link queue. Its data input

@@ -1,42 +1,28 @@
 name,figure,value
 pec_cluster,bench_simd_macs_per_cycle,8
-pec_cluster,cell_area_um2,3303.41
+pec_cluster,cell_area_um2,3147.03
 pec_cluster,core_area_um2,74595.9
 pec_cluster,die_area_um2,75834.7
 pec_cluster,excepted_endpoints,4036
 pec_cluster,exceptions,14
-pec_cluster,hold_slack_ns,0.009888
+pec_cluster,hold_slack_ns,0.0089
 pec_cluster,max_delays_ns,11.25
 pec_cluster,period_ns,1.25
-pec_cluster,power_mw,61.2799
-pec_cluster,setup_slack_ns,0.123518
-pec_cluster,synth_cells,13103
+pec_cluster,power_mw,60.2877
+pec_cluster,setup_slack_ns,0.17344
+pec_cluster,synth_cells,12877
 pec_cluster,timed_endpoints,22694
-pec_cluster,wire_length_um,388279
-pec_cluster_eco,bench_simd_macs_per_cycle,8
-pec_cluster_eco,cell_area_um2,3303.41
-pec_cluster_eco,core_area_um2,74595.9
-pec_cluster_eco,die_area_um2,75834.7
-pec_cluster_eco,excepted_endpoints,4036
-pec_cluster_eco,exceptions,14
-pec_cluster_eco,hold_slack_ns,0.009888
-pec_cluster_eco,max_delays_ns,11.25
-pec_cluster_eco,period_ns,1.25
-pec_cluster_eco,power_mw,61.2807
-pec_cluster_eco,setup_slack_ns,0.121908
-pec_cluster_eco,synth_cells,12877
-pec_cluster_eco,timed_endpoints,22694
-pec_cluster_eco,wire_length_um,389144
+pec_cluster,wire_length_um,391378
 pec_tile,bench_simd_macs_per_cycle,8
-pec_tile,cell_area_um2,3663.81
+pec_tile,cell_area_um2,3621.88
 pec_tile,core_area_um2,5422.65
 pec_tile,die_area_um2,5745.86
 pec_tile,excepted_endpoints,0
 pec_tile,exceptions,2
-pec_tile,hold_slack_ns,0.009251
+pec_tile,hold_slack_ns,0.007468
 pec_tile,period_ns,1.25
-pec_tile,power_mw,3.19556
-pec_tile,setup_slack_ns,0.026019
+pec_tile,power_mw,3.06587
+pec_tile,setup_slack_ns,0.03
 pec_tile,synth_cells,16334
 pec_tile,timed_endpoints,20416
-pec_tile,wire_length_um,133112
+pec_tile,wire_length_um,131687
