@@ -24,10 +24,10 @@ Item                                Value                     Run
 Outline (width x height)            371.520 x 204.120 um      cluster sign-off
 Area                                75,834.7 um2              cluster sign-off
 Core                                1.08 um inside each edge  floorplan script
-Cells, top's own and in all         25,111 and 204,439        cluster and tile sign-off
-Power (workload, TT)                61.3 mW                   cluster sign-off
-Setup at SS, worst                  +123.5 ps                 cluster sign-off
-Hold at FF, worst                   +9.9 ps                   cluster sign-off
+Cells, top's own and in all         22,756 and 197,364        cluster and tile sign-off
+Power (workload, TT)                60.3 mW                   cluster sign-off
+Setup at SS, worst                  +173.4 ps                 cluster sign-off
+Hold at FF, worst                   +8.9 ps                   cluster sign-off
 =================================== ========================= ==================
 
 The outline is the one stated at RTL freeze (specification, Floorplan), and
@@ -105,20 +105,28 @@ latest is the late arrival, which carries the 5% derate.
 Corner                Top's registers, Top's registers, Link output       Run
                       mean             latest           registers
 ===================== ================ ================ ================= ==================
-SS (0.63 V, 100 C)    396 ps           447.0 ps         387.8 to 397.5    insertion report
-                                                        ps, latest 424.6
-TT                    295 ps           339.7 ps         282.7 to 298.7    insertion report
-                                                        ps, latest 318.2
-FF                    237 ps           277.6 ps         218.4 to 243.7    insertion report
-                                                        ps, latest 259.3
+SS (0.63 V, 100 C)    380.5 ps         431.0 ps         368.3 to 376.9    insertion report
+                                                        ps, latest 404.4
+TT                    282.1 ps         319.1 ps         274.7 to 279.9    insertion report
+                                                        ps, latest 299.5
+FF                    226.5 ps         256.4 ps         221.7 to 225.3    insertion report
+                                                        ps, latest 240.8
 ===================== ================ ================ ================= ==================
 
-Over all 43,919 registers of ``clk``, both levels timed flat, the skew is
-57.9 ps at SS and 61.6 ps at FF, and the latest register is reached at 421.7 ps
-and 261.9 ps, without the derate (own checks). The top's registers have
-46.1 ps of skew at SS (cluster sign-off). A tile's own insertion is 196 ps at
-SS, 143 ps at TT and 114 ps at FF (tile sign-off), which the cluster's figures
-include.
+These are release 1.3's figures. Release 1.3 clocks the top's registers
+earlier than releases 1.1 and 1.2 did (396.3, 294.6 and 236.5 ps at SS, TT
+and FF): by 15.8, 12.5 and 10.0 ps. A chip that balanced its tree to release
+1.2's insertion must take 1.3's figures, or its links to the cluster lose
+that much hold on the inbound side and gain it on setup, and the other way
+round on the outbound side.
+
+Over all 43,564 clocked registers of ``clk``, both levels timed flat, the
+skew is 39.3 ps at SS and 24.5 ps at FF, and the latest register is reached
+at 402.8 ps and 240.3 ps, without the derate (own checks). The tiles' clock
+pins lie within 2.6 ps of each other at SS and 1.4 ps at FF. A tile's own
+insertion is 177.5 ps at SS, 130.0 ps at TT and 102.9 ps at FF (tile
+sign-off), which the cluster's figures include. The 356 spare flip-flops of
+both levels have their clock pins tied and are not counted.
 
 The port budgets of the cluster count from the mean clock arrival at its
 registers, not from the ``clk`` pin. The constraints refer every port delay
@@ -137,12 +145,12 @@ Ports                             Budget outside          Assumed inside
 
 The chip's tree must therefore balance each copy's ``clk`` pin against the
 blocks at the other end of its links with the cluster's insertion counted,
-so that those blocks are clocked with the cluster's registers (396 ps after
-the pin at SS, 295 ps at TT and 237 ps at FF, insertion report). A tree that balances the pin itself
+so that those blocks are clocked with the cluster's registers (381 ps after
+the pin at SS, 282 ps at TT and 227 ps at FF, insertion report). A tree that balances the pin itself
 against those blocks makes the inbound link lose that insertion on hold and
 the outbound link lose it on setup. The timing models give the insertion on
 the clock pin for the chip's tree builder, as the tile's views do for the
-cluster's. The port registers lie 20.2 ps off the mean at SS (cluster
+cluster's. The port registers lie 12.6 ps off the mean at SS (cluster
 sign-off), against the 62.5 ps that sign-off allows. Any skew between the
 cluster's mean and a link partner is the chip's, because the cluster's
 checks take the partner as clocked exactly at the mean.
@@ -352,12 +360,12 @@ group's tie net ``spare_gNN_tie``.
 =========== ====== ===== ========================= ==========================
 Level       Groups Cells Share of the cell area    Register to nearest group
 =========== ====== ===== ========================= ==========================
-pec_tile    40     560   1.43%                     11.0 um at most
-pec_cluster 36     504   1.43%                     21.6 um at most
+pec_tile    40     560   1.45%                     10.9 um at most
+pec_cluster 36     504   1.50%                     22.2 um at most
 =========== ====== ===== ========================= ==========================
 
-The figures are those of the spare report on the routed 1.1 build (spare
-record). The tile's groups sit in every copy, so the cluster carries 356
+The figures are those of the spare report on the routed 1.3 build (Release
+1.3 record). The tile's groups sit in every copy, so the cluster carries 356
 groups. ``build/checks/spares`` lists each group's centre and the registers it
 serves.
 
@@ -369,10 +377,10 @@ group with a free spare.
 A metal-only fix may use any spare gate, flip-flop or tie cell. It frees an
 input by cutting its wire to the tie net, and it may route on M2 to M6 in the
 tile and on M2 to M7 at the top. It must not move or add a cell, nor change
-the supply rails and straps, the pins or the outline. The spare flip-flop is
-clocked from a leaf of the ``clk`` tree (``pclk`` for the group at the APB
-slave), with its data input tied low, so that a new register needs no clock
-wire of its own. A fix inside the tile changes all eight copies, since one
+the supply rails and straps, the pins or the outline. From release 1.3 on,
+the spare flip-flop's data input and clock pin are both tied low, so that it
+draws no clock power. A fix that uses it moves the clock pin to the nearest
+leaf net of the clock it needs, a wire in metal alone. A fix inside the tile changes all eight copies, since one
 layout is placed eight times, and the tile's views must then be written again
 and the cluster timed with them.
 
@@ -419,14 +427,15 @@ margin.
 Views
 -----
 
-``make views`` writes every view to ``build/views/``. From release 1.2 on,
-the cluster's views are written from the metal-only change on release 1.1's
-routed cluster, and they carry revision 2 of the APB slave: ``ID`` reads
+``make views`` writes every view to ``build/views/``. Release 1.2's views
+were written from its metal-only change, and release 1.3's from its own
+routed cluster. Both carry revision 2 of the APB slave: ``ID`` reads
 0x5045_4302, and a write to ``ID``, ``STATUS`` or ``CMDCNT`` completes with
 ``apb_pslverr`` (interface, Revisions). Views built from release 1.0 or 1.1
-carry revision 1. The cluster's abstract is the same file in 1.1 and 1.2,
-since the change moves no pin and no cell, and ``make views`` stops if it is
-not. The tile's views do not change.
+carry revision 1. The cluster's abstract (outline, pins and obstructions) is
+the same file in 1.1, 1.2 and 1.3, so the chip's floorplan does not change,
+and ``make views`` stops if it is not. The tile's views and the timing
+models of both levels change with release 1.3.
 
 ============================================ ==================================================
 File                                         Contents

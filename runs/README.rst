@@ -11,8 +11,8 @@ they are estimates. Runs before the SRAM views were scaled (SRAM views at SS
 and FF) timed the SRAMs on the kit's typical view with a 10% derate.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-from a whole run of each level (both on the files committed in fdec6cf, with
-the spare cells), and later runs compare their main figures with it.
+from a whole run of each level (both on the files of baa30cc, release 1.3),
+and later runs compare their main figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +447,83 @@ the spare cells), and later runs compare their main figures with it.
      - n/a
      - n/a
      - release_1_2
+   * - pec_tile
+     - release 1.3 trial, spare flip-flops' clocks tied
+     - whole sign-off, --record
+     - +30.0
+     - 0
+     - +7.5 (FF)
+     - n/a
+     - 0
+     - 3,622
+     - release_1_3
+   * - pec_tile
+     - release 1.3 trial, leaf buffers over the port registers sized up
+     - slack and power at sign-off
+     - +28.1
+     - 0
+     - +6.9 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3
+   * - pec_tile
+     - release 1.3 trial, output port buffers x4
+     - slack and power at sign-off
+     - +28.1
+     - 0
+     - +8.4 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3
+   * - pec_cluster
+     - release 1.3 trial, first tile clock tree, six root delay buffers
+     - slack and power at sign-off, own clock arrival
+     - +87.8
+     - 0
+     - +8.1 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3
+   * - pec_cluster
+     - release 1.3 trial, SRAM taps tried on the estimate
+     - whole sign-off, failed slew at a tied tile input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - release_1_3
+   * - pec_cluster
+     - release 1.3 trial, tied edge buffers x8
+     - whole sign-off, failed the power goal (60.396 mW)
+     - +117.0
+     - 0
+     - +8.9 (FF)
+     - n/a
+     - 0
+     - 3,106
+     - release_1_3
+   * - pec_cluster
+     - release 1.3, leaf clusters bounded
+     - whole sign-off, --record, own checks
+     - +173.4
+     - 0
+     - +8.9 (FF)
+     - 0 (global route)
+     - 0
+     - 3,147
+     - release_1_3
+   * - pec_cluster
+     - release 1.3, flat across the hierarchy, functional and shift modes
+     - own checks at SS and FF
+     - +67.4
+     - 0
+     - +8.9
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3

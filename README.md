@@ -21,33 +21,78 @@ sustains eight multiply-accumulates per cycle.
 | 1.0 | dd333c1 | RTL frozen at 5115b6d, SRAM views scaled for SS and FF, the locked outlines | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 | 1.1 | fdec6cf | the RTL and outlines of 1.0, spare cells in the base layers of both levels, the cluster's hold repaired on routed wires | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 | 1.2 | dc4c96c | 1.1's tile and base, with revision 2 of the APB slave made in metal alone on 1.1's routed cluster: 11 spare gates, 30 nets rerouted, no cell added, moved or resized (interface, Revisions) | SIGNOFF PASS, 27 passed (tile unchanged) | base SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed |
+| 1.3 | baa30cc | revision 2 in the RTL with the locked testbench; both levels respun on the locked outlines: spare flip-flops' clocks tied, the tiles on a clock tree of their own, hold repaired on a 5 ps margin | SIGNOFF PASS, 26 passed | SIGNOFF PASS, 29 passed |
 
-| Figure | 1.0 | 1.1 | 1.2 |
-| --- | --- | --- | --- |
-| tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps | as 1.1 |
-| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps | +121.9 ps, +9.9 ps |
-| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps | +39.7 ps, +6.8 ps |
-| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW | 3.20 mW, 61.3 mW |
-| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 | as 1.1 |
-| spare groups, tile and top | none | 40 and 36 | 40 and 36, 11 gates of 5 top groups used |
-| APB slave | revision 1 | revision 1 | revision 2 |
+| Figure | 1.0 | 1.1 | 1.2 | 1.3 |
+| --- | --- | --- | --- | --- |
+| tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps | as 1.1 | +30.0 ps, +7.5 ps |
+| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps | +121.9 ps, +9.9 ps | +173.4 ps, +8.9 ps |
+| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps | +39.7 ps, +6.8 ps | +67.4 ps, +8.9 ps |
+| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW | 3.20 mW, 61.3 mW | 3.07 mW, 60.3 mW |
+| top's own power (cluster less tiles and SRAMs) | 5.45 mW | 5.53 mW | 5.53 mW | 5.56 mW |
+| top's hold buffers, count and area | 3,214, 259.3 um2 | 5,345, 427.6 um2 | as 1.1 | 2,669, 205.7 um2 |
+| flat register skew at SS and FF | 41.6 ps, 27.3 ps | 57.9 ps, 61.6 ps | as 1.1 | 39.3 ps, 24.5 ps |
+| neighbouring tiles' clock pins at SS and FF | | 16.0 ps, 34.9 ps | as 1.1 | 2.6 ps, 1.4 ps |
+| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 | as 1.1 | 21,826 and 22,756 |
+| spare groups, tile and top | none | 40 and 36 | 40 and 36, 11 gates of 5 top groups used | 40 and 36, flip-flops' clocks tied |
+| APB slave | revision 1 | revision 1 | revision 2 | revision 2 |
 
 A release is built from its commit alone. In a clean clone with an empty
 `build/`, check out the commit and run `make signoff` (with
 `SIGNOFF_FLAGS=--release` for the release bars), then `make views`. Release
 1.0 is built that way from dd333c1, as its record (`runs/release_1_0.rst`)
-shows, release 1.1 from fdec6cf and release 1.2 from dc4c96c. The
-commits of 1.0 and 1.1 build revision 1 and their own views. The commit of
-1.2 also builds the metal-only change on 1.1's routed cluster, signs it off,
-and writes the cluster's views from it.
+shows, release 1.1 from fdec6cf, release 1.2 from dc4c96c and release 1.3
+from baa30cc. The commits of 1.0 and 1.1 build revision 1 and their own
+views. The commit of 1.2 also builds the metal-only change on 1.1's routed
+cluster, signs it off, and writes the cluster's views from it.
 
-Since 1.2, main carries revision 2 of the APB slave in the RTL
-(`rtl/pec_apb.sv` equals 1.2's patched copy) and the locked testbench, which
-passes on revision 2 at both levels and must fail on revision 1 (the planted
-fault `apb_revision1` of the cluster's configuration). The revision-2 patches,
-1.1's checksums and the ECO's configuration left `eco/`, `make signoff` and
-CI, and the ECO scripts stay for the next change (specification, Metal-only
-changes). Release 1.3 is a respin of both levels from this RTL.
+## Release 1.3
+
+Release 1.3 is commit baa30cc. It rebuilds both levels on the locked outlines
+and carries revision 2 of the APB slave in the RTL (`rtl/pec_apb.sv` equals
+1.2's patched copy) with the locked testbench, which passes on revision 2 at
+both levels and fails on revision 1 (the cluster's planted fault
+`apb_revision1`). The revision-2 patches, 1.1's checksums and the ECO's
+configuration left `eco/`, `make signoff` and CI, and the ECO scripts stay for
+the next change (specification, Metal-only changes). The release record is
+`runs/release_1_3.rst`, with the power splits, the hold-buffer census and the
+clock tables of 1.0, 1.2 and 1.3.
+
+| Level | Run on the files of baa30cc | Verdict |
+| --- | --- | --- |
+| `pec_tile` | `signoff run signoff/pec_tile.toml --record` | SIGNOFF PASS, 26 passed: 3.066 mW, setup +30.0 ps, hold +7.5 ps |
+| `pec_cluster` | `signoff run signoff/pec_cluster.toml --record` | SIGNOFF PASS, 29 passed: 60.288 mW, setup +173.4 ps, hold +8.9 ps, faults 3 of 3 |
+| both | own checks | flat timing in both modes, clock arrival with the plan's items at SS and FF, Vt mix, floorplan, spares and the hold census passed; the power split fails on the top's own power, listed in `signoff/pending` |
+
+What changed, each at its cause (`runs/release_1_3.rst`, Changes):
+
+- The spare flip-flops' clock pins are tied low with their groups' other
+  inputs. As sinks of the tree they had cost the tile 0.11 mW, which is the
+  tile's whole rise since 1.0. A fix that uses one moves its clock pin to a
+  leaf net.
+- The tiles' clock pins get a tree of their own, built alike on every branch,
+  and the register tree is held back at its root to meet them. The router's
+  clock repair, which had evened the tree at SS alone, is left out.
+- The routed hold repair's margin is 5 ps, from 10 ps, the SRAM clocks are
+  tapped where their pins come nearest the registers' mean, and the register
+  tree's leaf clusters are bounded.
+
+Against the targets of the release:
+
+| Target | Result |
+| --- | --- |
+| tile power at most 1.0's 3.0888 mW, spares kept | 3.0659 mW (sign-off goal) |
+| cluster power at most 1.0's 60.3567 mW | 60.2877 mW (sign-off goal) |
+| top's own power at most 1.0's 5.4529 mW | **missed**: 5.5582 mW, best build 5.472 mW; the clock tree draws 1.612 mW against 1.480 |
+| top's hold buffers at most 1.0's 3,214 and 259.3 um2 | 2,669 and 205.7 um2 (own hold census) |
+| neighbouring tiles within 30 ps, `stall_q` within 50 ps, SS and FF | 2.6 and 1.4 ps, 29.4 and 19.8 ps (own clock arrival) |
+| link output registers at most 490 ps at SS, insertion at most 570 ps, skew within 100 ps | 378.8 ps; 402.8 and 240.3 ps; 39.3 and 24.5 ps |
+| flat register skew aimed at 1.0's 41.6 ps (SS) and 27.3 ps (FF) | 39.3 ps and 24.5 ps |
+| top's mean insertion within 15 ps of 1.2's | 380.5, 282.1 and 226.5 ps at SS, TT and FF: 15.8, 12.5 and 10.0 ps earlier, stated in the integration notes |
+| tile setup at least 1.0's +31.3 ps | **missed**: +30.0 ps after three attempts |
+| `net_in_ready` back to 1.0's +187.5 ps | +483.7 ps |
+| other timing of 1.2 held | cluster setup +173.4 ps (was +121.9), flat setup +67.4 ps (was +39.7), flat hold +8.9 ps (was +6.8); tile hold +7.5 ps (was +9.3), cluster hold +8.9 ps (was +9.9), both within their repair margins |
+| outlines, abstract and spares kept | outline goals pass; abstract compared by `make views`; register distance to a spare group 10.9 um in the tile (1.1: 11.0), 22.2 um at the top (1.1: 21.6, not met) |
 
 ## Release 1.2
 
@@ -106,43 +151,49 @@ a group in the tile and 21.6 um at the top (`runs/pec_tile_spares.png`,
 `runs/pec_cluster_spares.png`). The integration notes say what a metal-only
 fix may use.
 
+## Targets and open items
+
 Targets of the requirements against the measured results. Every figure comes
-from the build of fdec6cf unless its row says otherwise. The release record
-(`runs/release_1_1.rst`) gives the report lines.
+from the build of release 1.3 (baa30cc) unless its row says otherwise. The
+release record (`runs/release_1_3.rst`) gives the report lines.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| 800 MHz, setup at SS with 40 ps uncertainty and 5% OCV | tile +26.0 ps, cluster +123.5 ps; flat over every endpoint +39.7 ps | sign-off of each level; own flat timing |
-| hold at SS and FF with 10 ps uncertainty | tile +29.2 and +9.3 ps, cluster +32.1 and +9.9 ps; flat +29.2 and +6.6 ps | sign-off of each level; own flat timing |
-| SRAM paths at SS setup and SS and FF hold, with SRAM views scaled from the kit's cells | every SRAM path met, thinnest +14.9 ps (FF hold into a column memory's write data) | SRAM path report on the cluster's sign-off outputs |
-| the stall in two cycles and the issue loop in one, flat, SS and FF | stall +442.4 ps setup and +31.4 ps hold, issue loop +380.3 ps setup and +46.1 ps hold, worst of both corners | own flat timing |
-| scan shift at 100 MHz | flat over every endpoint in the shift mode: setup +1,089.5 ps at SS, hold +29.2 ps at SS and +6.6 ps at FF | own flat timing |
+| 800 MHz, setup at SS with 40 ps uncertainty and 5% OCV | tile +30.0 ps, cluster +173.4 ps; flat over every endpoint +67.4 ps | sign-off of each level; own flat timing |
+| hold at SS and FF with 10 ps uncertainty | tile +28.2 and +7.5 ps, cluster +31.1 and +8.9 ps; flat +28.2 and +8.9 ps | sign-off of each level; own flat timing |
+| SRAM paths at SS setup and SS and FF hold, with SRAM views scaled from the kit's cells | every SRAM path met in sign-off's timing of the cluster; the path-by-path report was last run on release 1.1 (thinnest +14.9 ps, FF hold into a column memory's write data) | cluster sign-off; SRAM path report (1.1) |
+| the stall in two cycles and the issue loop in one, flat, SS and FF | stall +490.3 ps setup and +24.5 ps hold, issue loop +418.4 ps setup and +90.9 ps hold, worst of both corners | own flat timing |
+| scan shift at 100 MHz | flat over every endpoint in the shift mode: setup +1,159.3 ps at SS, hold +28.2 ps at SS and +8.9 ps at FF | own flat timing |
 | APB at 200 MHz, asynchronous | every crossing listed with its scheme | cluster sign-off |
-| network links 500 ps in, 550 ps out, south edge | output setup +123.5 ps; link output registers at 424.6 ps at the latest (cap 490 ps) | cluster sign-off; insertion report |
-| tile near-square, 62% utilization, M1 to M6 | 79.704 x 72.090 um (1.11 to 1), 62% at floorplan, 68.1% with the tree, repair and spares | tile sign-off |
+| network links 500 ps in, 550 ps out, south edge | output setup +311.6 ps (`net_out_valid`); link output registers at 404.4 ps at the latest (cap 490 ps) | timer session on the cluster's sign-off outputs; insertion report |
+| tile near-square, 62% utilization, M1 to M6 | 79.704 x 72.090 um (1.11 to 1), 62% at floorplan, 67.3% with the tree, repair and spares | tile sign-off |
 | top about 2 to 1, channels at most 8 um, signals to M7, power on M8 and M9 | 371.52 x 204.12 um (1.82 to 1), channels 7.782 to 7.848 um, no net above M7, M8 and M9 power only | cluster sign-off; own floorplan check |
 | outline frozen with the RTL | tile 5,745.9 um2 (limit 5,746.0), cluster 75,834.7 um2 (limit 75,835.0) | sign-off goals |
-| compute-clock skew within 100 ps, insertion at most 595 ps | flat over every register: 57.9 ps skew and 421.7 ps latest at SS, 61.6 ps and 261.9 ps at FF | own clock arrival |
-| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.083%, cluster 1.51% (VSS) and 0.81% (VDD) | sign-off of each level |
-| SLVT at most 25% of cells | tile 4.1%, top 0.2%, whole cluster 3.6% | own Vt check |
-| chains of at most 400 flops | 124 chains, 354 flops at most in a tile and 363 at the top | own scan-shift check; placement record |
+| compute-clock skew within 100 ps, insertion at most 595 ps | flat over every register: 39.3 ps skew and 402.8 ps latest at SS, 24.5 ps and 240.3 ps at FF | own clock arrival |
+| static IR drop within 3% per rail (1% tile, 2% top) | tile 0.13%, cluster 1.50% on its worst rail | sign-off of each level |
+| SLVT at most 25% of cells | tile 5.6%, top 0.9%, whole cluster 5.0% | own Vt check |
+| chains of at most 400 flops | 124 chains, 354 flops at most in a tile and 363 at the top | own scan-shift check |
 | 8 MACs per cycle in SIMD | 8 | bench `workload` |
-| tile about 24,000 cells, `NUM_THREADS` 2 to 5 | 5 threads: 16,334 cells synthesized, 22,416 placed | tile sign-off |
-| top about 14,000 cells of its own | 13,103 synthesized, 25,111 placed with scan, spares, tree and repair buffers | cluster sign-off |
+| tile about 24,000 cells, `NUM_THREADS` 2 to 5 | 5 threads: 16,334 cells synthesized, 21,826 placed | tile sign-off |
+| top about 14,000 cells of its own | 12,877 synthesized, 22,756 placed with scan, spares, tree and repair buffers | cluster sign-off |
 | mutants at least 85%, coverage 90% | tile 90% and 100% of lines and branches; cluster 93.3% and 100% of lines and branches | sign-off of each level |
-| power | tile 3.20 mW, cluster 61.3 mW (TT, workload) | sign-off of each level |
+| power | tile 3.07 mW, cluster 60.3 mW (TT, workload) | sign-off of each level |
 
 What is open:
 
-- The tile lost 5.3 ps of setup against 1.0, on a mailbox output register
-  whose clock now arrives later than the mean register's, and the top carries
-  2,131 hold buffers more than in 1.0 (112 um2, 0.9 mW). Both were traced
-  (`runs/release_1_1.rst`) and not fixed. The cluster's output path to
-  `net_in_ready` lost 64 ps, with +123.5 ps left, and its cause was not
-  traced.
-- At FF the tiles of the middle columns are clocked 35.3 ps ahead of
-  `u_tile_r1c0`, over the 30 ps that the plan gives neighbouring tiles. The
-  routed tree was evened out at SS only (`runs/release_1_1.rst`).
+- The top's own power is 5.558 mW against release 1.0's 5.4529 mW, the bar
+  of release 1.3, and stands in `signoff/pending`. The excess is the clock
+  tree: the tiles' own tree (0.09 mW), the SRAM clock taps (0.07 mW) and a
+  register tree whose leaf count moved by a fifth between builds of nearly
+  the same placement. The best of three builds came to 5.472 mW
+  (`runs/release_1_3.rst`, Power).
+- The tile's setup is +30.0 ps against 1.0's +31.3 ps after three attempts.
+  The worst path is a mailbox fill register to its output pin, whose clock
+  arrives 3.3 ps after the register that the output budget counts from.
+- The top's worst register distance to a spare group is 22.2 um against
+  1.1's 21.6 um (limit 30 um); it was not worked on.
+- The top's registers are clocked 15.8 ps (SS), 12.5 ps (TT) and 10.0 ps (FF)
+  earlier than in 1.2; the integration notes give the figures.
 - Six surviving mutants stay, four in the tile and two in the top. Each was
   traced, and none can reach a port or a response (`runs/pec_bench_faults.rst`).
   The sign-off's equivalence proof of the cluster's survivors did not finish,
@@ -162,7 +213,7 @@ What is open:
   tried and left 8 violations (`runs/release_1_2.rst`, Layers).
 - `spare_g29_ao21` is kept out of 1.2's patch, because the router could not
   reach its A2 and B pins with every other wire held; the cause inside the
-  router was not traced (`eco/spares_avoided.txt`).
+  router was not traced (`eco/spares_avoided.txt` at dc4c96c).
 - The DRC sample of 1.2 reaches every window that the patch's nets cross only
   with the drc check's seeds 2, 9 and 12 beside the sign-off's own draw.
 
