@@ -240,7 +240,7 @@ Metal-only changes). Rows P1 to P5 are faults found in the plan of release
        abstract, built from fdec6cf in a clean clone, are committed.
        ``make eco-base`` compares the rebuilt base before the patch is made,
        and ``make views`` compares the abstract written from the ECO build.
-     - ``eco/release_1_1.sha256``; Release 1.2 record (Base, Views)
+     - ``eco/release_1_1.sha256`` at dc4c96c; Release 1.2 record (Base, Views)
    * - E5
      - medium
      - The DRC deck draws 160 of the cluster's 798 windows, weighted by wire

@@ -432,10 +432,14 @@ were written from its metal-only change, and release 1.3's from its own
 routed cluster. Both carry revision 2 of the APB slave: ``ID`` reads
 0x5045_4302, and a write to ``ID``, ``STATUS`` or ``CMDCNT`` completes with
 ``apb_pslverr`` (interface, Revisions). Views built from release 1.0 or 1.1
-carry revision 1. The cluster's abstract (outline, pins and obstructions) is
-the same file in 1.1, 1.2 and 1.3, so the chip's floorplan does not change,
-and ``make views`` stops if it is not. The tile's views and the timing
-models of both levels change with release 1.3.
+carry revision 1. The cluster's abstract is the same file in 1.1 and 1.2.
+Release 1.3 keeps its outline, obstructions and every pin's edge and layer,
+but 305 of its 596 signal pins (the network data, the APB bus and three scan
+outputs) sit up to 34.4 um from their 1.2 places along their edges, because
+the pin placer orders the pins of an edge by the placement, which revision 2
+in the RTL changed. A chip that routed to 1.2's pins must route to 1.3's
+anew, and ``make views`` stops at its comparison with 1.2's abstract. The
+tile's views and the timing models of both levels change with release 1.3.
 
 ============================================ ==================================================
 File                                         Contents

@@ -268,13 +268,43 @@ Kept
 The outlines pass their goals (5,745.9 and 75,834.7 um2). The spares keep
 their 40 and 36 groups. The worst register distance is 10.93 um in the tile
 (1.1: 11.0 um) and 22.21 um at the top (1.1: 21.6 um, limit 30 um), so the
-top's is 0.6 um over 1.1's and was not worked on. The views are under
-`Release build`_.
+top's is 0.6 um over 1.1's and was not worked on. The cluster's abstract
+differs from 1.2's in 305 pin places (`Release build`_).
 
 Release build
 -------------
 
-Filled in below once the clean-clone run of the release commit ends.
+In a clean clone of baa30cc with an empty ``build/``, ``make signoff
+SIGNOFF_FLAGS=--release`` built both levels to GDS and gave::
+
+    SIGNOFF PASS pec_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pec_cluster: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+with the record compared (15 of 15 figures at the tile) and the same figures
+as the runs with ``--record``. Of the own checks, flat timing in both modes
+at SS and FF, clock arrival at SS and FF, Vt mix, cluster floorplan, spares,
+hold census, reset from all-X (443 samples) and scan shift (124 chains,
+43,682 flops) passed. The power split failed on the top's own power only::
+
+    FAIL top's own power 5.5582 mW, limit 5.4529 mW
+
+so ``make signoff`` ended with an error after every check had run. ``make
+views`` then wrote every view and read each one back, and stopped at the
+abstract's comparison with release 1.2's::
+
+    build/views/pec_cluster.lef: FAILED
+
+The outline, the obstructions and every pin's edge and layer are equal. 305
+of the 596 signal pins moved along their edges, by up to 34.4 um: 118
+``net_in_data``, 97 ``net_out_data``, 76 APB pins, three ``scan_out`` and the
+links' valid and ready pins. The pin placer orders the pins of an edge by the
+placement, which revision 2 in the RTL changed. Placing every pin at its 1.2
+place from a map of 1.2's abstract would keep the file; it was not done in
+this release. Both misses stand in ``signoff/pending``. ``signoff lock``
+passes in the working checkout.
+
+CI (``.ci/run``) on a clean clone of baa30cc, run while the release build
+ran beside it: 12 passed, 0 failed, in 18 min 14 s.
 
 Not checked or open
 -------------------
@@ -284,4 +314,8 @@ Not checked or open
 * The tile's setup is +30.0 ps against 1.0's +31.3 ps, after three attempts.
 * The top's worst register distance to a spare group is 22.21 um against
   1.1's 21.6 um.
+* The cluster's abstract differs from 1.2's: 305 pins moved along their edges
+  (``signoff/pending``).
+* The SRAM path report was not run on release 1.3; sign-off's timing of the
+  cluster covers the SRAM paths.
 * Every figure that rests on the SRAM views is an estimate, as before.

@@ -62,7 +62,15 @@ clock tables of 1.0, 1.2 and 1.3.
 | --- | --- | --- |
 | `pec_tile` | `signoff run signoff/pec_tile.toml --record` | SIGNOFF PASS, 26 passed: 3.066 mW, setup +30.0 ps, hold +7.5 ps |
 | `pec_cluster` | `signoff run signoff/pec_cluster.toml --record` | SIGNOFF PASS, 29 passed: 60.288 mW, setup +173.4 ps, hold +8.9 ps, faults 3 of 3 |
-| both | own checks | flat timing in both modes, clock arrival with the plan's items at SS and FF, Vt mix, floorplan, spares and the hold census passed; the power split fails on the top's own power, listed in `signoff/pending` |
+| both | own checks | flat timing in both modes, clock arrival with the plan's items at SS and FF, Vt mix, floorplan, spares, hold census, reset from all-X and scan shift passed; the power split fails on the top's own power, listed in `signoff/pending` |
+| views | `make views` | every view written and read back; the cluster's abstract differs from 1.2's in 305 pin places, listed in `signoff/pending` |
+
+In a clean clone of baa30cc, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS for the tile (27 passed) and the cluster (30 passed) with the
+record compared, and every own check but the power split passed. CI on the
+same commit passed (12 of 12, 18 min 14 s, run beside the release build).
+`signoff lock` passes in the working checkout. The commits after baa30cc add
+only documents, run records, the picture and `signoff/pending`'s second row.
 
 What changed, each at its cause (`runs/release_1_3.rst`, Changes):
 
@@ -92,7 +100,7 @@ Against the targets of the release:
 | tile setup at least 1.0's +31.3 ps | **missed**: +30.0 ps after three attempts |
 | `net_in_ready` back to 1.0's +187.5 ps | +483.7 ps |
 | other timing of 1.2 held | cluster setup +173.4 ps (was +121.9), flat setup +67.4 ps (was +39.7), flat hold +8.9 ps (was +6.8); tile hold +7.5 ps (was +9.3), cluster hold +8.9 ps (was +9.9), both within their repair margins |
-| outlines, abstract and spares kept | outline goals pass; abstract compared by `make views`; register distance to a spare group 10.9 um in the tile (1.1: 11.0), 22.2 um at the top (1.1: 21.6, not met) |
+| outlines, abstract and spares kept | outline goals pass; **abstract not kept**: outline, obstructions and pin edges and layers equal, but 305 of 596 pins moved along their edges (up to 34.4 um); register distance to a spare group 10.9 um in the tile (1.1: 11.0), 22.2 um at the top (1.1: 21.6, not met) |
 
 ## Release 1.2
 
@@ -194,6 +202,10 @@ What is open:
   1.1's 21.6 um (limit 30 um); it was not worked on.
 - The top's registers are clocked 15.8 ps (SS), 12.5 ps (TT) and 10.0 ps (FF)
   earlier than in 1.2; the integration notes give the figures.
+- The cluster's abstract is not 1.2's: 305 of its 596 signal pins moved along
+  their edges, because the pin placer orders an edge's pins by the
+  placement, which revision 2 changed. Placing the pins from a map of 1.2's
+  abstract was not done (`signoff/pending`).
 - Six surviving mutants stay, four in the tile and two in the top. Each was
   traced, and none can reach a port or a response (`runs/pec_bench_faults.rst`).
   The sign-off's equivalence proof of the cluster's survivors did not finish,
