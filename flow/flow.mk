@@ -21,3 +21,13 @@ check-floorplan-fails:
 .PHONY: bumps-cluster
 bumps-cluster: $(CLUSTER_BUILD)/6_final.def
 	python3 scripts/bump_sources.py --def $< --out signoff/pec_cluster_bumps.toml
+
+# The cluster's pin places, from the abstract that the chip's floorplan was made with: release
+# 1.2's, which make views writes at dc4c96c (its checksum is in flow/views/release_1_2_lef.sha256).
+# The floorplan places every signal pin from the map and stops on any pin that differs from it.
+PIN_MAP_LEF ?= build/views/pec_cluster.lef
+.PHONY: pin-map-cluster
+pin-map-cluster:
+	sed 's| build/views/pec_cluster.lef| $(PIN_MAP_LEF)|' flow/views/release_1_2_lef.sha256 | sha256sum --check --strict
+	python3 scripts/pin_map.py $(PIN_MAP_LEF) --macro pec_cluster \
+	  --source "release 1.2's abstract of pec_cluster (make views on dc4c96c)" --output flow/pec_cluster/pins.tsv

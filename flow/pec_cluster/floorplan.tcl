@@ -150,44 +150,54 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# pins by interface and edge
+# the link queues' fence spans the front end's room between the middle column memories
 set front_west [expr {$memory_x(1) + $memory_width + 2 * $halo}]
 set front_east [expr {$memory_x(2) - 2 * $halo}]
-set clock_x [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names rst_n \
-  -region bottom:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
-set_io_pin_constraint -pin_names [get_ports {net_in_valid net_in_ready net_in_data*}] \
-  -region bottom:$front_west-[expr {$clock_x - 2}]
-set_io_pin_constraint -pin_names [get_ports {net_out_valid net_out_ready net_out_data*}] \
-  -region bottom:[expr {$clock_x + 2}]-$front_east
-set_io_pin_constraint -pin_names [get_ports {pclk presetn apb_*}] \
-  -region left:$edge-[expr {$kernel_y(0) - $halo}]
 
-# scan ports above the column whose tiles they serve; the top's own chains follow the tiles' and
-# are spread over all four columns
-set tile_chains [llength [lsearch -all -regexp [lmap mterm [$tile_master getMTerms] {$mterm getName}] {^scan_in\[}]]
-set top_first [expr {8 * $tile_chains}]
-set top_chains [expr {[llength [get_ports scan_in*]] - $top_first}]
-set_io_pin_constraint -pin_names scan_en -region top:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
-for {set c 0} {$c < 4} {incr c} {
-  set ports {}
-  foreach r {0 1} {
-    for {set k 0} {$k < $tile_chains} {incr k} {
-      set chain [expr {$tile_chains * (4 * $r + $c) + $k}]
-      lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-    }
+# Pins stay where release 1.2's abstract put them, so that the chip's floorplan keeps its
+# connections: each signal pin takes its layer and shape from a map generated from that abstract
+# (the specification's section on the pins gives the edges by interface), and the run stops on a
+# pin that the map lacks, a pin of the map that the netlist lacks, or a shape that comes out apart
+# from the map's. The north pins are already on M7, where the power grid's stage leaves them.
+set pin_map [file join [file dirname [info script]] pins.tsv]
+set channel [open $pin_map]
+set mapped {}
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
   }
-  for {set k 0} {$k < $top_chains} {incr k} {
-    if {4 * $k / $top_chains == $c} {
-      set chain [expr {$top_first + $k}]
-      lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-    }
+  if {[llength [split $line \t]] != 6} {
+    utl::error FLW 40 "$pin_map: cannot read line '$line'"
   }
-  set_io_pin_constraint -pin_names [get_ports $ports] \
-    -region top:[expr {$tile_x($c) + 1}]-[expr {$tile_x($c) + $tile_width - 1}]
+  lassign [split $line \t] name layer x1 y1 x2 y2
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 41 "$pin_map names $name, which pec_cluster does not have"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  dict set mapped $name [list $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 4 -min_distance_in_tracks
+close $channel
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $mapped $name]} {
+    utl::error FLW 42 "pin $name is not in $pin_map"
+  }
+  set pins [$bterm getBPins]
+  set boxes [[lindex $pins 0] getBoxes]
+  if {[llength $pins] != 1 || [llength $boxes] != 1} {
+    utl::error FLW 43 "pin $name has [llength $pins] placements, one expected"
+  }
+  set box [lindex $boxes 0]
+  set found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$found ne [dict get $mapped $name]} {
+    utl::error FLW 44 "pin $name placed at $found, the map has [dict get $mapped $name]"
+  }
+}
+utl::report "[dict size $mapped] pins placed from [file tail $pin_map]"
 
 # fences where the data flow wants cells
 proc fence {name boxes cells} {
