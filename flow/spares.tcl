@@ -33,7 +33,7 @@ proc spare_is_flop {inst} {
 
 # the emptiest bin near a point, where 10 um of distance weighs as much as 30% more fill, searched
 # within 8 um and wider where a fence or a macro leaves no room; the chosen bin takes a group's area
-proc spare_room {x y dbu} {
+proc spare_room {x y dbu {take 1}} {
   lassign $::spare_room bin x0 y0 nx ny full
   set ci [expr {round(($x - $x0) / double($bin))}]
   set cj [expr {round(($y - $y0) / double($bin))}]
@@ -63,14 +63,49 @@ proc spare_room {x y dbu} {
       }
     }
     if {$best >= 0} {
-      lset ::spare_fill $best [expr {[lindex $::spare_fill $best] + 1.312 * $dbu * $dbu}]
+      if {$take} {
+        lset ::spare_fill $best [expr {[lindex $::spare_fill $best] + 1.312 * $dbu * $dbu}]
+      }
+      lappend best_xy $best
       return $best_xy
     }
   }
   utl::error FLW 905 "spares: no room within 32 um of ([expr {$x / $dbu}], [expr {$y / $dbu}])"
 }
 
-proc spare_groups {count seeds} {
+# a group's room back to its bin, when the group moves
+proc spare_release {center dbu} {
+  set k [lindex $center 2]
+  lset ::spare_fill $k [expr {[lindex $::spare_fill $k] - 1.312 * $dbu * $dbu}]
+}
+
+# each register's nearest and second nearest group: {distance group distance}
+proc spare_nearest {centers registers} {
+  set nearest {}
+  foreach r $registers {
+    lassign $r name x y
+    set d1 1e30
+    set g1 -1
+    set d2 1e30
+    set g 0
+    foreach c $centers {
+      lassign $c cx cy
+      set e [expr {hypot($cx - $x, $cy - $y)}]
+      if {$e < $d1} {
+        set d2 $d1
+        set d1 $e
+        set g1 $g
+      } elseif {$e < $d2} {
+        set d2 $e
+      }
+      incr g
+    }
+    lappend nearest [list $d1 $g1 $d2]
+  }
+  return $nearest
+}
+
+proc spare_groups {count seeds {refine 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -88,7 +123,7 @@ proc spare_groups {count seeds} {
   }
 
   # room in bins of six rows square: cell area placed in each, and none off the rows, under macros
-  # and blockages or in fences, so that a group goes where legalizing it moves no other cell
+  # and blockages, so that a group goes where legalizing it moves no other cell
   set bin [expr {round(1.62 * $dbu)}]
   set core [$block getCoreArea]
   set x0 [$core xMin]
@@ -133,14 +168,21 @@ proc spare_groups {count seeds} {
   foreach blockage [$block getBlockages] {
     lappend closed [$blockage getBBox]
   }
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      lappend closed $box
-    }
-  }
   foreach box $closed {
     foreach k [spare_bins $box] {
       lset fill $k $full
+    }
+  }
+  # a fence keeps its room: a group placed there joins the fence's region, so that legalizing keeps
+  # it inside, since a fenced unit's registers may lie farther from any room outside than allowed
+  set ::spare_fenced [dict create]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      foreach k [spare_bins $box] {
+        if {[lindex $fill $k] < $full} {
+          dict set ::spare_fenced $k $region
+        }
+      }
     }
   }
   set ::spare_room [list $bin $x0 $y0 $nx $ny $full]
@@ -221,6 +263,80 @@ proc spare_groups {count seeds} {
   utl::report [format "spares: %d groups, worst register distance at placement %.1f um" \
     [llength $centers] [expr {double($worst) / $dbu}]]
 
+  # Refinement of the groups found farthest-point (the seeded ones stay on their units): in each
+  # round the rooms at and up to 8 um around the worst placed register are tried in place of each
+  # such group in turn, and the move that lowers the worst distance most is taken. Farthest-point alone only
+  # bounds the worst distance at twice the best; the rounds end when no move lowers it.
+  if {$refine > 0} {
+    set seeded [expr {[llength $seeds] / 2}]
+    set round 0
+    while {$round < $refine} {
+      set nearest [spare_nearest $centers $registers]
+      set worst 0.0
+      set i 0
+      foreach n $nearest {
+        if {[lindex $n 0] > $worst} {
+          set worst [lindex $n 0]
+          set far $i
+        }
+        incr i
+      }
+      lassign [lindex $registers $far] name wx wy
+      # rooms near the worst register and around it, up to 8 um away
+      set rooms [dict create]
+      foreach radius {0 4 8} {
+        foreach angle {0 1 2 3 4 5 6 7} {
+          if {$radius == 0 && $angle > 0} {
+            continue
+          }
+          set tx [expr {$wx + $radius * $dbu * cos($angle * 0.785398)}]
+          set ty [expr {$wy + $radius * $dbu * sin($angle * 0.785398)}]
+          set room [spare_room $tx $ty $dbu 0]
+          dict set rooms [lindex $room 2] [list $tx $ty {*}[lrange $room 0 1]]
+        }
+      }
+      set best_worst $worst
+      set best_group -1
+      dict for {k room} $rooms {
+        lassign $room tx ty rx ry
+        for {set g $seeded} {$g < [llength $centers]} {incr g} {
+          set trial 0.0
+          foreach n $nearest r $registers {
+            lassign $n d1 g1 d2
+            lassign $r name x y
+            set d [expr {min($g1 == $g ? $d2 : $d1, hypot($rx - $x, $ry - $y))}]
+            if {$d > $trial} {
+              set trial $d
+              if {$trial >= $best_worst} {
+                break
+              }
+            }
+          }
+          if {$trial < $best_worst} {
+            set best_worst $trial
+            set best_group $g
+            set best_target [list $tx $ty $rx $ry]
+          }
+        }
+      }
+      if {$best_group < 0} {
+        break
+      }
+      incr round
+      spare_release [lindex $centers $best_group] $dbu
+      lassign $best_target tx ty rx ry
+      lset centers $best_group [spare_room $tx $ty $dbu]
+      utl::report [format "spares: round %d moves group %d to (%.1f, %.1f): worst register distance %.1f um" \
+        $round $best_group [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}] [expr {double($best_worst) / $dbu}]]
+    }
+    set worst 0.0
+    foreach n [spare_nearest $centers $registers] {
+      set worst [expr {max($worst, [lindex $n 0])}]
+    }
+    utl::report [format "spares: after %d moves, worst register distance at placement %.1f um" \
+      $round [expr {double($worst) / $dbu}]]
+  }
+
   # the cells of a group stand in two rows around its centre, which the legalizer then takes
   set row_height [expr {round(0.27 * $dbu)}]
   set area 0
@@ -269,6 +385,13 @@ proc spare_groups {count seeds} {
         [$inst findITerm L] connect $tie
       }
       $inst setDoNotTouch 1
+    }
+    if {[dict exists $::spare_fenced [lindex $c 2]]} {
+      set region [dict get $::spare_fenced [lindex $c 2]]
+      foreach inst $insts {
+        $region addInst $inst
+      }
+      utl::report "spares: group $tag in fence [$region getName]"
     }
     $tie setDoNotTouch 1
     incr g
