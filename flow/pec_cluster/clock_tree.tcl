@@ -131,6 +131,10 @@ estimate_parasitics -placement
 # channel between the rows and below the lower row, and vertical ones in the column channels: the
 # trunk sits in the row channel at the centre, one buffer in each outer column channel halfway
 # between the rows, and one per row and column pair on the row's line, which drives the two pins.
+# Each cell is sized to its load: a line buffer drives two tile clock pins of 4.5 fF (the tile's
+# timing model) over some 80 um of wire, an x4's load; the buffer halfway drives two x4 inputs over
+# some 95 um, and the trunk two x8 inputs over some 170 um. The first build of release 1.3 used
+# x16f, x12 and x12, and the tile tree drew 0.090 mW there.
 if {[llength $tiles_off] != 8} {
   utl::error FLW 21 "[llength $tiles_off] tiles found, eight expected"
 }
@@ -167,13 +171,13 @@ proc clock_buffer {name master x y input} {
 
 set root [$block findInst clkbuf_0_clk]
 set root_net [[$root findITerm Y] getNet]
-set trunk_net [clock_buffer clkbuf_tile_trunk BUFx16f_ASAP7_75t_L \
+set trunk_net [clock_buffer clkbuf_tile_trunk BUFx12_ASAP7_75t_L \
   [expr {([lindex $pairs 0] + [lindex $pairs 1]) / 2}] [lindex $lines 1] $root_net]
 set trunk [$block findInst clkbuf_tile_trunk]
 foreach pair_x $pairs pair {01 23} {
-  set pair_net [clock_buffer clkbuf_tile_c$pair BUFx12_ASAP7_75t_L $pair_x $halfway $trunk_net]
+  set pair_net [clock_buffer clkbuf_tile_c$pair BUFx8_ASAP7_75t_L $pair_x $halfway $trunk_net]
   foreach line $lines row {0 1} {
-    set line_net [clock_buffer clkbuf_tile_r${row}c$pair BUFx12_ASAP7_75t_L $pair_x $line $pair_net]
+    set line_net [clock_buffer clkbuf_tile_r${row}c$pair BUFx4_ASAP7_75t_L $pair_x $line $pair_net]
     foreach pin $tile_pins {
       lassign $pin tile x y
       if {$y == [lindex $rows $row] && abs($x - $pair_x) < abs([lindex $columns 1] - [lindex $columns 0])} {
@@ -291,6 +295,31 @@ source [file join [file dirname [info script]] budgets.tcl]
 
 # shift paths get hold repair only with scan enable free
 unset_case_analysis [get_ports scan_en]
+
+# The top's registers with setup to spare take the RVT scan flip-flop. At TT its clock pin draws
+# 4 to 7 % less energy an edge than the LVT one at the leaves' 20 to 40 ps of slew, and its clock
+# pin is 3 % smaller (the kits' TT tables). In release 1.3's split the registers drew 2.50 of the
+# top's own 5.56 mW, 2.34 of it internal power, which a register spends mostly on its clock edges. At SS its clock to
+# output is 18 to 27 ps slower, so a register moves only where the paths from its output keep
+# 60 ps and those into it 30 ps on the estimate; repair after the tree sees the rest.
+set rvt_flop [$db findMaster SDFHx1_ASAP7_75t_R]
+set flops 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L" || [$inst isDoNotTouch]} {
+    continue
+  }
+  incr flops
+  set name [$inst getName]
+  set out [get_property [get_pins $name/QN] slack_max]
+  set in [get_property [get_pins $name/D] slack_max]
+  if {$out > 60.0 && $in > 30.0} {
+    $inst swapMaster $rvt_flop
+    incr moved
+  }
+}
+utl::report "$moved of $flops scan flip-flops of the top take the RVT cell"
+estimate_parasitics -placement
 
 set reports $::env(REPORTS_DIR)
 report_clock_latency -digits 1 > $reports/cts_latency_before_repair.rpt
