@@ -17,3 +17,8 @@ proc check_routed_wiring {report} {
   detailed_route -check_only -output_drc $report
   check_wiring
 }
+
+# the register tree evened out on the routed wires, each round routed and extracted again
+proc repair_routed_clocks {extraction_rules} {
+  repair_clock_tree -max_skew 20 -extract_args [list -ext_model_file $extraction_rules]
+}
