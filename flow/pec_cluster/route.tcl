@@ -44,7 +44,9 @@ report_tns -min -digits 1
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(RESULTS_DIR)/5_1_route.odb
 
-# last repairs on extracted wires, each round routed again
+# last repairs on extracted wires, each round routed again: the register tree evened out first
+# (the tile tree is dont_touch and stays as built), then setup and hold
+repair_routed_clocks $platform/rcx_patterns.rules
 repair_routed $platform/rcx_patterns.rules
 check_routed_wiring $reports/route_drc_final.rpt
 
