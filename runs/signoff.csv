@@ -1,18 +1,18 @@
 name,figure,value
 pec_cluster,bench_simd_macs_per_cycle,8
-pec_cluster,cell_area_um2,3147.03
+pec_cluster,cell_area_um2,3080.87
 pec_cluster,core_area_um2,74595.9
 pec_cluster,die_area_um2,75834.7
 pec_cluster,excepted_endpoints,4036
 pec_cluster,exceptions,14
-pec_cluster,hold_slack_ns,0.0089
+pec_cluster,hold_slack_ns,0.010127
 pec_cluster,max_delays_ns,11.25
 pec_cluster,period_ns,1.25
-pec_cluster,power_mw,60.2877
-pec_cluster,setup_slack_ns,0.17344
+pec_cluster,power_mw,60.0781
+pec_cluster,setup_slack_ns,0.081533
 pec_cluster,synth_cells,12877
 pec_cluster,timed_endpoints,22694
-pec_cluster,wire_length_um,391378
+pec_cluster,wire_length_um,392430
 pec_tile,bench_simd_macs_per_cycle,8
 pec_tile,cell_area_um2,3621.88
 pec_tile,core_area_um2,5422.65
