@@ -126,11 +126,22 @@ Ports                            Edge   Place
 ================================ ====== ===============================================
 
 Pins on the south edge are on M5 and those on the west edge on M4, at least
-four tracks apart. The north pins are placed on M5 as well and moved up to M7
-once the grid is built, each to the nearest free M7 track that keeps 0.1 um
-from the straps. Row 1 ends 1.08 um under the north edge, and the stacks from
-M5 to M7 that the scan nets need to cross the tiles overflowed the global
-route there.
+four tracks apart. The north pins are on M7, each on a free M7 track that
+keeps 0.1 um from the straps. Row 1 ends 1.08 um under the north edge, and the
+stacks from M5 to M7 that the scan nets need to cross the tiles overflowed
+the global route there.
+
+Up to release 1.2 the pin placer chose each pin's place within the table's
+span, and it orders an edge's pins by the placement, so the first build of
+release 1.3, whose placement had changed, moved 305 of the 596 pins along
+their edges. Since then the floorplan places every signal pin from a map of
+release 1.2's abstract (``flow/pec_cluster/pins.tsv``, written by
+``scripts/pin_map.py`` through ``make pin-map-cluster``, which takes only the
+LEF whose checksum ``flow/views/release_1_2_lef.sha256`` holds), and it stops
+on a pin that the map lacks, a pin of the map that the netlist lacks, or a
+pin that comes out apart from the map. The power grid's stage still moves
+each north pin to its nearest free M7 track, which is where the map already
+has it. The table above is how the places were first chosen.
 
 Power grid
 ----------
@@ -203,8 +214,10 @@ After the chains are stitched, a stage of its own places the top's 36 spare
 groups (specification, Spare cells). The first eleven sit at the front end,
 the two link queues, the APB slave, the row and column controllers and the
 stall register, and the others go where the top's registers lie farthest from
-a group. A centre that falls in a fence moves to the nearest register outside
-it. Detailed placement legalizes the spares with the other cells, and they
+a group; those are then refined, one move a round, while a move of one of
+them to the room at or around the worst register lowers the worst distance
+(specification, Spread). A group whose room lies in a fence joins the fence's
+region. Detailed placement legalizes the spares with the other cells, and they
 stay dont_touch from then on. Their flip-flops hang on the ``clk`` tree, and
 the one at the APB slave on the ``pclk`` tree. The tiles carry their own
 spares.
@@ -234,13 +247,26 @@ after the clock edge.
 Clock tree
 ----------
 
-``clk`` enters at the centre of the south edge and is built into one tree for
-the tiles' clock pins, the top's registers and its clock gates, of LVT
-buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, a ``BUFx16f`` at the root), with
-a skew limit of 20 ps and a slew aim of 50 ps at the slow corner. Each tile's
-clock pin is balanced against the registers by the insertion delay that the
-tile's slow view gives (``max_clock_tree_path``), so the tiles' registers and
-the top's arrive together. ``pclk`` gets a tree of its own for the APB slave.
+``clk`` enters at the centre of the south edge and drives a ``BUFx16f`` root,
+below which the top has two trees (specification, Clocks). The tree builder
+makes the register tree for the top's registers and clock gates, of LVT
+buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``), with a skew limit of 20 ps, a
+slew aim of 50 ps at the slow corner and leaf clusters of at most 24 sinks
+within 60 um. The tile tree is placed by the flow: a ``BUFx12`` trunk in the
+row channel at the centre, a ``BUFx8`` halfway between the rows in each outer
+column channel and a ``BUFx4`` for each row and column pair, each sized to its
+load (two tile clock pins of 4.5 fF over some 80 um for the last). Buffers at
+the root of the register tree (a ``BUFx16f`` that drives it, ``BUFx4`` ahead
+of it) hold it back until the tiles' registers, behind the insertion that the
+tile's slow view gives, and the top's come within 20 ps on the placement's
+estimate. ``pclk`` gets a tree of its own for the APB slave. Releases 1.0 to
+1.2 hung the tiles' clock pins on the one tree that the builder made.
+
+Once the tree is built, each of the top's ``SDFHx1`` scan flops whose output
+paths keep 60 ps of setup and whose input paths keep 30 ps on the estimate
+takes the RVT cell (4,117 of 4,119 in release 1.3), for the power of its clock
+pin (specification, Threshold voltages). Repair after the tree then sees the
+new delays.
 
 The tree builder would put the six SRAMs on a macro tree of their own, clocked
 well ahead of the registers around them, so their clock pins are taken off the
@@ -255,8 +281,9 @@ repaired at the slow corner to 10 ps. Hold waits for the routed wires (see
 Routing), because the tree's arrivals on estimated wires were off by up to
 40 ps, and the buffers that hold repair puts in for such an error stay.
 
-Planned and measured clock arrivals of the routed cluster, late at the slow
-corner with the 5% derate, under the flow's own extraction:
+Planned and measured clock arrivals of release 1.2's routed cluster, late at
+the slow corner with the 5% derate, under the flow's own extraction (release
+1.3's are in the integration notes):
 
 ================================ ============= ============================
 Group                            Arrival (ps)  Plan
@@ -289,13 +316,16 @@ detailed routing. The global routes' estimate of the clock wires put the
 branch to the middle columns 40 ps ahead of the others, and hold repair on it
 had added 3,250 buffers that the routed tree does not need, so hold is not
 repaired there. After detailed routing the router's clock repair evens out
-the routed tree on extracted wires, which brought the tile clock pins from
-35.8 to 14.8 ps apart at SS. A last repair then works on extracted parasitics,
-to 5 ps of setup and 10 ps of hold, with both corners loaded and ``scan_en``
-left free, so that the shift paths get their hold repair in the same pass, and
-routes each round again. Sign-off holds ``scan_en`` by case analysis in each
-mode. The tree is evened out at one corner, and at FF the middle columns'
-tiles still arrive 35 ps ahead of ``u_tile_r1c0`` (Release 1.1).
+the routed register tree on extracted wires, at the slow corner. In releases
+1.1 and 1.2 the tiles' clock pins hung on that tree, and the repair left the
+middle columns' tiles 35 ps ahead of ``u_tile_r1c0`` at FF. From release 1.3
+the tile tree is ``dont_touch`` and the repair leaves it as built; on 1.3's
+layout it took the register tree from 61.8 to 35.4 ps at SS and from 40.1 to
+29.2 ps at FF (own clock arrival check). A last repair then works on extracted
+parasitics, to 5 ps of setup and 5 ps of hold, with both corners loaded and
+``scan_en`` left free, so that the shift paths get their hold repair in the
+same pass, and routes each round again. Sign-off holds ``scan_en`` by case
+analysis in each mode.
 
 The router's own cures for crosstalk are off (``tools/cluster_pnr.tcl``). No
 sign-off check times crosstalk, and the cures buffered some 6,000 nets into

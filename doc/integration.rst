@@ -24,10 +24,10 @@ Item                                Value                     Run
 Outline (width x height)            371.520 x 204.120 um      cluster sign-off
 Area                                75,834.7 um2              cluster sign-off
 Core                                1.08 um inside each edge  floorplan script
-Cells, top's own and in all         22,756 and 197,364        cluster and tile sign-off
-Power (workload, TT)                60.3 mW                   cluster sign-off
-Setup at SS, worst                  +173.4 ps                 cluster sign-off
-Hold at FF, worst                   +8.9 ps                   cluster sign-off
+Cells, top's own and in all         21,890 and 196,498        cluster and tile sign-off
+Power (workload, TT)                60.1 mW                   cluster sign-off
+Setup at SS, worst                  +81.5 ps                  cluster sign-off
+Hold at FF, worst                   +10.1 ps                  cluster sign-off
 =================================== ========================= ==================
 
 The outline is the one stated at RTL freeze (specification, Floorplan), and
@@ -58,9 +58,13 @@ Pins
 
 Signals and protocols are in the interface description (Cluster ports). The
 table gives the pins as the routed cluster's DEF places them, measured from
-the lower left corner of the outline in R0. Apart from ``clk``, the pin placer
-chooses each position within the group's span, so the LEF of the release is
-the reference for positions.
+the lower left corner of the outline in R0. The LEF of the release is the
+reference for positions. From release 1.3 every signal pin stands where
+release 1.2's abstract put it: the floorplan places each one from a map of
+that abstract, and ``make views`` compares the new abstract with release
+1.2's checksum. Release 1.3's first build (baa30cc) had moved 305 of the 596
+pins along their edges; it was rebuilt before release, and no pin of the
+released 1.3 differs from 1.2.
 
 ============================= ====== ====== ===== ============== ====================
 Pins                          Edge   Layer  Count Pitch (um)     Span (um)
@@ -92,8 +96,9 @@ root drives two trees of LVT buffers. The register tree clocks the top's
 registers and clock gates, and the six SRAMs, which hang on it through a
 buffer each. The tile tree clocks the eight tiles' clock pins with the same
 cells and wire on every branch (specification, Clocks). From release 1.3 on,
-buffers at the root of the register tree hold it back to the tiles, and the
-spare flip-flops' clock pins are tied low until a fix uses them. The constraints take ``clk`` as driven by a
+buffers at the root of the register tree hold it back to the tiles, the
+top's scan flops with setup to spare are RVT, and the spare flip-flops' clock
+pins are tied low until a fix uses them. The constraints take ``clk`` as driven by a
 ``BUFx4_ASAP7_75t_L``, so the chip's driver at the pin must be at least as
 strong.
 
@@ -105,25 +110,26 @@ latest is the late arrival, which carries the 5% derate.
 Corner                Top's registers, Top's registers, Link output       Run
                       mean             latest           registers
 ===================== ================ ================ ================= ==================
-SS (0.63 V, 100 C)    380.5 ps         431.0 ps         368.3 to 376.9    insertion report
-                                                        ps, latest 404.4
-TT                    282.1 ps         319.1 ps         274.7 to 279.9    insertion report
-                                                        ps, latest 299.5
-FF                    226.5 ps         256.4 ps         221.7 to 225.3    insertion report
-                                                        ps, latest 240.8
+SS (0.63 V, 100 C)    405.5 ps         450.7 ps         390.3 to 399.5    insertion report
+                                                        ps, latest 426.6
+TT                    299.0 ps         336.6 ps         287.6 to 293.0    insertion report
+                                                        ps, latest 312.5
+FF                    238.6 ps         272.4 ps         229.0 to 232.7    insertion report
+                                                        ps, latest 247.9
 ===================== ================ ================ ================= ==================
 
 These are release 1.3's figures. Release 1.3 clocks the top's registers
-earlier than releases 1.1 and 1.2 did (396.3, 294.6 and 236.5 ps at SS, TT
-and FF): by 15.8, 12.5 and 10.0 ps. A chip that balanced its tree to release
-1.2's insertion must take 1.3's figures, or its links to the cluster lose
-that much hold on the inbound side and gain it on setup, and the other way
-round on the outbound side.
+within 15 ps of releases 1.1 and 1.2 (396.3, 294.6 and 236.5 ps at SS, TT and
+FF): 9.2, 4.4 and 2.1 ps later. A chip balanced to release 1.2's insertion
+keeps its balance within those figures; its links to the cluster gain that
+much hold on the inbound side and lose it on setup, and the other way round
+on the outbound side. The first build of release 1.3 (baa30cc), which was not
+released, clocked them 15.8, 12.5 and 10.0 ps earlier than 1.2.
 
 Over all 43,564 clocked registers of ``clk``, both levels timed flat, the
-skew is 39.3 ps at SS and 24.5 ps at FF, and the latest register is reached
-at 402.8 ps and 240.3 ps, without the derate (own checks). The tiles' clock
-pins lie within 2.6 ps of each other at SS and 1.4 ps at FF. A tile's own
+skew is 35.4 ps at SS and 29.2 ps at FF, and the latest register is reached
+at 424.0 ps and 256.2 ps, without the derate (own checks). The tiles' clock
+pins lie within 3.5 ps of each other at SS and 2.4 ps at FF. A tile's own
 insertion is 177.5 ps at SS, 130.0 ps at TT and 102.9 ps at FF (tile
 sign-off), which the cluster's figures include. The 356 spare flip-flops of
 both levels have their clock pins tied and are not counted.
@@ -145,12 +151,12 @@ Ports                             Budget outside          Assumed inside
 
 The chip's tree must therefore balance each copy's ``clk`` pin against the
 blocks at the other end of its links with the cluster's insertion counted,
-so that those blocks are clocked with the cluster's registers (381 ps after
-the pin at SS, 282 ps at TT and 227 ps at FF, insertion report). A tree that balances the pin itself
+so that those blocks are clocked with the cluster's registers (406 ps after
+the pin at SS, 299 ps at TT and 239 ps at FF, insertion report). A tree that balances the pin itself
 against those blocks makes the inbound link lose that insertion on hold and
 the outbound link lose it on setup. The timing models give the insertion on
 the clock pin for the chip's tree builder, as the tile's views do for the
-cluster's. The port registers lie 12.6 ps off the mean at SS (cluster
+cluster's. The port registers lie 15.6 ps off the mean at SS (cluster
 sign-off), against the 62.5 ps that sign-off allows. Any skew between the
 cluster's mean and a link partner is the chip's, because the cluster's
 checks take the partner as clocked exactly at the mean.
@@ -325,7 +331,8 @@ Item                            Shift mode
                                 the mean arrival of each chain's clock
 Links and APB                   their functional delays
 Between ``clk`` and ``pclk``    at most 10 ns, no hold check
-Result                          setup +6.3 ns, hold +9.9 ps (cluster sign-off)
+Result                          setup +1.07 ns at the reset synchronizers,
+                                hold +10.1 ps (cluster sign-off)
 =============================== ================================================
 
 No separate capture mode is constrained. Capture with ``scan_en`` low is
@@ -361,11 +368,12 @@ group's tie net ``spare_gNN_tie``.
 Level       Groups Cells Share of the cell area    Register to nearest group
 =========== ====== ===== ========================= ==========================
 pec_tile    40     560   1.45%                     10.9 um at most
-pec_cluster 36     504   1.50%                     22.2 um at most
+pec_cluster 36     504   1.53%                     19.1 um at most
 =========== ====== ===== ========================= ==========================
 
 The figures are those of the spare report on the routed 1.3 build (Release
-1.3 record). The tile's groups sit in every copy, so the cluster carries 356
+1.3 record). Twelve of the top's groups stand inside fences (the APB slave's,
+the repeaters' and the stall registers'), as members of the fence's region. The tile's groups sit in every copy, so the cluster carries 356
 groups. ``build/checks/spares`` lists each group's centre and the registers it
 serves.
 
@@ -433,12 +441,8 @@ routed cluster. Both carry revision 2 of the APB slave: ``ID`` reads
 0x5045_4302, and a write to ``ID``, ``STATUS`` or ``CMDCNT`` completes with
 ``apb_pslverr`` (interface, Revisions). Views built from release 1.0 or 1.1
 carry revision 1. The cluster's abstract is the same file in 1.1 and 1.2.
-Release 1.3 keeps its outline, obstructions and every pin's edge and layer,
-but 305 of its 596 signal pins (the network data, the APB bus and three scan
-outputs) sit up to 34.4 um from their 1.2 places along their edges, because
-the pin placer orders the pins of an edge by the placement, which revision 2
-in the RTL changed. A chip that routed to 1.2's pins must route to 1.3's
-anew, and ``make views`` stops at its comparison with 1.2's abstract. The
+The abstract of release 1.3 is again the same file as 1.2's (``make views``
+compares its checksum), so a chip floorplanned to 1.2 keeps its pins. The
 tile's views and the timing models of both levels change with release 1.3.
 
 ============================================ ==================================================
@@ -499,20 +503,18 @@ Records
 ==================== ============================================= ==============================
 Name                 Record                                        Run
 ==================== ============================================= ==============================
-cluster sign-off     Release 1.1                                   whole run on the files of
-                                                                   fdec6cf with the release bars,
-                                                                   by make signoff in a clean
-                                                                   clone
-tile sign-off        Release 1.1                                   whole run on the files of
-                                                                   fdec6cf with the release bars,
-                                                                   in the same clone
-own checks           Release 1.1 (Flat timing and the clock        make checks of the release
-                     spread)                                       build
-insertion report     Release 1.1 (Clock insertion)                 scripts/report_insertion.tcl
+cluster sign-off     Release 1.3 (Sign-off)                        whole run with --record on the
+                                                                   files of 266999e, and with the
+                                                                   release bars by make signoff in
+                                                                   a clean clone of it
+tile sign-off        Release 1.3 (Sign-off)                        the same, for the tile
+own checks           Release 1.3 (Clock, Timing)                   make checks on the build of
+                                                                   266999e
+insertion report     Release 1.3 (Clock)                           scripts/report_insertion.tcl
                                                                    on the cluster's sign-off
-                                                                   outputs of the release build
-spare record         Release 1.1 (Spares)                          make spare-cells on the routed
-                                                                   DEFs of the release build
+                                                                   outputs of 266999e
+spare record         Release 1.3 (Kept)                            make spare-cells on the routed
+                                                                   DEFs of 266999e
 supply feed          Cluster supply feed and static IR drop        recorded in 45b8ac6
 clock-tree record    Cluster clock tree: tile views and SRAM       an earlier routed cluster,
                      clocks                                        recorded in 45b8ac6

@@ -492,6 +492,11 @@ APB                         ``pclk``, ``presetn``, ``apb_*``                 wes
 Scan                        ``scan_en``, ``scan_in``, ``scan_out``           north
 =========================== ================================================ ======
 
+Each pin's place along its edge is part of the interface from release 1.2 on,
+since the chip's floorplan connects to it. From release 1.3 the floorplan
+places every signal pin from a map generated from release 1.2's abstract, and
+a rebuild of the cluster keeps its abstract equal to that one.
+
 Spare cells
 -----------
 
@@ -543,8 +548,13 @@ end, the inbound and the outbound link queue, the APB slave, each row and
 column controller and the stall register. Every further group goes to the
 register that lies farthest from all groups so far, so that the worst
 distance shrinks with each one and the groups thin out where the registers
-do. A group whose centre would fall inside a fence moves to the nearest
-register outside it.
+do. A group may stand inside a fence and then joins it, so that legalizing
+keeps it there. At the top, where farthest-point placing left the worst
+register 22.2 um from a group in release 1.3's first build, the groups so
+placed are then refined: in each round one of them moves to the room at or
+around the worst register where that lowers the worst distance most, until
+no move does or twenty rounds have passed. The seeded groups stay on their
+units.
 
 Holding
 ~~~~~~~
@@ -814,9 +824,12 @@ configuration of the cluster names these points as the grid's sources.
 Threshold voltages
 ------------------
 
-Flops and clock buffers are LVT. Logic is mapped to LVT and RVT, with SLVT
-cells only where a path needs them, at most 25% of the cells at each level
-and over the cluster.
+Clock buffers and the tile's flops are LVT. From release 1.3 the top's scan
+flops are RVT wherever the paths from them keep 60 ps of setup and those into
+them 30 ps once the clock tree is built, since the RVT flop's clock pin draws
+4 to 7% less energy an edge. Logic is mapped to LVT and RVT, with SLVT cells
+only where a path needs them, at most 25% of the cells at each level and over
+the cluster.
 
 Scan
 ----

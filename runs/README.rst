@@ -11,8 +11,9 @@ they are estimates. Runs before the SRAM views were scaled (SRAM views at SS
 and FF) timed the SRAMs on the kit's typical view with a 10% derate.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-from a whole run of each level (both on the files of baa30cc, release 1.3),
-and later runs compare their main figures with it.
+from a whole run of each level (the tile's on the files of baa30cc and again
+on those of 266999e with the same figures, the cluster's on the files of
+266999e, release 1.3), and later runs compare their main figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +509,7 @@ and later runs compare their main figures with it.
      - 3,106
      - release_1_3
    * - pec_cluster
-     - release 1.3, leaf clusters bounded
+     - release 1.3 first build (baa30cc), leaf clusters bounded
      - whole sign-off, --record, own checks
      - +173.4
      - 0
@@ -518,11 +519,51 @@ and later runs compare their main figures with it.
      - 3,147
      - release_1_3
    * - pec_cluster
-     - release 1.3, flat across the hierarchy, functional and shift modes
+     - release 1.3 first build, flat across the hierarchy, functional and shift modes
      - own checks at SS and FF
      - +67.4
      - 0
      - +8.9
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3
+   * - pec_cluster
+     - release 1.3 second build, pins from 1.2's map, spares refined, RVT flops, tile tree as before
+     - flow's final report; power-only sign-off run (top's own 5.453 mW)
+     - +99.4
+     - 0
+     - +10.3 (FF, after repair)
+     - n/a
+     - 0
+     - n/a
+     - release_1_3
+   * - pec_cluster
+     - release 1.3 second build, tile tree sized to its loads
+     - whole sign-off, --record, own checks (top's own 5.416 mW; skew 61.8 ps at SS)
+     - +99.4
+     - 0
+     - +10.2 (FF)
+     - n/a
+     - 0
+     - 3,093.6
+     - release_1_3
+   * - pec_cluster
+     - release 1.3 (266999e), register tree evened on the routed wires
+     - whole sign-off, --record, own checks (top's own 5.348 mW; skew 35.4 ps at SS)
+     - +81.5
+     - 0
+     - +10.1 (FF)
+     - n/a
+     - 0
+     - 3,080.9
+     - release_1_3
+   * - pec_cluster
+     - release 1.3 (266999e), flat across the hierarchy, functional and shift modes
+     - own checks at SS and FF
+     - +67.3
+     - 0
+     - +9.2
      - n/a
      - n/a
      - n/a

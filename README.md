@@ -21,20 +21,20 @@ sustains eight multiply-accumulates per cycle.
 | 1.0 | dd333c1 | RTL frozen at 5115b6d, SRAM views scaled for SS and FF, the locked outlines | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 | 1.1 | fdec6cf | the RTL and outlines of 1.0, spare cells in the base layers of both levels, the cluster's hold repaired on routed wires | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 | 1.2 | dc4c96c | 1.1's tile and base, with revision 2 of the APB slave made in metal alone on 1.1's routed cluster: 11 spare gates, 30 nets rerouted, no cell added, moved or resized (interface, Revisions) | SIGNOFF PASS, 27 passed (tile unchanged) | base SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed |
-| 1.3 | baa30cc | revision 2 in the RTL with the locked testbench; both levels respun on the locked outlines: spare flip-flops' clocks tied, the tiles on a clock tree of their own, hold repaired on a 5 ps margin | SIGNOFF PASS, 26 passed | SIGNOFF PASS, 29 passed |
+| 1.3 | 266999e | revision 2 in the RTL with the locked testbench; both levels respun on the locked outlines: spare flip-flops' clocks tied, the tiles on a clock tree of their own, hold repaired on a 5 ps margin, the top's scan flops RVT where setup allows, 1.2's pin places kept | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 
 | Figure | 1.0 | 1.1 | 1.2 | 1.3 |
 | --- | --- | --- | --- | --- |
 | tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps | as 1.1 | +30.0 ps, +7.5 ps |
-| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps | +121.9 ps, +9.9 ps | +173.4 ps, +8.9 ps |
-| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps | +39.7 ps, +6.8 ps | +67.4 ps, +8.9 ps |
-| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW | 3.20 mW, 61.3 mW | 3.07 mW, 60.3 mW |
-| top's own power (cluster less tiles and SRAMs) | 5.45 mW | 5.53 mW | 5.53 mW | 5.56 mW |
-| top's hold buffers, count and area | 3,214, 259.3 um2 | 5,345, 427.6 um2 | as 1.1 | 2,669, 205.7 um2 |
-| flat register skew at SS and FF | 41.6 ps, 27.3 ps | 57.9 ps, 61.6 ps | as 1.1 | 39.3 ps, 24.5 ps |
-| neighbouring tiles' clock pins at SS and FF | | 16.0 ps, 34.9 ps | as 1.1 | 2.6 ps, 1.4 ps |
-| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 | as 1.1 | 21,826 and 22,756 |
-| spare groups, tile and top | none | 40 and 36 | 40 and 36, 11 gates of 5 top groups used | 40 and 36, flip-flops' clocks tied |
+| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps | +121.9 ps, +9.9 ps | +81.5 ps, +10.1 ps |
+| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps | +39.7 ps, +6.8 ps | +67.3 ps, +9.2 ps |
+| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW | 3.20 mW, 61.3 mW | 3.07 mW, 60.1 mW |
+| top's own power (cluster less tiles and SRAMs) | 5.45 mW | 5.53 mW | 5.53 mW | 5.35 mW |
+| top's hold buffers, count and area | 3,214, 259.3 um2 | 5,345, 427.6 um2 | as 1.1 | 2,020, 159.8 um2 |
+| flat register skew at SS and FF | 41.6 ps, 27.3 ps | 57.9 ps, 61.6 ps | as 1.1 | 35.4 ps, 29.2 ps |
+| neighbouring tiles' clock pins at SS and FF | | 16.0 ps, 34.9 ps | as 1.1 | 3.5 ps, 2.4 ps |
+| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 | as 1.1 | 21,826 and 21,890 |
+| spare groups, tile and top | none | 40 and 36 | 40 and 36, 11 gates of 5 top groups used | 40 and 36, flip-flops' clocks tied; worst register 10.9 and 19.1 um away |
 | APB slave | revision 1 | revision 1 | revision 2 | revision 2 |
 
 A release is built from its commit alone. In a clean clone with an empty
@@ -42,13 +42,13 @@ A release is built from its commit alone. In a clean clone with an empty
 `SIGNOFF_FLAGS=--release` for the release bars), then `make views`. Release
 1.0 is built that way from dd333c1, as its record (`runs/release_1_0.rst`)
 shows, release 1.1 from fdec6cf, release 1.2 from dc4c96c and release 1.3
-from baa30cc. The commits of 1.0 and 1.1 build revision 1 and their own
+from 266999e. The commits of 1.0 and 1.1 build revision 1 and their own
 views. The commit of 1.2 also builds the metal-only change on 1.1's routed
 cluster, signs it off, and writes the cluster's views from it.
 
 ## Release 1.3
 
-Release 1.3 is commit baa30cc. It rebuilds both levels on the locked outlines
+Release 1.3 is commit 266999e. It rebuilds both levels on the locked outlines
 and carries revision 2 of the APB slave in the RTL (`rtl/pec_apb.sv` equals
 1.2's patched copy) with the locked testbench, which passes on revision 2 at
 both levels and fails on revision 1 (the cluster's planted fault
@@ -58,49 +58,65 @@ the next change (specification, Metal-only changes). The release record is
 `runs/release_1_3.rst`, with the power splits, the hold-buffer census and the
 clock tables of 1.0, 1.2 and 1.3.
 
-| Level | Run on the files of baa30cc | Verdict |
+The release's first build, baa30cc, was signed off and built in a clean
+clone, and missed three of its targets: the top's own power (5.558 mW), the
+cluster's abstract (305 pins moved) and the top's spare distance (22.2 um).
+The cluster was built again for them, with the tile unchanged, and 266999e
+is that second build's record.
+
+| Level | Run on the files of 266999e | Verdict |
 | --- | --- | --- |
-| `pec_tile` | `signoff run signoff/pec_tile.toml --record` | SIGNOFF PASS, 26 passed: 3.066 mW, setup +30.0 ps, hold +7.5 ps |
-| `pec_cluster` | `signoff run signoff/pec_cluster.toml --record` | SIGNOFF PASS, 29 passed: 60.288 mW, setup +173.4 ps, hold +8.9 ps, faults 3 of 3 |
-| both | own checks | flat timing in both modes, clock arrival with the plan's items at SS and FF, Vt mix, floorplan, spares, hold census, reset from all-X and scan shift passed; the power split fails on the top's own power, listed in `signoff/pending` |
-| views | `make views` | every view written and read back; the cluster's abstract differs from 1.2's in 305 pin places, listed in `signoff/pending` |
+| `pec_tile` | `signoff run signoff/pec_tile.toml --record` | SIGNOFF PASS, 27 passed: 3.066 mW, setup +30.0 ps, hold +7.5 ps |
+| `pec_cluster` | `signoff run signoff/pec_cluster.toml --record` | SIGNOFF PASS, 30 passed: 60.078 mW, setup +81.5 ps, hold +10.1 ps, faults 3 of 3 |
+| both | own checks (`make checks`) | flat timing in both modes, clock arrival with the plan's items at SS and FF, Vt mix, floorplan, spares, power split, hold census, reset from all-X and scan shift all passed |
+| views | `make views` | every view written and read back; the cluster's abstract is release 1.2's file (checksum compared) |
 
-In a clean clone of baa30cc, `make signoff SIGNOFF_FLAGS=--release` gave
-SIGNOFF PASS for the tile (27 passed) and the cluster (30 passed) with the
-record compared, and every own check but the power split passed. CI on the
-same commit passed (12 of 12, 18 min 14 s, run beside the release build).
-`signoff lock` passes in the working checkout. The commits after baa30cc add
-only documents, run records, the picture and `signoff/pending`'s second row.
+In a clean clone of 266999e with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--release` (49 min 32 s) gave SIGNOFF PASS for the tile (27
+passed, record 15 of 15) and the cluster (30 passed, record 16 of 16), every
+own check passed, and `make views` then wrote and read back every view and
+found the cluster's abstract equal to 1.2's. Both levels' layouts in the
+clone are the same files as in the working checkout (`6_final.def`). CI on
+the same commit passed (12 of 12, 20 min 7 s, run beside the release build).
+`signoff lock` passes in the working checkout, and `signoff/pending` is empty.
+The commits after 266999e add only documents, run records and the picture.
 
-What changed, each at its cause (`runs/release_1_3.rst`, Changes):
+What changed, each at its cause (`runs/release_1_3.rst`, Changes and Second
+build):
 
 - The spare flip-flops' clock pins are tied low with their groups' other
   inputs. As sinks of the tree they had cost the tile 0.11 mW, which is the
   tile's whole rise since 1.0. A fix that uses one moves its clock pin to a
   leaf net.
-- The tiles' clock pins get a tree of their own, built alike on every branch,
-  and the register tree is held back at its root to meet them. The router's
-  clock repair, which had evened the tree at SS alone, is left out.
+- The tiles' clock pins get a tree of their own, built alike on every branch
+  and sized to its loads, and the register tree is held back at its root to
+  meet them. The register tree alone is evened on the routed wires; the
+  tile tree is `dont_touch`.
 - The routed hold repair's margin is 5 ps, from 10 ps, the SRAM clocks are
   tapped where their pins come nearest the registers' mean, and the register
   tree's leaf clusters are bounded.
+- The top's scan flops take the RVT cell where their paths keep 60 ps out
+  and 30 ps in (4,117 of 4,119), for 0.106 mW of the registers' clock power.
+- Every cluster pin is placed from a map of release 1.2's abstract.
+- Spare groups may stand in fences, and the top's farthest-point groups are
+  refined against the worst register.
 
 Against the targets of the release:
 
 | Target | Result |
 | --- | --- |
 | tile power at most 1.0's 3.0888 mW, spares kept | 3.0659 mW (sign-off goal) |
-| cluster power at most 1.0's 60.3567 mW | 60.2877 mW (sign-off goal) |
-| top's own power at most 1.0's 5.4529 mW | **missed**: 5.5582 mW, best build 5.472 mW; the clock tree draws 1.612 mW against 1.480 |
-| top's hold buffers at most 1.0's 3,214 and 259.3 um2 | 2,669 and 205.7 um2 (own hold census) |
-| neighbouring tiles within 30 ps, `stall_q` within 50 ps, SS and FF | 2.6 and 1.4 ps, 29.4 and 19.8 ps (own clock arrival) |
-| link output registers at most 490 ps at SS, insertion at most 570 ps, skew within 100 ps | 378.8 ps; 402.8 and 240.3 ps; 39.3 and 24.5 ps |
-| flat register skew aimed at 1.0's 41.6 ps (SS) and 27.3 ps (FF) | 39.3 ps and 24.5 ps |
-| top's mean insertion within 15 ps of 1.2's | 380.5, 282.1 and 226.5 ps at SS, TT and FF: 15.8, 12.5 and 10.0 ps earlier, stated in the integration notes |
+| cluster power at most 1.0's 60.3567 mW | 60.0781 mW (sign-off goal) |
+| top's own power at most 1.0's 5.4529 mW | 5.3479 mW (own power split); the clock tree draws 1.539 mW against 1.0's 1.480, the registers 2.399 against 2.512 |
+| top's hold buffers at most 1.0's 3,214 and 259.3 um2 | 2,020 and 159.8 um2 (own hold census) |
+| neighbouring tiles within 30 ps, `stall_q` within 50 ps, SS and FF | 3.5 and 2.4 ps, 27.8 and 27.8 ps (own clock arrival) |
+| link output registers at most 490 ps at SS, insertion at most 570 ps, skew within 100 ps | 402.9 ps; 424.0 and 256.2 ps; 35.4 and 29.2 ps |
+| flat register skew aimed at 1.0's 41.6 ps (SS) and 27.3 ps (FF) | 35.4 ps at SS; 29.2 ps at FF, 1.9 ps over the aim (the first build: 39.3 and 24.5 ps) |
+| top's mean insertion within 15 ps of 1.2's | 405.5, 299.0 and 238.6 ps at SS, TT and FF: 9.2, 4.4 and 2.1 ps later, given in the integration notes |
 | tile setup at least 1.0's +31.3 ps | **missed**: +30.0 ps after three attempts |
-| `net_in_ready` back to 1.0's +187.5 ps | +483.7 ps |
-| other timing of 1.2 held | cluster setup +173.4 ps (was +121.9), flat setup +67.4 ps (was +39.7), flat hold +8.9 ps (was +6.8); tile hold +7.5 ps (was +9.3), cluster hold +8.9 ps (was +9.9), both within their repair margins |
-| outlines, abstract and spares kept | outline goals pass; **abstract not kept**: outline, obstructions and pin edges and layers equal, but 305 of 596 pins moved along their edges (up to 34.4 um); register distance to a spare group 10.9 um in the tile (1.1: 11.0), 22.2 um at the top (1.1: 21.6, not met) |
+| `net_in_ready` back to 1.0's +187.5 ps | +448.8 ps |
+| other timing of 1.2 held | flat setup +67.3 ps (was +39.7), flat hold +9.2 ps (was +6.8), cluster hold +10.1 ps (was +9.9), issue loop and stall met flat; **lost**: cluster setup +81.5 ps (was +121.9), on the reset to a tile's `rst_n`, whose synchronizer the routed repair made 18 ps later; tile hold +7.5 ps (was +9.3), within its repair margin; thinnest SRAM path +10.1 ps FF hold (1.1: +14.9), since the routed hold repair now works to a 5 ps margin |
+| outlines, abstract and spares kept | outline goals pass; the abstract is 1.2's file; register distance to a spare group 10.9 um in the tile (1.1: 11.0) and 19.1 um at the top (1.1: 21.6) |
 
 ## Release 1.2
 
@@ -162,50 +178,46 @@ fix may use.
 ## Targets and open items
 
 Targets of the requirements against the measured results. Every figure comes
-from the build of release 1.3 (baa30cc) unless its row says otherwise. The
+from the build of release 1.3 (266999e) unless its row says otherwise. The
 release record (`runs/release_1_3.rst`) gives the report lines.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| 800 MHz, setup at SS with 40 ps uncertainty and 5% OCV | tile +30.0 ps, cluster +173.4 ps; flat over every endpoint +67.4 ps | sign-off of each level; own flat timing |
-| hold at SS and FF with 10 ps uncertainty | tile +28.2 and +7.5 ps, cluster +31.1 and +8.9 ps; flat +28.2 and +8.9 ps | sign-off of each level; own flat timing |
-| SRAM paths at SS setup and SS and FF hold, with SRAM views scaled from the kit's cells | every SRAM path met in sign-off's timing of the cluster; the path-by-path report was last run on release 1.1 (thinnest +14.9 ps, FF hold into a column memory's write data) | cluster sign-off; SRAM path report (1.1) |
-| the stall in two cycles and the issue loop in one, flat, SS and FF | stall +490.3 ps setup and +24.5 ps hold, issue loop +418.4 ps setup and +90.9 ps hold, worst of both corners | own flat timing |
-| scan shift at 100 MHz | flat over every endpoint in the shift mode: setup +1,159.3 ps at SS, hold +28.2 ps at SS and +8.9 ps at FF | own flat timing |
+| 800 MHz, setup at SS with 40 ps uncertainty and 5% OCV | tile +30.0 ps, cluster +81.5 ps; flat over every endpoint +67.3 ps | sign-off of each level; own flat timing |
+| hold at SS and FF with 10 ps uncertainty | tile +28.2 and +7.5 ps, cluster +38.0 and +10.1 ps; flat +28.2 and +9.2 ps | sign-off of each level; own flat timing |
+| SRAM paths at SS setup and SS and FF hold, with SRAM views scaled from the kit's cells | every SRAM path met; thinnest +10.1 ps, FF hold into a column memory's write data (1.1: +14.9 ps) | cluster sign-off; SRAM path report |
+| the stall in two cycles and the issue loop in one, flat, SS and FF | stall +547.0 ps setup and +21.1 ps hold, issue loop +414.2 ps setup and +88.9 ps hold, worst of both corners | own flat timing |
+| scan shift at 100 MHz | flat over every endpoint in the shift mode: setup +1,066.3 ps at SS, hold +28.2 ps at SS and +9.2 ps at FF | own flat timing |
 | APB at 200 MHz, asynchronous | every crossing listed with its scheme | cluster sign-off |
-| network links 500 ps in, 550 ps out, south edge | output setup +311.6 ps (`net_out_valid`); link output registers at 404.4 ps at the latest (cap 490 ps) | timer session on the cluster's sign-off outputs; insertion report |
+| network links 500 ps in, 550 ps out, south edge | output setup +339.1 ps (`net_out_valid`); link output registers at 426.6 ps at the latest, with the derate (cap 490 ps) | timer session on the cluster's sign-off outputs; insertion report |
 | tile near-square, 62% utilization, M1 to M6 | 79.704 x 72.090 um (1.11 to 1), 62% at floorplan, 67.3% with the tree, repair and spares | tile sign-off |
 | top about 2 to 1, channels at most 8 um, signals to M7, power on M8 and M9 | 371.52 x 204.12 um (1.82 to 1), channels 7.782 to 7.848 um, no net above M7, M8 and M9 power only | cluster sign-off; own floorplan check |
 | outline frozen with the RTL | tile 5,745.9 um2 (limit 5,746.0), cluster 75,834.7 um2 (limit 75,835.0) | sign-off goals |
-| compute-clock skew within 100 ps, insertion at most 595 ps | flat over every register: 39.3 ps skew and 402.8 ps latest at SS, 24.5 ps and 240.3 ps at FF | own clock arrival |
+| compute-clock skew within 100 ps, insertion at most 595 ps | flat over every register: 35.4 ps skew and 424.0 ps latest at SS, 29.2 ps and 256.2 ps at FF | own clock arrival |
 | static IR drop within 3% per rail (1% tile, 2% top) | tile 0.13%, cluster 1.50% on its worst rail | sign-off of each level |
-| SLVT at most 25% of cells | tile 5.6%, top 0.9%, whole cluster 5.0% | own Vt check |
+| SLVT at most 25% of cells | tile 5.6%, top 0.3%, whole cluster 5.0% | own Vt check |
 | chains of at most 400 flops | 124 chains, 354 flops at most in a tile and 363 at the top | own scan-shift check |
 | 8 MACs per cycle in SIMD | 8 | bench `workload` |
 | tile about 24,000 cells, `NUM_THREADS` 2 to 5 | 5 threads: 16,334 cells synthesized, 21,826 placed | tile sign-off |
-| top about 14,000 cells of its own | 12,877 synthesized, 22,756 placed with scan, spares, tree and repair buffers | cluster sign-off |
+| top about 14,000 cells of its own | 12,877 synthesized, 21,890 placed with scan, spares, tree and repair buffers | cluster sign-off |
 | mutants at least 85%, coverage 90% | tile 90% and 100% of lines and branches; cluster 93.3% and 100% of lines and branches | sign-off of each level |
-| power | tile 3.07 mW, cluster 60.3 mW (TT, workload) | sign-off of each level |
+| power | tile 3.07 mW, cluster 60.1 mW (TT, workload) | sign-off of each level |
 
 What is open:
 
-- The top's own power is 5.558 mW against release 1.0's 5.4529 mW, the bar
-  of release 1.3, and stands in `signoff/pending`. The excess is the clock
-  tree: the tiles' own tree (0.09 mW), the SRAM clock taps (0.07 mW) and a
-  register tree whose leaf count moved by a fifth between builds of nearly
-  the same placement. The best of three builds came to 5.472 mW
-  (`runs/release_1_3.rst`, Power).
 - The tile's setup is +30.0 ps against 1.0's +31.3 ps after three attempts.
   The worst path is a mailbox fill register to its output pin, whose clock
   arrives 3.3 ps after the register that the output budget counts from.
-- The top's worst register distance to a spare group is 22.2 um against
-  1.1's 21.6 um (limit 30 um); it was not worked on.
-- The top's registers are clocked 15.8 ps (SS), 12.5 ps (TT) and 10.0 ps (FF)
-  earlier than in 1.2; the integration notes give the figures.
-- The cluster's abstract is not 1.2's: 305 of its 596 signal pins moved along
-  their edges, because the pin placer orders an edge's pins by the
-  placement, which revision 2 changed. Placing the pins from a map of 1.2's
-  abstract was not done (`signoff/pending`).
+- The cluster's setup is +81.5 ps, 40.4 ps under 1.2's and 0.1 ps under
+  1.0's. The worst path is the reset from its synchronizer to a tile's
+  `rst_n`; the routed repair of the register tree made the synchronizer's
+  branch 18 ps later. It was not worked on further.
+- The flat register skew at FF is 29.2 ps, 1.9 ps over the release's aim of
+  1.0's 27.3 ps (the limit is 100 ps).
+- The thinnest SRAM path is +10.1 ps of FF hold, against 1.1's +14.9 ps, since
+  the routed hold repair works to a 5 ps margin from this release on.
+- The top's registers are clocked 9.2 ps (SS), 4.4 ps (TT) and 2.1 ps (FF)
+  later than in 1.2; the integration notes give the figures.
 - Six surviving mutants stay, four in the tile and two in the top. Each was
   traced, and none can reach a port or a response (`runs/pec_bench_faults.rst`).
   The sign-off's equivalence proof of the cluster's survivors did not finish,
@@ -275,7 +287,8 @@ and only its `SIGNOFF PASS` signs a level off.
 | `make gds-eco`, `make eco-stages` | a metal-only change alone, once `eco/` holds its patches and its base's checksums: patch, edits, route, splice, final database and GDS (`eco-stages` again without looking at file dates) |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars of one level, after `make signoff` |
 | `make spare-cells`, `make picture-spares` | the spare report of both levels from their routed DEFs, and their pictures |
-| `make views` | the hand-off views of the tile and of the cluster with the metal-only change, each read back, and the cluster's abstract compared with 1.1's |
+| `make views` | the hand-off views of the tile and of the cluster, each read back, and the cluster's abstract compared with release 1.2's checksum |
+| `make pin-map-cluster PIN_MAP_LEF=...` | the cluster's pin map (`flow/pec_cluster/pins.tsv`) written again from release 1.2's abstract, which it checks by its checksum |
 
 `build/` holds every output. Netlists, databases, GDS, views and logs are
 never committed; the run records under `runs/` keep short excerpts.
