@@ -5,14 +5,14 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= /usr/local/bin/openroad
 TILE_THREADS ?= 8
 
-TILE_SYNTH ?= build/pec_tile/synth
+TILE_SYNTH ?= $(BUILD)/pec_tile/synth
 TILE_NETLIST ?= $(TILE_SYNTH)/pec_tile.v
-TILE_SDC ?= constraints/pec_tile_func.sdc
-TILE_WORK = $(CURDIR)/build/pec_tile
+TILE_SDC ?= constraints/$(TILE_LEVEL)_func.sdc
+TILE_WORK = $(CURDIR)/$(BUILD)/pec_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/pec_tile/base
 TILE_LOGS = $(TILE_WORK)/logs/asap7/pec_tile/base
 TILE_FLOW = $(CURDIR)/flow/pec_tile
-TILE_PLACED ?= build/pec_tile/pec_tile_placed.def
+TILE_PLACED ?= $(BUILD)/pec_tile/pec_tile_placed.def
 
 # the netlist is copied in as the flow's synthesis result, and -o keeps the flow from running yosys
 # the flow's makefile runs one stage at a time, because under -j it asks for a
@@ -71,8 +71,8 @@ picture-tile:
 
 # the stages from the clock tree on read settings of their own beside the placement's
 TILE_LATE = $(call tile_orfs,config_route.mk)
-TILE_VIEWS ?= build/pec_cluster/tile_views
-TILE_SIGNOFF ?= build/signoff/pec_tile
+TILE_VIEWS ?= $(BUILD)/pec_cluster/tile_views
+TILE_SIGNOFF ?= $(BUILD)/signoff/$(TILE_LEVEL)
 TILE_ROUTED_PICTURE ?= $(TILE_WORK)/pec_tile_routed.png
 
 # a stage's database is removed, and the flow restarts there, when the checksums of its own inputs
@@ -83,6 +83,7 @@ tile_inputs = sha1sum $(2) > $(TILE_RESULTS)/$(1).sums.new; \
 tile_built = mv $(TILE_RESULTS)/$(1).sums.new $(TILE_RESULTS)/$(1).sums
 
 TILE_CTS_INPUTS = $(TILE_FLOW)/config_route.mk $(TILE_FLOW)/cts.mk $(TILE_FLOW)/clock_tree.tcl $(TILE_FLOW)/clock_repair.tcl \
+  $(TILE_FLOW)/port_clocks.tcl \
   flow/spares.tcl
 TILE_ROUTE_INPUTS = $(TILE_FLOW)/route.mk $(TILE_FLOW)/global_route.tcl
 TILE_FINISH_INPUTS = $(TILE_FLOW)/report_route.tcl
@@ -123,7 +124,7 @@ views-tile: gds-tile
 	@$(call tile_built,7_views)
 
 signoff-tile: gds-tile
-	signoff run signoff/pec_tile.toml $(SIGNOFF_FLAGS) --out $(TILE_SIGNOFF)
+	signoff run signoff/$(TILE_LEVEL).toml $(SIGNOFF_FLAGS) --out $(TILE_SIGNOFF)
 
 picture-route-tile: gds-tile
 	QT_QPA_PLATFORM=offscreen TILE_DEF=$(TILE_RESULTS)/6_final.def TILE_PICTURE=$(TILE_ROUTED_PICTURE) \

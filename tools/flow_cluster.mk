@@ -1,11 +1,11 @@
 # pec_cluster from its netlist to GDS, one laypnr session a stage, each from the database of the stage before
 
 CLUSTER_FLOW := flow/pec_cluster
-CLUSTER_BUILD := build/pec_cluster
-CLUSTER_NETLIST ?= build/pec_cluster/synth/pec_cluster.v
-CLUSTER_SDC ?= constraints/pec_cluster_func.sdc
+CLUSTER_BUILD := $(BUILD)/pec_cluster
+CLUSTER_NETLIST ?= $(BUILD)/pec_cluster/synth/pec_cluster.v
+CLUSTER_SDC ?= constraints/$(CLUSTER_LEVEL)_func.sdc
 # where the sign-off configuration reads the hardened tile
-CLUSTER_TILE_VIEWS ?= build/pec_cluster/tile_views
+CLUSTER_TILE_VIEWS ?= $(BUILD)/pec_cluster/tile_views
 CLUSTER_TILE_LEF ?= $(CLUSTER_TILE_VIEWS)/pec_tile.lef
 CLUSTER_TILE_LIB ?= $(CLUSTER_TILE_VIEWS)/pec_tile_slow.lib
 CLUSTER_TILE_FAST_LIB ?= $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
@@ -30,9 +30,9 @@ CLUSTER_LATE = $(CLUSTER_FLOW)/corners.tcl $(CLUSTER_FLOW)/budgets.tcl $(CLUSTER
 # Views of the tile, one corner a session, so that the fast view keeps its own clock-to-output. Once
 # the tile is routed its own target writes them from the routed database, and the placed tile's
 # rules below stand back, so that the two never write the same files.
-CLUSTER_TILE_DB ?= build/pec_tile/results/asap7/pec_tile/base/3_place.odb
-CLUSTER_TILE_ROUTED ?= build/pec_tile/results/asap7/pec_tile/base/6_final.odb
-CLUSTER_TILE_SDC ?= constraints/pec_tile_func.sdc
+CLUSTER_TILE_DB ?= $(BUILD)/pec_tile/results/asap7/pec_tile/base/3_place.odb
+CLUSTER_TILE_ROUTED ?= $(BUILD)/pec_tile/results/asap7/pec_tile/base/6_final.odb
+CLUSTER_TILE_SDC ?= constraints/$(TILE_LEVEL)_func.sdc
 CLUSTER_TILE_VIEW_FILES = $(CLUSTER_TILE_VIEWS)/pec_tile.lef $(CLUSTER_TILE_VIEWS)/pec_tile_slow.lib \
   $(CLUSTER_TILE_VIEWS)/pec_tile_typical.lib $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
 CLUSTER_VIEW_RUN = PLATFORM_DIR=$(CLUSTER_PLATFORM) TILE_DB=$(CLUSTER_TILE_DB) TILE_SDC=$(CLUSTER_TILE_SDC) \
@@ -100,7 +100,7 @@ $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v &: $(CLUSTER_FLOW)/final
 
 # the GDS merge runs in KLayout with the flow's own merge script, which replaces each cell of the DEF
 # by its layout: the kit's cells, the routed tile, and nothing for the SRAMs, which have no layout
-CLUSTER_TILE_GDS ?= build/pec_tile/results/asap7/pec_tile/base/6_final.gds
+CLUSTER_TILE_GDS ?= $(BUILD)/pec_tile/results/asap7/pec_tile/base/6_final.gds
 CLUSTER_LEFS = $(CLUSTER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CLUSTER_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CLUSTER_PLATFORM)/lef/fakeram_256x128.lef $(CLUSTER_PLATFORM)/lef/fakeram_256x64.lef $(CLUSTER_TILE_LEF)
@@ -116,9 +116,9 @@ $(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.def $(CLUSTER_TILE_GDS) $
 	mv $(CLUSTER_BUILD)/6_final_part.gds $@
 
 # one whole run: it reads the files named in the configuration, from the default build
-CLUSTER_SIGNOFF ?= build/signoff/pec_cluster
+CLUSTER_SIGNOFF ?= $(BUILD)/signoff/$(CLUSTER_LEVEL)
 signoff-cluster: gds-cluster
-	signoff run signoff/pec_cluster.toml $(SIGNOFF_FLAGS) --out $(CLUSTER_SIGNOFF)
+	signoff run signoff/$(CLUSTER_LEVEL).toml $(SIGNOFF_FLAGS) --out $(CLUSTER_SIGNOFF)
 
 # the placer's database is its own, so the picture is drawn from the DEF
 picture-cluster: $(CLUSTER_BUILD)/3_place.def

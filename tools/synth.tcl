@@ -53,7 +53,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # the gate cell inside every pec_clkgate, kept even where its enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg]

@@ -1,7 +1,7 @@
 # synthesis with gatesyn, equivalence with eqcheck
 
-TILE_SYNTH ?= build/pec_tile/synth
-CLUSTER_SYNTH ?= build/pec_cluster/synth
+TILE_SYNTH ?= $(BUILD)/pec_tile/synth
+CLUSTER_SYNTH ?= $(BUILD)/pec_cluster/synth
 RTL_SOURCES := $(wildcard rtl/*.sv)
 comma := ,
 space := $(eval) $(eval)
@@ -17,20 +17,20 @@ synth-tile: $(TILE_SYNTH)/pec_tile.v
 
 synth-cluster: $(CLUSTER_SYNTH)/pec_cluster.v
 
-$(TILE_SYNTH)/pec_tile.v: tools/synth.tcl designs/pec_tile.json constraints/pec_tile_func.sdc $(RTL_SOURCES) $(PACKAGE)
+$(TILE_SYNTH)/pec_tile.v: tools/synth.tcl designs/pec_tile.json $(TILE_SDC) $(RTL_SOURCES) $(PACKAGE)
 	mkdir -p $(TILE_SYNTH)
-	gatesyn tools/synth.tcl pec_tile $(TILE_SYNTH) $(PACKAGE) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
+	SYNTH_SDC=$(TILE_SDC) gatesyn tools/synth.tcl pec_tile $(TILE_SYNTH) $(PACKAGE) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(TILE_SYNTH)/synth.log
 
-$(CLUSTER_SYNTH)/pec_cluster.v: tools/synth.tcl designs/pec_cluster.json constraints/pec_cluster_func.sdc $(RTL_SOURCES) $(TILE_LIB) \
+$(CLUSTER_SYNTH)/pec_cluster.v: tools/synth.tcl designs/pec_cluster.json $(CLUSTER_SDC) $(RTL_SOURCES) $(TILE_LIB) \
     $(SRAM_VIEW_FILES)
 	mkdir -p $(CLUSTER_SYNTH)
-	SRAM_VIEWS=$(SRAM_VIEWS) gatesyn tools/synth.tcl pec_cluster $(CLUSTER_SYNTH) "" $(TILE_LIB) > $(CLUSTER_SYNTH)/synth.log 2>&1 || { tail -20 $(CLUSTER_SYNTH)/synth.log; exit 1; }
+	SRAM_VIEWS=$(SRAM_VIEWS) SYNTH_SDC=$(CLUSTER_SDC) gatesyn tools/synth.tcl pec_cluster $(CLUSTER_SYNTH) "" $(TILE_LIB) > $(CLUSTER_SYNTH)/synth.log 2>&1 || { tail -20 $(CLUSTER_SYNTH)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(CLUSTER_SYNTH)/synth.log
 
 # eqcheck refuses paths through links (build is one) and inputs in its own
 # folder, so the job runs in the real folder with its inputs one level down
-TILE_EQCHECK ?= build/pec_tile/eqcheck
+TILE_EQCHECK ?= $(BUILD)/pec_tile/eqcheck
 EQCHECK_NETLIST ?= $(TILE_SYNTH)/pec_tile.v
 ASAP7_CELLS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBS = $(wildcard $(ASAP7_CELLS)/asap7sc7p5t_*_[LR]VT_SS_nldm_211120.lib.gz $(ASAP7_CELLS)/asap7sc7p5t_INVBUF_[LR]VT_SS_nldm_220122.lib.gz) \
@@ -61,8 +61,8 @@ eqcheck-tile: $(EQCHECK_NETLIST)
 # the placed tile against its RTL: scan shift held off, and scan_out taken
 # off both sides, since the RTL ties it low and the netlist drives it from
 # the chains
-TILE_PLACED_EQCHECK ?= build/pec_tile/eqcheck_placed
-TILE_PLACED_NETLIST ?= build/pec_tile/results/asap7/pec_tile/base/3_place.v
+TILE_PLACED_EQCHECK ?= $(BUILD)/pec_tile/eqcheck_placed
+TILE_PLACED_NETLIST ?= $(BUILD)/pec_tile/results/asap7/pec_tile/base/3_place.v
 # repair may use every Vt, and the scan flops of the port registers are SLVT
 PLACED_EQCHECK_LIBS = $(wildcard $(ASAP7_CELLS)/asap7sc7p5t_*_*VT_SS_nldm_211120.lib.gz $(ASAP7_CELLS)/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz) \
 	$(ASAP7_CELLS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7_CELLS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \

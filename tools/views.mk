@@ -1,12 +1,12 @@
 # hand-off views of both levels from the routed results: laypnr writes the models and abstracts,
 # openroad extracts, sta writes the constraints, and open tools read every view back
 
-VIEWS ?= build/views
-VIEWS_WORK ?= build/views-work
+VIEWS ?= $(BUILD)/views
+VIEWS_WORK ?= $(BUILD)/views-work
 VIEWS_FLOW = flow/views
 VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_JOBS ?= 4
-VIEWS_TILE_RESULTS ?= build/pec_tile/results/asap7/pec_tile/base
+VIEWS_TILE_RESULTS ?= $(BUILD)/pec_tile/results/asap7/pec_tile/base
 VIEWS_CLUSTER_RESULTS ?= $(CLUSTER_BUILD)
 
 # the SRAMs' Liberty at each corner: the scaled views at SS and FF, the kit's own at TT
@@ -100,25 +100,25 @@ $(VIEWS)/pec_cluster_SS.spef $(VIEWS)/pec_cluster_FF.spef &: $(VIEWS_FLOW)/extra
 VIEWS_MODEL = $(VIEWS_FLOW)/model.tcl $(VIEWS_FLOW)/libraries.tcl $(VIEWS_FLOW)/timing.tcl
 
 $(VIEWS)/pec_tile_%.lib: $(VIEWS_MODEL) $(VIEWS_WORK)/pec_tile/6_final.odb $(VIEWS)/pec_tile_SS.spef \
-    constraints/pec_tile_func.sdc
+    $(TILE_SDC)
 	$(call views_run,VIEW_CORNER=$(call view_corner,$*) VIEW_DB=$(VIEWS_WORK)/pec_tile/6_final.odb \
-	  VIEW_SPEF=$(VIEWS)/pec_tile_SS.spef VIEW_SDC=constraints/pec_tile_func.sdc VIEW_TOP=pec_tile VIEW_LIB=$@ \
+	  VIEW_SPEF=$(VIEWS)/pec_tile_SS.spef VIEW_SDC=$(TILE_SDC) VIEW_TOP=pec_tile VIEW_LIB=$@ \
 	  VIEW_WORK=$(VIEWS_WORK) $(VIEWS_PNR) $<,pec_tile_$*)
 
 $(VIEWS)/pec_cluster_%.lib: $(VIEWS_MODEL) $(VIEWS_WORK)/pec_cluster/6_final.odb $(VIEWS)/pec_cluster_SS.spef \
-    constraints/pec_cluster_func.sdc $(VIEWS)/pec_tile_%.lib $(SRAM_LIB_SLOW) $(SRAM_LIB_TYPICAL) $(SRAM_LIB_FAST)
+    $(CLUSTER_SDC) $(VIEWS)/pec_tile_%.lib $(SRAM_LIB_SLOW) $(SRAM_LIB_TYPICAL) $(SRAM_LIB_FAST)
 	$(call views_run,VIEW_CORNER=$(call view_corner,$*) VIEW_DB=$(VIEWS_WORK)/pec_cluster/6_final.odb \
-	  VIEW_SPEF=$(VIEWS)/pec_cluster_SS.spef VIEW_SDC=constraints/pec_cluster_func.sdc VIEW_TOP=pec_cluster \
+	  VIEW_SPEF=$(VIEWS)/pec_cluster_SS.spef VIEW_SDC=$(CLUSTER_SDC) VIEW_TOP=pec_cluster \
 	  VIEW_LIB=$@ VIEW_WORK=$(VIEWS_WORK) $(VIEWS_MACROS) $(VIEWS_PNR) $<,pec_cluster_$*)
 
 # Constraints of each mode, resolved at the slow corner by the timer that
 # sign-off uses: laypnr's timer chose other reference registers and read some
 # pclk paths 10 ps apart from it. The slacks at the ports go to the read-back.
 $(VIEWS)/pec_cluster_%.sdc: $(VIEWS_FLOW)/constraints.tcl $(VIEWS_FLOW)/libraries.tcl $(VIEWS_FLOW)/timing.tcl \
-    $(VIEWS)/pec_cluster.v $(VIEWS)/pec_cluster_SS.spef constraints/pec_cluster_%.sdc \
+    $(VIEWS)/pec_cluster.v $(VIEWS)/pec_cluster_SS.spef constraints/$(CLUSTER_LEVEL)_%.sdc \
     $(VIEWS)/pec_tile_slow.lib $(SRAM_LIB_SLOW)
 	$(call views_run,VIEW_MODE=$* VIEW_NETLIST=$(VIEWS)/pec_cluster.v VIEW_SPEF=$(VIEWS)/pec_cluster_SS.spef \
-	  VIEW_SDC=constraints/pec_cluster_$*.sdc VIEW_OUT=$@ VIEW_WORK=$(VIEWS_WORK) $(VIEWS_MACROS) \
+	  VIEW_SDC=constraints/$(CLUSTER_LEVEL)_$*.sdc VIEW_OUT=$@ VIEW_WORK=$(VIEWS_WORK) $(VIEWS_MACROS) \
 	  $(VIEWS_STA) $<,pec_cluster_$*_sdc)
 
 # read-back, each step's lines of result kept beside its log; a step without them fails
@@ -139,12 +139,12 @@ VIEWS_CORNERS = slow typical fast
 $(addprefix $(VIEWS_WORK)/read/pec_tile_,$(VIEWS_CORNERS)): $(VIEWS_WORK)/read/pec_tile_%: \
     $(VIEWS_FLOW)/read_model.tcl $(VIEWS_FLOW)/pin_plan.tcl $(VIEWS)/pec_tile_%.lib $(VIEWS)/pec_tile.lef
 	@$(call views_read,VIEW_TOP=pec_tile VIEW_LEF=$(VIEWS)/pec_tile.lef VIEW_LIB=$(VIEWS)/pec_tile_$*.lib \
-	  VIEW_CLOCKS="clk 1250" VIEW_WORK=$(VIEWS_WORK) $(VIEWS_ROAD) $<,pec_tile_$*)
+	  VIEW_CLOCKS="clk $(GRADE_PERIOD)" VIEW_WORK=$(VIEWS_WORK) $(VIEWS_ROAD) $<,pec_tile_$*)
 
 $(addprefix $(VIEWS_WORK)/read/pec_cluster_,$(VIEWS_CORNERS)): $(VIEWS_WORK)/read/pec_cluster_%: \
     $(VIEWS_FLOW)/read_model.tcl $(VIEWS_FLOW)/pin_plan.tcl $(VIEWS)/pec_cluster_%.lib $(VIEWS)/pec_cluster.lef
 	@$(call views_read,VIEW_TOP=pec_cluster VIEW_LEF=$(VIEWS)/pec_cluster.lef VIEW_LIB=$(VIEWS)/pec_cluster_$*.lib \
-	  VIEW_CLOCKS="clk 1250 pclk 5000" VIEW_WORK=$(VIEWS_WORK) $(VIEWS_ROAD) $<,pec_cluster_$*)
+	  VIEW_CLOCKS="clk $(GRADE_PERIOD) pclk 5000" VIEW_WORK=$(VIEWS_WORK) $(VIEWS_ROAD) $<,pec_cluster_$*)
 
 $(addprefix $(VIEWS_WORK)/read/,pec_tile_access pec_cluster_access): $(VIEWS_WORK)/read/%_access: \
     $(VIEWS_FLOW)/read_access.tcl $(VIEWS)/%.lef
@@ -154,7 +154,7 @@ VIEWS_TIMING = $(VIEWS_FLOW)/read_timing.tcl $(VIEWS_FLOW)/libraries.tcl $(VIEWS
 
 $(addprefix $(VIEWS_WORK)/read/,pec_tile_SS pec_tile_FF): $(VIEWS_WORK)/read/pec_tile_%: $(VIEWS_TIMING) \
     $(VIEWS)/pec_tile.v $(VIEWS)/pec_tile_%.spef
-	@$(call views_read,VIEW_CORNER=$* VIEW_NETLIST=$(VIEWS)/pec_tile.v VIEW_TOP=pec_tile \
+	@$(call views_read,VIEW_CORNER=$* VIEW_NETLIST=$(VIEWS)/pec_tile.v VIEW_TOP=pec_tile VIEW_PERIOD=$(GRADE_PERIOD) \
 	  VIEW_SPEF=$(VIEWS)/pec_tile_$*.spef $(VIEWS_STA) $<,pec_tile_$*)
 
 $(VIEWS_WORK)/read/pec_cluster_FF: $(VIEWS_TIMING) $(VIEWS)/pec_cluster.v $(VIEWS)/pec_cluster_FF.spef \
@@ -186,7 +186,7 @@ views-fails: scripts/views_gds.py $(VIEWS_FLOW)/read_model.tcl $(VIEWS)/pec_tile
 	fi
 	grep -E '^FAIL pec_tile in .* spans .*, the abstract \(0,0;[0-9.]+,100\)$$' $(VIEWS_FAILS)/size.log
 	@head -c 100000 $(VIEWS)/pec_tile_slow.lib > $(VIEWS_FAILS)/pec_tile_slow.lib
-	@if VIEW_TOP=pec_tile VIEW_LEF=$(VIEWS)/pec_tile.lef VIEW_LIB=$(VIEWS_FAILS)/pec_tile_slow.lib VIEW_CLOCKS="clk 1250" \
+	@if VIEW_TOP=pec_tile VIEW_LEF=$(VIEWS)/pec_tile.lef VIEW_LIB=$(VIEWS_FAILS)/pec_tile_slow.lib VIEW_CLOCKS="clk $(GRADE_PERIOD)" \
 	    VIEW_WORK=$(VIEWS_FAILS) $(VIEWS_ROAD) $(VIEWS_FLOW)/read_model.tcl > $(VIEWS_FAILS)/liberty.log 2>&1; then \
 	  echo "the model read-back passed a Liberty file cut short"; exit 1; \
 	fi

@@ -1,6 +1,6 @@
 # four-state reset check of the cluster RTL and scan shift through the stitched netlists, in poppy
 
-SIM_WORK ?= build/checks
+SIM_WORK ?= $(BUILD)/checks
 SIM_MODELS = $(SIM_WORK)/models
 SIM_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SIM = poppy sim -nospecify --timescale 1ns/1ps --threads 4
