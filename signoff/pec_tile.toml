@@ -1,4 +1,4 @@
-include = "signoff/pec_tile.limits.toml"
+include = ["signoff/pec_tile.limits.toml", "signoff/pec_tile_common.toml"]
 design = "designs/pec_tile.json"
 
 [files]
@@ -13,19 +13,6 @@ sdc = ["constraints/pec_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pec_tile_shift.sdc"]
-
-# the cluster's SRAMs, which the tile's bench simulates around it
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement; the RTL declares the ports and ties scan_out low"
 
 # drivers and loads that the integration sees, and the budgets of the tile ports
 [[timing.port]]
@@ -134,23 +121,6 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5275]
 output_ns = [0.0, 0.9475]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# the outline stated at RTL freeze (specification, Floorplan): 79.704 x 72.090 um
-[[goal]]
-figure = "die_width_um"
-min = 79.703
-max = 79.705
-
-[[goal]]
-figure = "die_height_um"
-min = 72.089
-max = 72.091
 
 # release 1.3 gives back the power that the spare flip-flops' clock took in 1.1: at most release
 # 1.0's 3.0888 mW with the spares kept
