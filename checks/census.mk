@@ -1,17 +1,28 @@
 # power of both levels by cell class and macro, and their hold buffers by the endpoint served
 
-CENSUS_WORK ?= build/census
+CENSUS_WORK ?= $(BUILD)/census
 CENSUS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CENSUS_CELL_LEF ?= $(addprefix $(CENSUS_PLATFORM)/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef)
 CENSUS_SRAM_LEF ?= $(addprefix $(CENSUS_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef)
-CENSUS_TILE_LEF ?= build/pec_cluster/tile_views/pec_tile.lef
-CENSUS_TILE_NETLIST ?= build/pec_tile/results/asap7/pec_tile/base/6_final.v
-CENSUS_CLUSTER_NETLIST ?= build/pec_cluster/6_final.v
+CENSUS_TILE_LEF ?= $(BUILD)/pec_cluster/tile_views/pec_tile.lef
+CENSUS_TILE_NETLIST ?= $(BUILD)/pec_tile/results/asap7/pec_tile/base/6_final.v
+CENSUS_CLUSTER_NETLIST ?= $(BUILD)/pec_cluster/6_final.v
 
-POWER_TILE_SIGNOFF ?= build/signoff/pec_tile
-POWER_CLUSTER_SIGNOFF ?= build/signoff/pec_cluster
-POWER_CLUSTER_CONFIG ?= signoff/pec_cluster.toml
+POWER_TILE_SIGNOFF ?= $(BUILD)/signoff/$(TILE_LEVEL)
+POWER_CLUSTER_SIGNOFF ?= $(BUILD)/signoff/$(CLUSTER_LEVEL)
+POWER_CLUSTER_CONFIG ?= signoff/$(CLUSTER_LEVEL).toml
 
+ifeq ($(GRADE),900)
+# four 256x64 SRAMs at 4.5 mW and two 256x128 at 7.875 mW, the stated power scaled to 900 MHz
+POWER_STATED_SRAM_MW ?= 33.75
+
+# the 900 MHz grade's bars: release 1.3's dynamic power times 900/800, its leakage, and 0.05 mW a tile
+# and 0.03 mW at the top for SLVT; its hold buffers are counted without a bar
+POWER_TILE_LIMITS ?= --max-mw 3.49
+POWER_CLUSTER_LIMITS ?= --max-top-mw 6.05 --max-mw 68.1
+HOLD_TILE_LIMITS ?=
+HOLD_CLUSTER_LIMITS ?=
+else
 # four 256x64 SRAMs at 4 mW and two 256x128 at 7 mW, as the specification states them
 POWER_STATED_SRAM_MW ?= 30
 
@@ -21,6 +32,7 @@ POWER_TILE_LIMITS ?= --max-mw 3.0888
 POWER_CLUSTER_LIMITS ?= --max-top-mw 5.4529 --max-mw 60.3567
 HOLD_TILE_LIMITS ?=
 HOLD_CLUSTER_LIMITS ?= --max-count 3214 --max-area 259.349
+endif
 
 .PHONY: power-split hold-census power-split-fails hold-census-fails
 

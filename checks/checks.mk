@@ -1,22 +1,22 @@
 # the project's own checks, on what the sign-off runs of both levels leave behind
 
-CHECKS_WORK ?= build/checks
+CHECKS_WORK ?= $(BUILD)/checks
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_THREADS ?= 4
 FLAT_CORNERS = SS FF
 
-TILE_SIGNOFF ?= build/signoff/pec_tile
-CLUSTER_SIGNOFF ?= build/signoff/pec_cluster
+TILE_SIGNOFF ?= $(BUILD)/signoff/$(TILE_LEVEL)
+CLUSTER_SIGNOFF ?= $(BUILD)/signoff/$(CLUSTER_LEVEL)
 TILE_FINAL_NETLIST ?= $(TILE_SIGNOFF)/layout/final.v
 CLUSTER_FINAL_NETLIST ?= $(CLUSTER_SIGNOFF)/layout/final.v
 TILE_PARASITICS ?= $(TILE_SIGNOFF)/parasitics
 CLUSTER_PARASITICS ?= $(CLUSTER_SIGNOFF)/parasitics
-FLAT_SDC ?= constraints/pec_cluster_func.sdc
-FLAT_SHIFT_SDC ?= constraints/pec_cluster_shift.sdc
+FLAT_SDC ?= constraints/$(CLUSTER_LEVEL)_func.sdc
+FLAT_SHIFT_SDC ?= constraints/$(CLUSTER_LEVEL)_shift.sdc
 FLAT_SRAM_VIEWS ?= $(SRAM_VIEWS)
 
-CLUSTER_CHECKED_DEF ?= build/pec_cluster/6_final.def
-CLUSTER_CHECKED_TILE_LEF ?= build/pec_cluster/tile_views/pec_tile.lef
+CLUSTER_CHECKED_DEF ?= $(BUILD)/pec_cluster/6_final.def
+CLUSTER_CHECKED_TILE_LEF ?= $(BUILD)/pec_cluster/tile_views/pec_tile.lef
 CLUSTER_ROUTER ?= flow/pec_cluster/route.tcl
 CLUSTER_LEF = $(addprefix $(CHECKS_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)

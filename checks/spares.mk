@@ -1,13 +1,13 @@
 # spare cell groups of both levels, from their routed DEFs
 
 FLOW_HOME ?= /opt/orfs/flow
-SPARES_WORK ?= build/checks/spares
+SPARES_WORK ?= $(BUILD)/checks/spares
 SPARES_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SPARES_CELL_LEF ?= $(addprefix $(SPARES_PLATFORM)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
 SPARES_SRAM_LEF ?= $(addprefix $(SPARES_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef)
-SPARES_TILE_DEF ?= build/pec_tile/results/asap7/pec_tile/base/6_final.def
-SPARES_CLUSTER_DEF ?= build/pec_cluster/6_final.def
-SPARES_TILE_LEF ?= build/pec_cluster/tile_views/pec_tile.lef
+SPARES_TILE_DEF ?= $(BUILD)/pec_tile/results/asap7/pec_tile/base/6_final.def
+SPARES_CLUSTER_DEF ?= $(BUILD)/pec_cluster/6_final.def
+SPARES_TILE_LEF ?= $(BUILD)/pec_cluster/tile_views/pec_tile.lef
 SPARES_SHARE ?= --share-min 1.0 --share-max 2.0
 SPARES_PICTURES ?= runs
 SPARES_USED ?=

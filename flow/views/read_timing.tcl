@@ -16,7 +16,7 @@ check_annotation
 if {[info exists ::env(VIEW_SDC)]} {
   read_sdc $::env(VIEW_SDC)
 } else {
-  create_clock -name clk -period 1250 [get_ports clk]
+  create_clock -name clk -period $::env(VIEW_PERIOD) [get_ports clk]
   set_propagated_clock [all_clocks]
   set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
   set_output_delay 0 -clock clk [all_outputs]
