@@ -19,7 +19,7 @@ TILE_PLACED ?= $(BUILD)/pec_tile/pec_tile_placed.def
 # stage's constraints file before the rule that writes it as a side file has run
 tile_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_FLOW)/$(1) WORK_HOME=$(TILE_WORK) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TILE_THREADS) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TILE_THREADS) TILE_GRADE=$(GRADE) \
 	TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
 	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 TILE_ORFS = $(call tile_orfs,config.mk)
@@ -83,7 +83,7 @@ tile_inputs = sha1sum $(2) > $(TILE_RESULTS)/$(1).sums.new; \
 tile_built = mv $(TILE_RESULTS)/$(1).sums.new $(TILE_RESULTS)/$(1).sums
 
 TILE_CTS_INPUTS = $(TILE_FLOW)/config_route.mk $(TILE_FLOW)/cts.mk $(TILE_FLOW)/clock_tree.tcl $(TILE_FLOW)/clock_repair.tcl \
-  $(TILE_FLOW)/port_clocks.tcl \
+  $(TILE_FLOW)/port_clocks.tcl $(TILE_FLOW)/grade_$(GRADE).mk \
   flow/spares.tcl
 TILE_ROUTE_INPUTS = $(TILE_FLOW)/route.mk $(TILE_FLOW)/global_route.tcl
 TILE_FINISH_INPUTS = $(TILE_FLOW)/report_route.tcl

@@ -17,9 +17,9 @@ synth-tile: $(TILE_SYNTH)/pec_tile.v
 
 synth-cluster: $(CLUSTER_SYNTH)/pec_cluster.v
 
-$(TILE_SYNTH)/pec_tile.v: tools/synth.tcl designs/pec_tile.json $(TILE_SDC) $(RTL_SOURCES) $(PACKAGE)
+$(TILE_SYNTH)/pec_tile.v: tools/synth.tcl designs/pec_tile.json $(TILE_SYNTH_SDC) $(RTL_SOURCES) $(PACKAGE)
 	mkdir -p $(TILE_SYNTH)
-	SYNTH_SDC=$(TILE_SDC) gatesyn tools/synth.tcl pec_tile $(TILE_SYNTH) $(PACKAGE) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
+	SYNTH_SDC=$(TILE_SYNTH_SDC) gatesyn tools/synth.tcl pec_tile $(TILE_SYNTH) $(PACKAGE) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(TILE_SYNTH)/synth.log
 
 $(CLUSTER_SYNTH)/pec_cluster.v: tools/synth.tcl designs/pec_cluster.json $(CLUSTER_SDC) $(RTL_SOURCES) $(TILE_LIB) \

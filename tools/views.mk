@@ -37,11 +37,11 @@ VIEWS_READ = $(addprefix $(VIEWS_WORK)/read/,pec_tile_gds pec_tile_slow pec_tile
   pec_tile_SS pec_tile_FF pec_cluster_gds pec_cluster_slow pec_cluster_typical pec_cluster_fast pec_cluster_access \
   pec_cluster_func pec_cluster_shift pec_cluster_FF)
 
-.PHONY: views views-only views-fails
+.PHONY: views-grade views-only views-fails
 
-# the routed layouts first, then the views and their read-back; the cluster's abstract must
-# equal release 1.2's, so that the chip's floorplan stays as it is
-views: gds-tile gds-cluster
+# the routed layouts of one grade first, then the views and their read-back; the cluster's abstract
+# must equal release 1.2's in every grade, so that the chip's floorplan stays as it is
+views-grade: gds-tile gds-cluster
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-only
 	$(MAKE) --no-print-directory views-lef-same
 
