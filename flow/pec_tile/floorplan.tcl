@@ -1,5 +1,6 @@
-# core from the cells expected at sign-off: the netlist, the growth of the scan swap, and an
-# allowance for taps, port and repair buffers, the clock tree and hold buffers
+# The die is the outline frozen with the RTL in both grades. The cells expected at sign-off (the
+# netlist, the growth of the scan swap, and an allowance for taps, port and repair buffers, the
+# clock tree and hold buffers) are reported against it, and the floorplan check judges them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,18 +28,17 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
-set allowance [expr {$::env(TILE_GROWTH) * $cell_area}]
-set core_area [expr {($cell_area + $scan_growth + $allowance) / $utilization}]
-set core_width [expr {sqrt($core_area / $::env(TILE_ASPECT))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+lassign $::env(TILE_DIE) die_width die_height
+set margin $::env(TILE_MARGIN)
+set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
+set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+if {abs($core_width + 2 * $margin - $die_width) > 0.0005 || abs($core_height + 2 * $margin - $die_height) > 0.0005} {
+  error "the outline $::env(TILE_DIE) less the margin $margin is not a whole number of sites and rows"
+}
+set allowance [expr {$::env(TILE_GROWTH) * $cell_area}]
 
-set margin $::env(TILE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
