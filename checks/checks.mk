@@ -24,13 +24,13 @@ CLUSTER_LEF = $(addprefix $(CHECKS_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.le
 .PHONY: checks checks-fail flat-timing flat-shift clock-arrival vt-mix cluster-floorplan \
   $(FLAT_CORNERS:%=flat-timing-%) $(FLAT_CORNERS:%=flat-shift-%) $(FLAT_CORNERS:%=clock-arrival-%) \
   flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails \
-  clock-insertion-fails clock-link-fails clock-neighbours-fails clock-stall-fails \
+  clock-insertion-fails clock-link-fails clock-link-early-fails clock-neighbours-fails clock-stall-fails \
   vt-mix-fails cluster-floorplan-fails
 
 checks: flat-timing flat-shift clock-arrival vt-mix cluster-floorplan spare-cells xcheck scan-shift power-split hold-census
 
 checks-fail: flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails \
-  clock-insertion-fails clock-link-fails clock-neighbours-fails clock-stall-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails xcheck-fails scan-shift-fails
+  clock-insertion-fails clock-link-fails clock-link-early-fails clock-neighbours-fails clock-stall-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails xcheck-fails scan-shift-fails
 
 # one timer session a corner: corner, script, tile netlist, cluster netlist, their
 # parasitics, constraints, the folder of the reports, that of the srams' views
@@ -148,7 +148,10 @@ clock-insertion-fails:
 	$(call clock_fault,late_tree,a tree late beyond 570 ps,every register of the cluster: insertion [0-9.]+ ps at SS$(comma) more than 570\.0 \([^ ]+\))
 
 clock-link-fails:
-	$(call clock_fault,late_link_clock,a link output register clocked late,link output registers: insertion [0-9.]+ ps at SS$(comma) more than 490\.0 \(u_frontend\.u_link_out\.value_q\))
+	$(call clock_fault,late_link_clock,a link output register clocked late,link output registers: [0-9.]+ ps from the mean clock arrival at SS$(comma) more than 62\.50 \(u_frontend\.u_link_out\.value_q late$(comma) at [0-9.]+ ps against the mean [0-9.]+ ps\))
+
+clock-link-early-fails:
+	$(call clock_fault,early_link_clock,a link output register clocked early,link output registers: [0-9.]+ ps from the mean clock arrival at SS$(comma) more than 62\.50 \(u_frontend\.u_link_out\.value_q early$(comma) at [0-9.]+ ps against the mean [0-9.]+ ps\))
 
 clock-neighbours-fails:
 	$(call clock_fault,tile_clock_gap,a tile clock pin far from its neighbours,neighbouring tiles: clock pins [0-9.]+ ps apart at SS$(comma) more than 30\.0 \(u_tile_r(0c3|1c2) and u_tile_r1c3\))

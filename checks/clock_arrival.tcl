@@ -4,10 +4,12 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set skew_limit 100.0
 set insertion_limit 570.0
 set requirement_limit 595.0
-set link_limit 490.0
 set neighbour_limit 30.0
 set stall_limit 50.0
-set failing_items [dict get {SS {skew insertion link neighbours stall_q} FF {skew insertion neighbours stall_q} TT {}} $corner]
+# the link output ports count from the mean clock arrival, so their registers
+# must lie within this share of the clk period of it
+set link_window_share 0.05
+set failing_items [dict get {SS {skew insertion link neighbours stall_q} FF {skew insertion link neighbours stall_q} TT {}} $corner]
 # for information: the mean clock arrival at the top's own registers in release
 # 1.2 at each corner, and how far this build may stray from it
 set release_top_mean [dict get {SS 396.3 TT 294.6 FF 236.5} $corner]
@@ -335,14 +337,35 @@ set link_ports [get_ports -quiet -filter "direction == output" net_out_*]
 if {![llength $link_registers] && [llength $link_ports]} {
   fail "[llength $link_ports] net_out ports and no link output register u_frontend.u_link_out.*"
 }
+
+# The mean is the one that the constraints refer the port delays to, from the
+# sign-off helper that they source. The small cases' constraints name a
+# reference pin of their own and do not source it, so it is read here if need be.
+if {[info commands mean_clock_arrival] eq ""} {
+  set helper /opt/signoff/sdc.tcl
+  if {![file readable $helper]} {
+    fail "cannot read $helper for the mean clock arrival"
+  }
+  source $helper
+}
+set link_mean [mean_clock_arrival clk]
+if {![string is double -strict $link_mean] || $link_mean == 0.0} {
+  fail "no mean clock arrival of clk from the constraints' helper"
+}
+set period [get_property [get_clocks clk] period]
+set link_window [expr {$link_window_share * $period}]
 if {[llength $link_registers]} {
-  set link_latest -1e30
+  set link_gap -1.0
   foreach register $link_registers {
-    if {[dict get $arrival $register] > $link_latest} {
-      set link_latest [dict get $arrival $register]
+    set offset [expr {[dict get $arrival $register] - $link_mean}]
+    if {abs($offset) > $link_gap} {
+      set link_gap [expr {abs($offset)}]
       set link_register $register
+      set link_side [expr {$offset < 0 ? "early" : "late"}]
     }
   }
+  set link_worst [format "%s %s, at %.1f ps against the mean %.1f ps" $link_register $link_side \
+    [dict get $arrival $link_register] $link_mean]
 }
 set top_mean [lindex [spread $top_registers] 4]
 set release_gap [expr {$top_mean - $release_top_mean}]
@@ -357,12 +380,14 @@ set items [list \
     "insertion, the latest register" $latest $insertion_limit $latest_register \
     [format "the requirement's %.0f ps is %s" $requirement_limit \
       [expr {$latest <= $requirement_limit ? "met as well" : "missed too"}]]]
+set link_remark [format "window %.2f ps, %.0f%% of the %.1f ps period" $link_window [expr {100 * $link_window_share}] $period]
 if {[llength $link_registers]} {
-  lappend items link "link output registers: insertion %.1f ps at %s, more than %.1f (%s)" \
-    "link output registers, the latest" $link_latest $link_limit $link_register \
-    [format "of %d registers%s" [llength $link_registers] [expr {"link" in $failing_items ? "" : ", reported only at $corner"}]]
+  lappend items link "link output registers: %.1f ps from the mean clock arrival at %s, more than %.2f (%s)" \
+    "link output registers, farthest from the mean" $link_gap $link_window $link_worst \
+    "of [llength $link_registers] registers, $link_remark"
 } else {
-  lappend items link "" "link output registers, the latest" "" $link_limit "none" "and no net_out port"
+  lappend items link "" "link output registers, farthest from the mean" "" $link_window "none" \
+    "and no net_out port, $link_remark"
 }
 lappend items neighbours "neighbouring tiles: clock pins %.1f ps apart at %s, more than %.1f (%s)" \
     "neighbouring tiles' clock pins apart" $neighbour_gap $neighbour_limit "$near_a and $near_b" \

@@ -20,14 +20,17 @@ FAULTS = {"slow_stall": ("pec_tile", "take_inv", "A", 60),
 # that one item alone misses at SS: u_tile_r1c3's clock pin some 40 ps behind
 # its neighbours' (stall_q stays within 50 ps of it), stall_q1's clock some
 # 80 ps behind its endpoints' (the skew stays within 100 ps), the whole tree
-# late beyond 570 ps, and the tree late to near 520 ps with a link output
-# register, which only that fault adds, behind a buffer more, near 540 ps
+# late beyond 570 ps, and a link output register, which only the link faults
+# add, some 77 ps after the mean clock arrival behind a buffer of its own, or
+# some 66 ps before it on a branch from the clock port ahead of the root buffer
+# (the window is 62.5 ps, and the skew stays within 100 ps either way)
 LINK_REGISTER = "\\u_frontend.u_link_out.value_q "
+LINK_CLOCKS = {"late_link_clock": "clk_root", "early_link_clock": "clk"}
 CLOCK_FAULTS = {"tile_clock_gap": [("u_tile_r1c3", "clk", 1, "BUFx4f_ASAP7_75t_SL", "delay")],
                 "late_stall_q_clock": [("stall_q1", "CLK", 2, "BUFx2_ASAP7_75t_L", "delay")],
                 "late_tree": [("clock_root", "A", 18, "BUFx2_ASAP7_75t_L", "delay")],
-                "late_link_clock": [("clock_root", "A", 13, "BUFx2_ASAP7_75t_L", "delay"),
-                                    (LINK_REGISTER, "CLK", 1, "BUFx2_ASAP7_75t_L", "link_delay")]}
+                "late_link_clock": [(LINK_REGISTER, "CLK", 1, "BUFx3_ASAP7_75t_R", "link_delay")],
+                "early_link_clock": [(LINK_REGISTER, "CLK", 5, "BUFx2_ASAP7_75t_R", "link_delay")]}
 
 
 # a stall request register, an intake register behind a clock gate that stall
@@ -216,8 +219,9 @@ def main():
         if fault and fault[0] == design[0]:
             delay(design[2], *fault[1:])
         if design[0] == "pec_cluster":
-            if any(plant[0] == LINK_REGISTER for plant in plants):
-                design[2].append(("DFFHQNx1_ASAP7_75t_L", LINK_REGISTER, {"CLK": "clk_root", "D": "1'b0", "QN": ""}))
+            if arguments.fault in LINK_CLOCKS:
+                design[2].append(("DFFHQNx1_ASAP7_75t_L", LINK_REGISTER,
+                                  {"CLK": LINK_CLOCKS[arguments.fault], "D": "1'b0", "QN": ""}))
             for plant in plants:
                 delay(design[2], *plant)
         with open(os.path.join(arguments.out, name, "final.v"), "w") as handle:
