@@ -34,10 +34,10 @@ ci-flow:
 	$(STEP) cases-check $(MAKE) --no-print-directory cases-check
 	$(STEP) model-test $(MAKE) --no-print-directory model-test
 	$(STEP) xcheck $(MAKE) --no-print-directory xcheck
-	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails clock-insertion-fails clock-link-fails clock-neighbours-fails clock-stall-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails spare-cells-eco-fails xcheck-fails eco-layers-fails eco-drc-windows-fails power-split-fails hold-census-fails
+	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails clock-insertion-fails clock-link-fails clock-link-early-fails clock-neighbours-fails clock-stall-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails spare-cells-eco-fails xcheck-fails eco-layers-fails eco-drc-windows-fails power-split-fails hold-census-fails
 	$(STEP) place-tile $(MAKE) --no-print-directory place-tile
 	$(STEP) check-floorplan $(MAKE) --no-print-directory check-floorplan
-	$(STEP) check-floorplan-fails $(MAKE) --no-print-directory check-floorplan-fails
+	$(STEP) check-floorplan-fails $(MAKE) --no-print-directory check-floorplan-fails check-floorplan-grown-fails
 	$(STEP) equiv-tile-placed $(MAKE) --no-print-directory equiv-tile-placed
 	$(STEP) early-tile $(MAKE) --no-print-directory early-tile
 	$(STEP) early-cluster $(MAKE) --no-print-directory early-cluster
@@ -92,7 +92,13 @@ grade-constraints-fails:
 
 # both levels of each grade from the committed files to GDS, the sign-off command on each, then the
 # project's own checks on their results, three at a time; the 900 MHz grade runs even when the 800 fails
-.PHONY: signoff-grade
+.PHONY: signoff-grade views
+
+# the views of both grades, each from its own build
+views:
+	$(MAKE) --no-print-directory views-grade GRADE=800
+	$(MAKE) --no-print-directory views-grade GRADE=900
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=800 || status=1; \

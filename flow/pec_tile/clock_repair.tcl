@@ -7,6 +7,12 @@ report_clock_skew -setup -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+if {$::env(PORT_CLOCK_LEAD) > 0} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  read_sdc $::env(TILE_SDC)
+  estimate_parasitics -placement
+}
+
 # repair takes out buffers where that gains time, the port buffers too, and sign-off asks for one at
 # every port, so they are kept as placed
 set block [ord::get_db_block]

@@ -16,11 +16,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # DFFHQx4 has no scan twin, and the platform resets this list, so it is overridden here
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# floorplan
+# floorplan: the outline frozen with the RTL, in both grades; the check holds the placed cells
+# within the utilization window
+export TILE_DIE = 79.704 72.090
+export TILE_MARGIN = 1.08
 export TILE_UTILIZATION = 62
 export TILE_GROWTH = 0.08
-export TILE_ASPECT = 0.90
-export TILE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
@@ -45,3 +46,6 @@ export PLACE_DENSITY = 0.70
 export PORT_REGISTER_CELL = SDFHx4_ASAP7_75t_SL
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/write_placed.tcl
+
+# settings of the speed grade
+include $(dir $(DESIGN_CONFIG))grade_$(TILE_GRADE).mk
