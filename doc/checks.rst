@@ -23,7 +23,8 @@ Target                  Inputs                                Rule
 ``clock-arrival``       the same                              the items of the clock plan (specification, Clocks)
                                                               at SS and FF: skew at most 100 ps and insertion at
                                                               most 570 ps over every register of ``clk``, the
-                                                              link output registers at most 490 ps (at SS),
+                                                              link output registers within 5% of the period of
+                                                              the registers' mean arrival,
                                                               neighbouring tiles' clock pins within 30 ps, and
                                                               ``stall_q`` within 50 ps of the endpoints of the
                                                               stall's second cycle
@@ -383,6 +384,11 @@ Target                         Bad input                                    Expe
                                                                             part
 ``clock-arrival-fails``        the same with ``--fault late_clock``, 12     skew over every register
                                buffers in the clock of one tile
+``clock-link-fails``           the same with ``--fault late_link_clock``,   link output registers, 76.9 ps after the
+                               a buffer in a link register's clock          mean against 62.5 ps
+``clock-link-early-fails``     the same with ``--fault                      link output registers, 65.9 ps before the
+                               early_link_clock``, a link register on the   mean against 62.5 ps
+                               ``clk`` port ahead of the root buffer
 ``vt-mix-fails``               ``tests/cases/vt_tile_slvt.v``, three SLVT   SLVT share of the tile
                                cells in five
 ``cluster-floorplan-fails``    ``tests/cases/cluster_wide_channel.def``     channel between columns 1 and 2

@@ -293,7 +293,7 @@ tile registers (pin and view)    about 370     570, limit 595
                                  to 425
 top's registers                  367 to 408    with the tiles' registers
 ``stall_q`` registers            378, 379      within 50 of the tiles'
-link output registers            377 to 381    at most about 490
+link output registers            377 to 381    within 62.5 of the mean
 SRAM clock pins                  401 to 427    on the register tree
 ================================ ============= ============================
 

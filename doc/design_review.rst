@@ -10,6 +10,8 @@ specification's text. Rows E1 to E6 are faults found in the plan of release 1.2,
 metal-only change that carries revision 2 of the APB slave (specification,
 Metal-only changes). Rows P1 to P5 are faults found in the plan of release
 1.3, the respin of both levels that recovers power, area and clock balance.
+Rows G1 to G5 are faults found in the plan of release 1.4, which adds the
+900 MHz speed grade (specification, Speed grades).
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +319,52 @@ Metal-only changes). Rows P1 to P5 are faults found in the plan of release
        scripts stay, and the next change records its base's checksums with
        ``make eco-base-record``. Release 1.2 builds from dc4c96c.
      - ``make signoff`` and CI on the release 1.3 commit
+   * - G1
+     - medium
+     - The link output registers were bounded at 490 ps of insertion from
+       the ``clk`` port, while the constraints refer the network ports'
+       550 ps to the registers' mean arrival, and the 490 ps rested on a
+       146 ps allowance where its derivation named 105 ps. The bound was
+       checked at SS only.
+     - Every link output register must lie within 5% of the period of the
+       mean arrival (62.5 ps at 800 MHz, 55.6 ps at 900 MHz), at SS and FF,
+       in both grades, as a failing item of the clock arrival check. The
+       specification derives the window and corrects the 490 ps.
+     - ``make clock-arrival`` in each grade; ``clock-link-fails``,
+       ``clock-link-early-fails``
+   * - G2
+     - medium
+     - The tile's die and core were sized from the netlist's cell area, so a
+       grade whose netlist grows would leave the locked outline.
+     - Both grades take the die from the locked outline (79.704 x 72.090 um,
+       1.08 um margin). The floorplan check's utilization window (62%, -3 to
+       +2 points) judges the placed netlist.
+     - ``make check-floorplan`` in both grades; ``check-floorplan-grown-fails``;
+       the outline goals of both sign-off configurations
+   * - G3
+     - medium
+     - Power at 900 MHz was bounded only as a whole, so growth at the top
+       could hide under the tiles' share, and leakage was not recorded.
+     - Each part has its bound at 900 MHz: 3.49 mW a tile, 6.05 mW for the
+       top's own cells, 68.1 mW in all (release 1.3's dynamic power times
+       900/800, its leakage, and 0.05 and 0.03 mW for SLVT). The power split
+       records each part's leakage in both grades.
+     - ``make power-split`` with the grade's bars; the power goals of
+       ``pec_tile_900`` and ``pec_cluster_900``
+   * - G4
+     - medium
+     - A faster grade invites RTL changes that differ between grades or
+       change a cycle of behaviour under the locked testbench.
+     - One RTL serves both grades. A change needs a reason from a report,
+       keeps every cycle, adds at most 60 flops to the tile and no scan
+       port, and is run again in the 800 MHz grade. Release 1.4 needed
+       none: both grades are closed by placement, clock hooks and sizing.
+     - ``bench`` and ``equiv`` in all four sign-off runs on one commit
+   * - G5
+     - medium
+     - The issue loop's split, (160 + 800) x 1.05 + 40 + 42 + 30 = 1,120 ps,
+       is 9 ps over a 1,111 ps period.
+     - At 900 MHz the flag pin's path through the thread select has 790 ps,
+       so the loop takes 1,109.5 ps (specification, Timing budgets).
+     - The 900 MHz tile's constraints and its sign-off port budgets;
+       flat timing of the issue loop at 900 MHz

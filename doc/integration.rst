@@ -142,10 +142,9 @@ to the register whose arrival lies nearest that mean.
 Ports                             Budget outside          Assumed inside
 ================================= ======================= ===================================
 ``net_in_*`` (inputs)             500 ps, hold from 0     capture at the registers' mean
-``net_out_*``, ``net_in_ready``   550 ps, hold from 0     launch at most 490 ps after the
-                                                          ``clk`` pin at SS, which leaves
-                                                          146 ps for the flop and the pin
-                                                          path (specification, Clocks)
+``net_out_*``, ``net_in_ready``   550 ps, hold from 0     launch within 5% of the period of
+                                                          the registers' mean arrival
+                                                          (specification, Clocks)
 ``scan_*`` in functional mode     500 ps in, 550 ps out   as the links
 ================================= ======================= ===================================
 

@@ -673,6 +673,42 @@ nets cross are listed, and ``drc`` runs with further seeds until each of them
 has been drawn. The abstract written from the change's build must equal the
 released one.
 
+Speed grades
+------------
+
+The cluster is built in two speed grades from one RTL and one testbench, on
+the same outlines and with the same cluster abstract, so that a chip can take
+either in one floorplan. The 800 MHz grade is the default build. Each grade
+has its own constraints, sign-off configurations and build folder, and the
+900 MHz cluster holds the 900 MHz tile. ``pclk`` stays at 5 ns and the shift
+mode at 10 ns in both grades.
+
+================================== ========================= =========================
+Item                               800 MHz                   900 MHz
+================================== ========================= =========================
+``clk`` period                     1,250 ps                  1,111 ps
+Sign-off configurations            ``pec_tile``,             ``pec_tile_900``,
+                                   ``pec_cluster``           ``pec_cluster_900``
+Build folder                       ``build``                 ``build/900``
+Tile mapped for                    1,250 ps                  1,250 ps
+Output port registers of the tile  on the tree's clock       15 ps ahead of the mean
+SRAM power, 256x64 and 256x128     4 and 7 mW                4.5 and 7.875 mW
+================================== ========================= =========================
+
+Both grades map the tile for 1,250 ps. Mapped for 1,111 ps the tile took 139
+more cells and drew 0.10 mW more at 900 MHz, while the 800 MHz map left 25
+endpoints short at 1,111 ps by at most 72 ps, which placement and repair
+against the grade's own constraints close. The grades' constraints are
+written from one set of templates with the period and the budgets of each
+(``make grade-constraints``), and ``make grade-constraints-check`` holds the
+written files to them.
+
+In the 900 MHz tile the output port registers, or the clock gates above
+them, hang one buffer higher on the tree where they would otherwise be
+clocked after the registers' mean arrival, which their 100 ps budgets count
+from. At 800 MHz this moved the worst port path to a register with a long
+output wire and lost 2.5 ps, so that grade keeps the tree's own clock.
+
 Clocks
 ------
 
@@ -696,27 +732,36 @@ the tiles' registers and the top's come within 20 ps of each other on the
 placement's estimate. ``pclk`` enters on the west edge and clocks only the
 APB slave.
 
-================================================= ============
-Item                                              Plan at SS
-================================================= ============
-Insertion inside a tile                           250 ps
-Insertion in the top, to a tile's clock pin       320 ps
-Insertion in all                                  570 ps
-Insertion of the link output registers            490 ps
-Skew inside a tile                                40 ps
-Skew across the cluster                           100 ps
-Arrival between neighbouring tiles                30 ps
-Arrival of ``stall_q`` against the tiles          50 ps
-================================================= ============
+================================================= ============ ============
+Item                                              800 MHz      900 MHz
+================================================= ============ ============
+Insertion inside a tile                           250 ps       250 ps
+Insertion in the top, to a tile's clock pin       320 ps       320 ps
+Insertion in all                                  570 ps       570 ps
+Link output registers from the registers' mean    62.5 ps      55.6 ps
+Skew inside a tile                                40 ps        40 ps
+Skew across the cluster                           100 ps       100 ps
+Arrival between neighbouring tiles                30 ps        30 ps
+Arrival of ``stall_q`` against the tiles          50 ps        50 ps
+================================================= ============ ============
 
-The limit on insertion is 595 ps. The link output registers are placed at
-the south edge, and their insertion must not exceed 490 ps, because a launch
-at the full 570 ps leaves 1,250 - 550 - 40 - 570 x 1.05 = 61 ps for the flop
-and the output path, less than the 105 ps that a flop-to-pin path needs with
-its derate. At 490 ps the same sum leaves 146 ps. They stay within the
-100 ps cluster skew. A routed tile's own insertion is near 180 ps rather than
-250 ps, so the whole tree stays below 490 ps and the link registers need no
-branch of their own.
+The plan is stated at SS. The limits on skew (100 ps) and insertion (595 ps)
+are the same in both grades.
+
+The link output registers are placed at the south edge. The constraints
+refer the network ports' 550 ps to the registers' mean clock arrival, so a
+link register gains or loses its own offset from that mean on the path to the
+pin. Each must lie within 5% of the period of the mean, the window that
+holds for every register on a port path. At the edge of the window the flop
+and the output path keep 1,250 - 550 - 40 - 1.05 x 62.5 = 594 ps at 800 MHz
+and 1,111 - 550 - 40 - 1.05 x 55.6 = 463 ps at 900 MHz, well above the 105 ps
+that a flop-to-pin path needs with its derate. Earlier releases bounded the
+link registers' insertion at 490 ps from the ``clk`` port instead. That bound
+left 146 ps for the path where its derivation named 105 ps, which would have
+allowed (1,250 - 550 - 40 - 105) / 1.05 = 529 ps, and it referred to the port
+while the constraints refer to the mean. A routed tile's own insertion is near
+180 ps rather than 250 ps, so the whole tree stays well below 570 ps and the
+link registers need no branch of their own.
 
 The arrival of ``stall_q`` is taken against the clock arrival at the
 endpoints of the stall's second cycle: the register data pins and SRAM inputs
@@ -724,8 +769,7 @@ in the fan-out of ``stall_q``, in the tiles and the row controllers, each
 against its own cell's clock pin. A clock gate's enable is left out, because
 its check refers to the gate's own clock high in the tree, which the budget of
 that cycle already counts. The clock arrival check (``make clock-arrival``)
-fails on each item of the table at SS and FF, but the link output registers'
-insertion, which binds at SS only.
+fails on each item of the table at SS and FF.
 
 Pipeline groups, the register file's write groups, the kernel buffer, the
 mailboxes and the repeaters are clock gated with the kit's ICG cell, whose
@@ -764,47 +808,59 @@ Setup and hold of the inputs (50 ps at TT)  76 ps               42 ps
 
 The derates are 0.95 x 1.195 / 1.525 and 1.05 x 0.832 / 0.697.
 
-========================================================= ===================
-Path                                                      Budget
-========================================================= ===================
-Tile flop to ``stall_req`` or a mailbox flag pin          100 ps
-``stall_req`` pins through the OR to ``stall_q``          one cycle, 300 ps
-                                                          to spare
-``stall_q`` to each tile's ``stall`` pin, the repeaters   350 ps
+Path budgets are the same in both grades but for the flag pin's path into
+the thread select, which is 10 ps shorter at 900 MHz so that the issue loop
+fits its period.
+
+========================================================= =========== ===========
+Path                                                      800 MHz     900 MHz
+========================================================= =========== ===========
+Tile flop to ``stall_req`` or a mailbox flag pin          100 ps      100 ps
+``stall_req`` pins through the OR to ``stall_q``          one cycle   one cycle
+``stall_q`` to each tile's ``stall`` pin, the repeaters   350 ps      350 ps
 and the SRAM address pins
-Tile ``stall`` pin to every intake enable, clock-gate     450 ps
+Tile ``stall`` pin to every intake enable, clock-gate     450 ps      450 ps
 setup and early clock included
-Neighbour flag at this tile's pin                         160 ps
-Flag pin through thread select to the D register, setup   800 ps
+Neighbour flag at this tile's pin                         160 ps      160 ps
+Flag pin through thread select to the D register, setup   800 ps      790 ps
 included
-Network links, on the south edge                          500 ps in, 550 ps
-                                                          out
-Link output register to ``net_out_*`` or ``net_in_ready``   146 ps
-pins, launched at most 490 ps after the ``clk`` port,
-derate included
-APB, on the west edge                                     2.25 ns each way
-========================================================= ===================
+Network links, on the south edge                          500 ps in,  500 ps in,
+                                                          550 ps out  550 ps out
+Link output register within 5% of the period of the       62.5 ps     55.6 ps
+registers' mean arrival
+APB, on the west edge                                     2.25 ns     2.25 ns
+                                                          each way    each way
+Resets and clock crossings, each bounded to one period    1,250 ps    1,111 ps
+========================================================= =========== ===========
 
 Every input of both levels is driven by a ``BUFx4_ASAP7_75t_L``, clocks
 included, and every output drives 5 fF at the cluster and 3 fF at the tile.
 The tile's constraints turn its budgets into port delays of
-1,250 - 40 - 1.05 x budget.
+T - 40 - 1.05 x budget, for a period T of 1,250 or 1,111 ps.
 
-======================================================== ========== =========
-Tile ports                                               Budget     Delay
-======================================================== ========== =========
-``stall_req``, ``mb_*_full``, ``mb_*_out_*`` (outputs)   100 ps     1,105 ps
-``busy_*``, ``col_credit_*``, ``col_out_*`` (outputs)    250 ps     947.5 ps
-``mb_*_in_*`` (inputs)                                   800 ps     370 ps
-``stall`` (input)                                        450 ps     737.5 ps
-Other inputs                                             650 ps     527.5 ps
-======================================================== ========== =========
+======================================================== ========== ========= =========
+Tile ports                                               Budget     800 MHz   900 MHz
+======================================================== ========== ========= =========
+``stall_req``, ``mb_*_full``, ``mb_*_out_*`` (outputs)   100 ps     1,105 ps  966 ps
+``busy_*``, ``col_credit_*``, ``col_out_*`` (outputs)    250 ps     947.5 ps  808.5 ps
+``mb_*_in_*`` (inputs)                                   800 ps,    370 ps    241.5 ps
+                                                         790 ps
+``stall`` (input)                                        450 ps     737.5 ps  598.5 ps
+Other inputs                                             650 ps     527.5 ps  388.5 ps
+======================================================== ========== ========= =========
 
 The two cross-tile paths are checked with derate, uncertainty, OCV and the
 spread of clock arrivals counted. The issue loop takes
-(160 + 800) x 1.05 + 40 + 42 + 30 = 1,120 ps, and the stall's second cycle
-(350 + 450) x 1.05 + 40 + 40 + 50 + 60 = 1,030 ps, against 1,250 ps. Every
-cross-tile path is registered at the tile boundary on at least one side.
+(160 + 800) x 1.05 + 40 + 42 + 30 = 1,120 ps against 1,250 ps, and
+(160 + 790) x 1.05 + 40 + 42 + 30 = 1,109.5 ps against 1,111 ps. The stall's
+second cycle takes (350 + 450) x 1.05 + 40 + 40 + 50 + 60 = 1,030 ps against
+either period. The neighbouring tiles' 30 ps and ``stall_q``'s 50 ps enter
+these sums, so they stay as they are at 900 MHz, where the issue loop keeps
+1.5 ps and the stall 81 ps. Every cross-tile path is registered at the tile
+boundary on at least one side.
+
+Hold repair aims at 10 ps in the tile and 5 ps at the top on routed wires in
+both grades, because hold does not depend on the period.
 
 Power
 -----
@@ -814,7 +870,13 @@ top routes signals up to M7 and carries power on M8 and M9, reaching the
 tiles' M6 pins through M7. The static IR-drop limit of 3% per rail is shared
 out between the levels, because their drops add: 1% inside a tile and 2% in
 the top grid, at the typical corner. Each 256x64 SRAM is taken at 4 mW and
-each 256x128 SRAM at 7 mW.
+each 256x128 SRAM at 7 mW at 800 MHz, and at 4.5 and 7.875 mW at 900 MHz.
+
+Power is taken at TT on the workload at the grade's period. The 900 MHz
+grade's bounds are release 1.3's dynamic power of each part times 900/800,
+plus its leakage and an allowance for SLVT of 0.05 mW a tile and 0.03 mW at
+the top: 3.49 mW a tile, 6.05 mW for the top's own cells and 68.1 mW for the
+cluster.
 
 The top's grid is fed at the chip's bump sites, not over every strap. The
 bumps stand on a 40 um grid over the cluster, VDD and VSS in alternate

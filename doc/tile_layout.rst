@@ -15,10 +15,13 @@ for hold. The tools that run each step are listed in ``tools/README.rst``.
 Floorplan
 ---------
 
-The core is sized for the cells expected at sign-off, at 62% utilization:
-the synthesized cell area, the growth of the scan swap, and an allowance of
-8% of the synthesized area for taps, port buffers, repair buffers, the clock
-tree and hold buffers. Taps and buffers came to 5.5% at placement, and the
+The die is the outline frozen with the RTL, 79.704 x 72.090 um, in both speed
+grades, and the core lies 1.08 um inside it. The floorplan reports the cells
+expected at sign-off against that core: the synthesized cell area, the growth
+of the scan swap, and an allowance of 8% of the synthesized area for taps,
+port buffers, repair buffers, the clock tree and hold buffers. The outline was
+sized from these at RTL freeze, at 62% utilization, and the floorplan check
+holds every later netlist to that figure within -3 and +2 points. Taps and buffers came to 5.5% at placement, and the
 rest is left for the tree and hold repair. The aspect ratio of 0.90 (height
 over width) follows the cluster plan, which takes the tile at about 78 x 70
 um, and gives the south edge, which carries 318 of the 564 signal pins, the
@@ -178,6 +181,16 @@ alone and the tile timed flat inside the cluster (4 to 6 ps). The port buffers
 are kept out of the repair, which would otherwise take out those that cost
 time, since sign-off asks for a buffer at every port.
 
+In the 900 MHz grade the output port registers are moved ahead of the mean
+before that repair (``flow/pec_tile/port_clocks.tcl``). For each output, the
+register that drives it is found through its port buffer, and the clock gate
+above that register, or the register itself where it has none, is hooked to
+the net ahead of the buffer that drives it, one level at a time, until the
+register is clocked at least 15 ps before the mean on the placement's
+estimate, and never more than 30 ps. The gate's other registers move with it;
+their paths have a whole cycle, and hold repair follows. The 800 MHz grade
+keeps the tree as built (specification, Speed grades).
+
 Hold repair adds about 3,350 buffers (255 um2), nearly all of them on the scan
 links, where one flop's output drives the next flop's scan input with no
 logic between. The finished tile so fills 66.1% of its core with cells
@@ -244,7 +257,9 @@ Scan              every chain traced from ``scan_in`` to ``scan_out``, at most 4
 
 It fails on a missing input and on a line of the DEF or the settings that it
 cannot read. ``make check-floorplan-fails`` runs it on a small tile with one
-pin on the wrong edge and passes only if the check fails for that pin.
+pin on the wrong edge and passes only if the check fails for that pin, and
+``make check-floorplan-grown-fails`` on a small tile whose cells fill 65.6% of
+its core, which must fail the utilization window.
 
 Running
 -------
