@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -50,11 +51,18 @@ def read(path):
         raise InputError(f"cannot read {path}: {error.strerror}")
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, grade, settings=None):
+    settings = {} if settings is None else settings
     for number, line in enumerate(read(path).splitlines(), 1):
         text = line.strip()
         if not text or text.startswith("#"):
+            continue
+        included = re.fullmatch(r"include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)", text)
+        if included:
+            name = included.group(1).replace("$(TILE_GRADE)", grade)
+            if "$" in name:
+                raise InputError(f"{path}:{number}: cannot resolve {included.group(1)}")
+            read_config(os.path.join(os.path.dirname(path), name), grade, settings)
             continue
         match = re.fullmatch(r"(?:override\s+)?export\s+(\w+)\s*(\+?=)\s*(.*)", text)
         if not match:
@@ -427,12 +435,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed tile")
     parser.add_argument("--config", required=True, help="the flow's settings")
+    parser.add_argument("--grade", default="800", help="the speed grade whose settings the flow includes")
     parser.add_argument("--lef", nargs="+", required=True, help="cell libraries")
     arguments = parser.parse_args()
     failures = []
     notes = []
     try:
-        settings = read_config(arguments.config)
+        settings = read_config(arguments.config, arguments.grade)
         for name in ("TILE_UTILIZATION", "SCAN_CHAINS", "SCAN_MAX_LENGTH", "SCAN_SPARE",
                      "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
             if name not in settings:

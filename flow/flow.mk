@@ -6,7 +6,7 @@ TILE_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220
 .PHONY: check-floorplan check-floorplan-fails
 
 check-floorplan:
-	python3 flow/check_floorplan.py --def $(TILE_PLACED) --config flow/pec_tile/config.mk --lef $(TILE_LEF)
+	python3 flow/check_floorplan.py --def $(TILE_PLACED) --config flow/pec_tile/config.mk --grade $(GRADE) --lef $(TILE_LEF)
 
 # a pin on the wrong edge must fail the check, with that reason
 check-floorplan-fails:
