@@ -181,12 +181,25 @@ sram-paths: sram-views
 	mkdir -p $(CHECKS_WORK)/sram_paths
 	for corner in SS FF; do \
 	  role=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac); \
-	  CORNER=$$corner SIGNOFF_RUN=$(CLUSTER_SIGNOFF) PLATFORM_DIR=$(CHECKS_PLATFORM) SRAM_VIEWS=$(SRAM_VIEWS) \
+	  CORNER=$$corner SIGNOFF_RUN=$(CLUSTER_SIGNOFF) PLATFORM_DIR=$(CHECKS_PLATFORM) SRAM_VIEWS=$(SRAM_VIEWS) CLUSTER_SDC=$(FLAT_SDC) \
 	    TILE_LIB=$(CLUSTER_TILE_VIEWS)/pec_tile_$$role.lib \
 	    openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/sram_paths.tcl \
 	    > $(CHECKS_WORK)/sram_paths/sram_paths_$$corner.log 2>&1 || exit 1; \
 	  grep -q "^FAIL" $(CHECKS_WORK)/sram_paths/sram_paths_$$corner.log && exit 1; \
 	  grep " ps " $(CHECKS_WORK)/sram_paths/sram_paths_$$corner.log; \
+	done
+
+# clk insertion at the top's registers, the tiles' clock pins and the link output registers, for the
+# integration notes
+.PHONY: insertion-report
+insertion-report: sram-views
+	mkdir -p $(CHECKS_WORK)/insertion
+	for corner in SS TT FF; do \
+	  role=$$(case $$corner in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
+	  CORNER=$$corner CLUSTER_SIGNOFF=$(CLUSTER_SIGNOFF) SRAM_VIEWS=$(SRAM_VIEWS) TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
+	    CLUSTER_SDC=$(FLAT_SDC) openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/report_insertion.tcl \
+	    > $(CHECKS_WORK)/insertion/insertion_$$corner.log 2>&1 || { tail -5 $(CHECKS_WORK)/insertion/insertion_$$corner.log; exit 1; }; \
+	  grep " first " $(CHECKS_WORK)/insertion/insertion_$$corner.log || exit 1; \
 	done
 
 # spare cell groups of both levels

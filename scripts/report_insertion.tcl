@@ -26,7 +26,7 @@ set ::SIGNOFF_ROLE $role
 set ::SIGNOFF_CORNER $corner
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-read_sdc constraints/pec_cluster_func.sdc
+read_sdc $::env(CLUSTER_SDC)
 
 proc report_group {name pins} {
   if {![llength $pins]} {

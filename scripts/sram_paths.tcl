@@ -7,7 +7,7 @@ set ::SIGNOFF_CORNER $corner
 set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-read_sdc constraints/pec_cluster_func.sdc
+read_sdc $::env(CLUSTER_SDC)
 
 set kernel [get_cells -hierarchical u_rowctl*.u_ksram.u_macro]
 set column [get_cells -hierarchical u_colctl*.u_colmem.u_macro]
