@@ -12,6 +12,11 @@ slave, which runs on ``pclk`` (200 MHz), asynchronous to ``clk``. The cluster
 has one supply pair, VDD and VSS, reached on M9. The chip places eight copies
 of the cluster on a die, each as a hard macro.
 
+From release 1.4 the cluster comes in two speed grades, 800 MHz and 900 MHz
+(``clk`` at 1,250 and 1,111 ps), on the same outline, pins and abstract, so
+that a chip can take either in one floorplan (specification, Speed grades).
+Figures are those of the 800 MHz grade unless a table gives both.
+
 Every figure below names the run that gave it. The short names of the runs
 are listed under `Records`_.
 
@@ -25,9 +30,12 @@ Outline (width x height)            371.520 x 204.120 um      cluster sign-off
 Area                                75,834.7 um2              cluster sign-off
 Core                                1.08 um inside each edge  floorplan script
 Cells, top's own and in all         21,890 and 196,498        cluster and tile sign-off
-Power (workload, TT)                60.1 mW                   cluster sign-off
-Setup at SS, worst                  +81.5 ps                  cluster sign-off
-Hold at FF, worst                   +10.1 ps                  cluster sign-off
+Power (workload, TT)                60.1 mW; 67.2 mW at       cluster sign-off
+                                    900 MHz
+Setup at SS, worst                  +81.5 ps; +74.3 ps at     cluster sign-off
+                                    900 MHz
+Hold at FF, worst                   +10.1 ps; +1.9 ps at      cluster sign-off
+                                    900 MHz
 =================================== ========================= ==================
 
 The outline is the one stated at RTL freeze (specification, Floorplan), and
@@ -133,6 +141,30 @@ pins lie within 3.5 ps of each other at SS and 2.4 ps at FF. A tile's own
 insertion is 177.5 ps at SS, 130.0 ps at TT and 102.9 ps at FF (tile
 sign-off), which the cluster's figures include. The 356 spare flip-flops of
 both levels have their clock pins tied and are not counted.
+
+The 900 MHz grade clocks the top's registers later: its tile's tree
+differs, and the register tree is held back to meet the tiles' registers.
+Its figures come from the same report on the 900 MHz cluster's sign-off.
+
+===================== ================ ================ ================= ==================
+Corner                Top's registers, Top's registers, Link output       Run
+(900 MHz)             mean             latest           registers
+===================== ================ ================ ================= ==================
+SS (0.63 V, 100 C)    417.2 ps         468.4 ps         403.1 to 415.7    insertion report,
+                                                        ps, latest 444.5  900 MHz
+TT                    306.2 ps         343.0 ps         297.4 to 304.5    insertion report,
+                                                        ps, latest 325.0  900 MHz
+FF                    243.2 ps         274.9 ps         237.4 to 240.8    insertion report,
+                                                        ps, latest 256.8  900 MHz
+===================== ================ ================ ================= ==================
+
+These are 20.9, 11.6 and 6.7 ps later than release 1.2 at SS, TT and FF, and
+11.7, 7.2 and 4.6 ps later than the 800 MHz grade. A chip balanced to release
+1.2's insertion takes the 900 MHz grade with its links that much off: the
+inbound links gain it on hold and lose it on setup, the outbound links the
+other way round. The 900 MHz tiles' clock pins lie within 1.8 ps of each
+other at SS and 1.1 ps at FF, and the skew over every register is 49.0 ps at
+SS and 34.3 ps at FF (own checks, 900 MHz).
 
 The port budgets of the cluster count from the mean clock arrival at its
 registers, not from the ``clk`` pin. The constraints refer every port delay
@@ -434,7 +466,12 @@ margin.
 Views
 -----
 
-``make views`` writes every view to ``build/views/``. Release 1.2's views
+``make views`` writes every view of the 800 MHz grade to ``build/views/``
+and of the 900 MHz grade to ``build/900/views/``, under the same file names.
+The two grades' cluster abstracts are the same file, release 1.2's. Their
+timing models, constraints and the tile's views differ: each grade's
+constraints carry its own ``clk`` period and port references, and its models
+are written at that period. Release 1.2's views
 were written from its metal-only change, and release 1.3's from its own
 routed cluster. Both carry revision 2 of the APB slave: ``ID`` reads
 0x5045_4302, and a write to ``ID``, ``STATUS`` or ``CMDCNT`` completes with
@@ -502,6 +539,17 @@ Records
 ==================== ============================================= ==============================
 Name                 Record                                        Run
 ==================== ============================================= ==============================
+cluster sign-off,    Release 1.4 (Sign-off)                        whole run of pec_cluster_900
+900 MHz                                                            with --record on the files of
+                                                                   a281a25, and with the release
+                                                                   bars by make signoff in a
+                                                                   clean clone of it
+own checks, 900 MHz  Release 1.4 (Clock, Power)                    make checks GRADE=900 on the
+                                                                   build of a281a25
+insertion report,    Release 1.4 (Clock)                           make insertion-report
+900 MHz                                                            GRADE=900 on the 900 MHz
+                                                                   cluster's sign-off outputs of
+                                                                   a281a25
 cluster sign-off     Release 1.3 (Sign-off)                        whole run with --record on the
                                                                    files of 266999e, and with the
                                                                    release bars by make signoff in

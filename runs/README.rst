@@ -13,7 +13,9 @@ and FF) timed the SRAMs on the kit's typical view with a 10% derate.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 from a whole run of each level (the tile's on the files of baa30cc and again
 on those of 266999e with the same figures, the cluster's on the files of
-266999e, release 1.3), and later runs compare their main figures with it.
+266999e, release 1.3; ``pec_tile_900`` and ``pec_cluster_900`` on the files
+of a281a25, release 1.4), and later runs compare their main figures with
+it.
 
 .. list-table::
    :header-rows: 1
@@ -568,3 +570,63 @@ on those of 266999e with the same figures, the cluster's on the files of
      - n/a
      - n/a
      - release_1_3
+   * - pec_tile
+     - release 1.3 (266999e) timed at 1,111 ps
+     - diagnosis at SS
+     - -71.6
+     - n/a
+     - +7.5
+     - n/a
+     - n/a
+     - 3,621.9
+     - release_1_4
+   * - pec_cluster
+     - release 1.3 (266999e) timed at 1,111 ps, flat
+     - diagnosis at SS
+     - -71.7
+     - n/a
+     - +9.2
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4
+   * - pec_tile_900
+     - 1,111 ps map, gated port hooks
+     - sign-off
+     - +27.1
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - 3,702.5
+     - release_1_4
+   * - pec_tile_900
+     - 1,250 ps map, port hooks (a281a25)
+     - sign-off
+     - +28.8
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 3,528.2
+     - release_1_4
+   * - pec_cluster_900
+     - release 1.4 (a281a25)
+     - sign-off
+     - +74.3
+     - 0
+     - +1.9 (FF)
+     - n/a
+     - 0
+     - 3,145.5
+     - release_1_4
+   * - pec_cluster_900
+     - release 1.4 (a281a25), flat across the hierarchy, functional and shift modes
+     - own checks at SS and FF
+     - +44.7
+     - 0
+     - +1.9
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4

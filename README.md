@@ -1,7 +1,8 @@
 # Beaufort-PEC
 
 Beaufort-PEC is the eight-PE SIMD/MIMD processing cluster of an image and
-graphics processor, on ASAP7 at 800 MHz. Each processing element is a
+graphics processor, on ASAP7 at 800 MHz, with a 900 MHz speed grade on the
+same outlines, pins and abstract from release 1.4. Each processing element is a
 four-stage, dual-issue pipeline (a 32-bit ALU slot and a pipelined 16x16
 multiply-accumulate slot) that interleaves five threads and talks to its four
 neighbours through blocking mailboxes. One PE tile, `pec_tile`, is hardened and
@@ -22,29 +23,89 @@ sustains eight multiply-accumulates per cycle.
 | 1.1 | fdec6cf | the RTL and outlines of 1.0, spare cells in the base layers of both levels, the cluster's hold repaired on routed wires | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 | 1.2 | dc4c96c | 1.1's tile and base, with revision 2 of the APB slave made in metal alone on 1.1's routed cluster: 11 spare gates, 30 nets rerouted, no cell added, moved or resized (interface, Revisions) | SIGNOFF PASS, 27 passed (tile unchanged) | base SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed |
 | 1.3 | 266999e | revision 2 in the RTL with the locked testbench; both levels respun on the locked outlines: spare flip-flops' clocks tied, the tiles on a clock tree of their own, hold repaired on a 5 ps margin, the top's scan flops RVT where setup allows, 1.2's pin places kept | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
+| 1.4 | a281a25 | the 800 MHz grade as 1.3 (the same layouts), and a 900 MHz grade (`pec_tile_900`, `pec_cluster_900`) from the same RTL and testbench on the same outlines and abstract: its own constraints and build, the tile mapped for 1,250 ps and closed at 1,111 ps, its output port registers hooked ahead of the mean | 800 MHz and 900 MHz: SIGNOFF PASS, 27 passed each | 800 MHz and 900 MHz: SIGNOFF PASS, 30 passed each |
 
-| Figure | 1.0 | 1.1 | 1.2 | 1.3 |
-| --- | --- | --- | --- | --- |
-| tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps | as 1.1 | +30.0 ps, +7.5 ps |
-| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps | +121.9 ps, +9.9 ps | +81.5 ps, +10.1 ps |
-| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps | +39.7 ps, +6.8 ps | +67.3 ps, +9.2 ps |
-| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW | 3.20 mW, 61.3 mW | 3.07 mW, 60.1 mW |
-| top's own power (cluster less tiles and SRAMs) | 5.45 mW | 5.53 mW | 5.53 mW | 5.35 mW |
-| top's hold buffers, count and area | 3,214, 259.3 um2 | 5,345, 427.6 um2 | as 1.1 | 2,020, 159.8 um2 |
-| flat register skew at SS and FF | 41.6 ps, 27.3 ps | 57.9 ps, 61.6 ps | as 1.1 | 35.4 ps, 29.2 ps |
-| neighbouring tiles' clock pins at SS and FF | | 16.0 ps, 34.9 ps | as 1.1 | 3.5 ps, 2.4 ps |
-| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 | as 1.1 | 21,826 and 21,890 |
-| spare groups, tile and top | none | 40 and 36 | 40 and 36, 11 gates of 5 top groups used | 40 and 36, flip-flops' clocks tied; worst register 10.9 and 19.1 um away |
-| APB slave | revision 1 | revision 1 | revision 2 | revision 2 |
+| Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4, 800 MHz | 1.4, 900 MHz |
+| --- | --- | --- | --- | --- | --- | --- |
+| tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps | as 1.1 | +30.0 ps, +7.5 ps | as 1.3 | +28.8 ps, +9.0 ps |
+| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps | +121.9 ps, +9.9 ps | +81.5 ps, +10.1 ps | as 1.3 | +74.3 ps, +1.9 ps |
+| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps | +39.7 ps, +6.8 ps | +67.3 ps, +9.2 ps | as 1.3 | +44.7 ps, +1.9 ps |
+| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW | 3.20 mW, 61.3 mW | 3.07 mW, 60.1 mW | as 1.3 | 3.39 mW, 67.2 mW |
+| top's own power (cluster less tiles and SRAMs) | 5.45 mW | 5.53 mW | 5.53 mW | 5.35 mW | as 1.3 | 5.97 mW |
+| top's hold buffers, count and area | 3,214, 259.3 um2 | 5,345, 427.6 um2 | as 1.1 | 2,020, 159.8 um2 | as 1.3 | 1,586, 126.4 um2 |
+| flat register skew at SS and FF | 41.6 ps, 27.3 ps | 57.9 ps, 61.6 ps | as 1.1 | 35.4 ps, 29.2 ps | as 1.3 | 49.0 ps, 34.3 ps |
+| neighbouring tiles' clock pins at SS and FF | | 16.0 ps, 34.9 ps | as 1.1 | 3.5 ps, 2.4 ps | as 1.3 | 1.8 ps, 1.1 ps |
+| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 | as 1.1 | 21,826 and 21,890 | as 1.3 | 20,689 and 21,926 |
+| spare groups, tile and top | none | 40 and 36 | 40 and 36, 11 gates of 5 top groups used | 40 and 36, flip-flops' clocks tied; worst register 10.9 and 19.1 um away | as 1.3 | 40 and 36, flip-flops' clocks tied; worst register 10.6 and 19.5 um away |
+| APB slave | revision 1 | revision 1 | revision 2 | revision 2 | revision 2 | revision 2 |
 
 A release is built from its commit alone. In a clean clone with an empty
 `build/`, check out the commit and run `make signoff` (with
 `SIGNOFF_FLAGS=--release` for the release bars), then `make views`. Release
 1.0 is built that way from dd333c1, as its record (`runs/release_1_0.rst`)
-shows, release 1.1 from fdec6cf, release 1.2 from dc4c96c and release 1.3
-from 266999e. The commits of 1.0 and 1.1 build revision 1 and their own
+shows, release 1.1 from fdec6cf, release 1.2 from dc4c96c, release 1.3
+from 266999e and release 1.4 from a281a25, whose `make signoff` and `make
+views` build both speed grades. The commits of 1.0 and 1.1 build revision 1 and their own
 views. The commit of 1.2 also builds the metal-only change on 1.1's routed
 cluster, signs it off, and writes the cluster's views from it.
+
+## Release 1.4
+
+Release 1.4 is commit a281a25. It adds a 900 MHz speed grade of the cluster
+(`clk` at 1,111 ps) beside the 800 MHz grade, from the same RTL and locked
+testbench, on the same outlines and with the same cluster abstract, so that a
+chip can take either grade in one floorplan (specification, Speed grades).
+The 800 MHz grade is the default build and is release 1.3's layouts, byte for
+byte. Each grade has its own constraints (written from shared templates by
+`scripts/grades.py`), flow settings, sign-off configurations and build folder
+(`build`, `build/900`). The release record is `runs/release_1_4.rst`, with the
+diagnosis of 1.3 at 1,111 ps, the changes and their causes, and the power,
+hold-buffer, clock and SRAM tables of both grades.
+
+| Level | Run on the files of a281a25 | Verdict |
+| --- | --- | --- |
+| `pec_tile_900` | `signoff run signoff/pec_tile_900.toml --record` | SIGNOFF PASS, 27 passed: 3.394 mW, setup +28.8 ps, hold +9.0 ps |
+| `pec_cluster_900` | `signoff run signoff/pec_cluster_900.toml --record` | SIGNOFF PASS, 30 passed: 67.188 mW, setup +74.3 ps, hold +1.9 ps, faults 3 of 3 |
+| `pec_tile`, `pec_cluster` | release 1.3's layouts and record | as release 1.3 |
+| both grades | own checks (`make checks`, `make checks GRADE=900`) | every check passed in both grades |
+| views | `make views` | every view of both grades written and read back; both cluster abstracts are release 1.2's file |
+
+Release build: see `runs/release_1_4.rst` (Release build).
+
+What changed, each at its cause:
+
+- Before any change, release 1.3's layouts were timed at 1,111 ps (`make
+  grade-diagnosis`, `runs/diagnosis_1_3_at_1111.txt`): 25 tile endpoints
+  and 301 flat fail setup at SS, none by over 100 ps, led by the MAC
+  write-back (-71.6 ps), the reset spread into the eastern tiles (-53.3 ps
+  flat) and `net_out_ready` into a link clock gate (-22.7 ps).
+- The tile is mapped for 1,250 ps in both grades and closed at 1,111 ps by
+  placement and repair; mapped for 1,111 ps it drew 3.4956 mW, over the
+  3.49 mW goal.
+- In the 900 MHz tile the output port registers, or the clock gates above
+  them, are hooked up the tree where they would be clocked after the mean
+  that their budgets count from. At 800 MHz this lost 2.5 ps, so that grade
+  keeps its tree.
+- Repaired against 1,111 ps, the top builds the reset's spread of SLVT
+  buffers and inverters, 324 ps from the synchronizer to the farthest tile
+  against 500 ps in 1.3, with no exception.
+- The tile's die comes from the locked outline in both grades, and the link
+  output registers are held within 5% of the period of the registers' mean
+  (design review, rows G1 and G2). No RTL changed.
+
+Against the targets of the 900 MHz grade:
+
+| Target | Result |
+| --- | --- |
+| setup at SS and hold at SS and FF, both modes, both levels | tile +28.8 and +9.0 ps, cluster +74.3 and +1.9 ps (sign-off); flat +44.7 ps setup, +1.9 ps hold; shift mode flat +971.7 ps setup, +1.9 ps hold |
+| stall in two cycles, issue loop in one, flat, SS and FF | stall +258.2 ps setup, +25.7 ps hold; issue loop +312.4 ps setup, +98.3 ps hold |
+| skew within 100 ps, insertion within 595 ps, the plan's clock items | 49.0 and 34.3 ps; 447.4 and 266.8 ps; neighbouring tiles 1.8 and 1.1 ps, `stall_q` 27.5 and 25.9 ps, link output registers 31.3 and 20.4 ps off the mean (window 55.6 ps), at SS and FF |
+| power at TT: tile at most 3.49 mW, top's own at most 6.05 mW, cluster at most 68.1 mW | 3.3940, 5.9695 and 67.1884 mW; leakage 0.0378, 0.0146 and 1.0906 mW |
+| SLVT at most 25% | tile 8.2%, top 2.0%, cluster 7.4% |
+| SRAM paths on the scaled views | every path met, thinnest +18.8 ps FF hold into a column memory's write data |
+| IR drop, chains, 8 MACs a cycle, network and APB budgets | passed in the 900 MHz sign-off runs and own checks |
+| outlines, abstract, spares kept | outline goals pass; the abstract is release 1.2's file; register distance 10.55 um (tile) and 19.54 um (top) |
+| top's mean insertion within 15 ps of 1.2's | **not met at SS**: 417.2, 306.2 and 243.2 ps at SS, TT and FF, 20.9, 11.6 and 6.7 ps later; the integration notes state it |
 
 ## Release 1.3
 
@@ -177,9 +238,12 @@ fix may use.
 
 ## Targets and open items
 
-Targets of the requirements against the measured results. Every figure comes
-from the build of release 1.3 (266999e) unless its row says otherwise. The
-release record (`runs/release_1_3.rst`) gives the report lines.
+Targets of the requirements against the measured results of the 800 MHz
+grade. Every figure comes from the build of release 1.3 (266999e), whose
+layouts release 1.4 (a281a25) builds again unchanged, unless its row says
+otherwise; the 900 MHz grade's results are under Release 1.4 above. The
+release records (`runs/release_1_3.rst`, `runs/release_1_4.rst`) give the
+report lines.
 
 | Target | Measured | Run |
 | --- | --- | --- |
@@ -189,7 +253,7 @@ release record (`runs/release_1_3.rst`) gives the report lines.
 | the stall in two cycles and the issue loop in one, flat, SS and FF | stall +547.0 ps setup and +21.1 ps hold, issue loop +414.2 ps setup and +88.9 ps hold, worst of both corners | own flat timing |
 | scan shift at 100 MHz | flat over every endpoint in the shift mode: setup +1,066.3 ps at SS, hold +28.2 ps at SS and +9.2 ps at FF | own flat timing |
 | APB at 200 MHz, asynchronous | every crossing listed with its scheme | cluster sign-off |
-| network links 500 ps in, 550 ps out, south edge | output setup +339.1 ps (`net_out_valid`); link output registers at 426.6 ps at the latest, with the derate (cap 490 ps) | timer session on the cluster's sign-off outputs; insertion report |
+| network links 500 ps in, 550 ps out, south edge | output setup +339.1 ps (`net_out_valid`); link output registers within 14.3 ps of the registers' mean at SS and 10.9 ps at FF (window 62.5 ps) | timer session on the cluster's sign-off outputs; own clock arrival (a281a25) |
 | tile near-square, 62% utilization, M1 to M6 | 79.704 x 72.090 um (1.11 to 1), 62% at floorplan, 67.3% with the tree, repair and spares | tile sign-off |
 | top about 2 to 1, channels at most 8 um, signals to M7, power on M8 and M9 | 371.52 x 204.12 um (1.82 to 1), channels 7.782 to 7.848 um, no net above M7, M8 and M9 power only | cluster sign-off; own floorplan check |
 | outline frozen with the RTL | tile 5,745.9 um2 (limit 5,746.0), cluster 75,834.7 um2 (limit 75,835.0) | sign-off goals |
@@ -205,6 +269,20 @@ release record (`runs/release_1_3.rst`) gives the report lines.
 
 What is open:
 
+- The 900 MHz grade clocks the top's registers 20.9 ps later than release
+  1.2 at SS (11.6 ps at TT, 6.7 ps at FF), over the 15 ps that a chip
+  balanced to 1.2 can take unchanged; the integration notes give the
+  figures. Its tile's tree differs, and the register tree is held back to
+  meet the tiles' registers.
+- The 900 MHz cluster's hold at FF is +1.9 ps, on a scan input between two
+  top registers, against +10.1 ps at 800 MHz; the routed repair's 5 ps
+  margin is read on the router's extraction.
+- The 900 MHz tile's port-clock hooks judge the placement's estimate. On the
+  routed tile the worst output path's register is clocked 3.4 ps after the
+  register that its budget counts from, as in release 1.3 (3.3 ps), so that
+  cause is removed on the estimate only; the tile meets +28.8 ps.
+- The reset synchronizer stays on the register tree; the reset closes by
+  its spread's sizing and Vt (+74.3 ps at 900 MHz, +81.5 ps at 800 MHz).
 - The tile's setup is +30.0 ps against 1.0's +31.3 ps after three attempts.
   The worst path is a mailbox fill register to its output pin, whose clock
   arrives 3.3 ps after the register that the output budget counts from.
@@ -243,8 +321,9 @@ What is open:
 
 ## Hand-off views
 
-`make views` builds every view of both levels from the routed results into
-`build/views/` and reads each one back with an open tool; `make views-fails`
+`make views` builds every view of both levels from the routed results of
+each grade, into `build/views/` (800 MHz) and `build/900/views/` (900 MHz)
+under the same names, and reads each one back with an open tool; `make views-fails`
 shows the read-back stopping on a damaged abstract and a cut Liberty file.
 The integration notes (`doc/integration.rst`) describe them.
 
@@ -281,13 +360,17 @@ and only its `SIGNOFF PASS` signs a level off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: reference model and cases, bench and mutants at both levels, the own checks' failure tests, the tile through placement with its floorplan check, equivalence of the placed tile, early sign-off of both levels |
+| `make ci` | the test command: reference model and cases, bench and mutants at both levels, the own checks' failure tests, the grades' constraints, the tile of each grade through placement with its floorplan check, equivalence of the placed tile, early sign-off of all four levels |
 | `make model` | the Murphi models (outside CI, needs the `rumur` package) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars (`--record` is for a single level's run) |
+| `make signoff` | both levels of both grades from a clean checkout to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars (`--record` is for a single level's run) |
+| `make signoff-grade GRADE=900`, `make checks GRADE=900` | one grade alone; any target takes `GRADE=800` (the default) or `GRADE=900`, whose outputs go to `build/900` |
+| `make grade-constraints`, `make grade-constraints-check` | each grade's constraints and the 900 MHz design descriptions written from `constraints/templates` and `constraints/grades.toml`, or compared with them |
+| `make grade-diagnosis` | release 1.3's routed layouts timed at 1,111 ps, with the failing endpoints by class (`runs/diagnosis_1_3_at_1111.txt`) |
+| `make insertion-report`, `make sram-paths` | the clock insertion at SS, TT and FF and the SRAM path groups, on the grade's cluster sign-off |
 | `make gds-eco`, `make eco-stages` | a metal-only change alone, once `eco/` holds its patches and its base's checksums: patch, edits, route, splice, final database and GDS (`eco-stages` again without looking at file dates) |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars of one level, after `make signoff` |
 | `make spare-cells`, `make picture-spares` | the spare report of both levels from their routed DEFs, and their pictures |
-| `make views` | the hand-off views of the tile and of the cluster, each read back, and the cluster's abstract compared with release 1.2's checksum |
+| `make views` | the hand-off views of the tile and of the cluster in both grades, each read back, and each cluster abstract compared with release 1.2's checksum |
 | `make pin-map-cluster PIN_MAP_LEF=...` | the cluster's pin map (`flow/pec_cluster/pins.tsv`) written again from release 1.2's abstract, which it checks by its checksum |
 
 `build/` holds every output. Netlists, databases, GDS, views and logs are
