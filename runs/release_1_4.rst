@@ -301,7 +301,32 @@ Kept
 Release build
 -------------
 
-To be filled from the clean-clone build.
+In a clean clone of a281a25 with an empty ``build/``, ``make signoff
+SIGNOFF_FLAGS=--release`` built both grades to GDS in 88 min 43 s and gave::
+
+    SIGNOFF PASS pec_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pec_cluster: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+    SIGNOFF PASS pec_tile_900: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pec_cluster_900: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+with the record compared at every level (15 of 15 at each tile, 16 of 16 at
+each cluster). The 800 MHz layouts in the clone are the same files as
+release 1.3's clean-clone build, and the 900 MHz layouts the same files as
+the working checkout's (``6_final.def`` of both levels). Every own check
+passed in both grades: flat timing in both modes at SS and FF, clock arrival
+at SS and FF, Vt mix, cluster floorplan, spares, power split, hold census,
+reset from all-X (443 samples) and scan shift (124 chains, 43,682 flops).
+``make views`` then wrote and read back every view of both grades and
+compared both abstracts with release 1.2's::
+
+    build/views/pec_cluster.lef: OK
+    build/900/views/pec_cluster.lef: OK
+
+The 800 MHz levels' runs with ``--record`` in the working checkout wrote the
+same figures as release 1.3's. CI (``.ci/run``) on a clean clone of a281a25,
+with an empty ``HOME``, run beside the release build: 17 passed, 0 failed,
+in 17 min 52 s. ``signoff lock`` passes in the working checkout, and
+``signoff/pending`` is empty.
 
 Not checked or open
 -------------------

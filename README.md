@@ -70,7 +70,15 @@ hold-buffer, clock and SRAM tables of both grades.
 | both grades | own checks (`make checks`, `make checks GRADE=900`) | every check passed in both grades |
 | views | `make views` | every view of both grades written and read back; both cluster abstracts are release 1.2's file |
 
-Release build: see `runs/release_1_4.rst` (Release build).
+In a clean clone of a281a25 with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--release` (88 min 43 s) gave SIGNOFF PASS for `pec_tile` and
+`pec_tile_900` (27 passed each, record 15 of 15) and for `pec_cluster` and
+`pec_cluster_900` (30 passed each, record 16 of 16), every own check of both
+grades passed, and `make views` wrote and read back every view of both
+grades and found both cluster abstracts equal to 1.2's. CI on the same commit
+passed (17 of 17, 17 min 52 s, run beside the release build). `signoff lock`
+passes, and `signoff/pending` is empty. The commits after a281a25 add only
+documents, run records and the picture.
 
 What changed, each at its cause:
 
