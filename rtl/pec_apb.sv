@@ -57,12 +57,13 @@ module pec_apb (
   logic        hit_read_only;
   logic [31:0] status_value;
   logic [31:0] local_value;
+  logic        compute_live_q;
   logic        request_start;
   logic        request_done;
   logic        request_idle;
   logic        request_req;
 
-  // held steady under the handshake
+  // held steady while the handshake is busy
   target_t     target_q;
   logic        write_q;
   logic        row_q;
@@ -116,7 +117,7 @@ module pec_apb (
     );
   end
 
-  assign status_value = {20'd0, playing_sync, threads_sync, 1'b0, !rst_pclk_n};
+  assign status_value = {20'd0, playing_sync, threads_sync, 1'b0, !compute_live_q};
 
   always_comb begin
     local_value = 32'd0;
@@ -129,10 +130,16 @@ module pec_apb (
     end
   end
 
+  // the compute reset as seen here, taken on a pclk edge, because it steers
+  // registers that it does not clear
+  always_ff @(posedge pclk) begin
+    compute_live_q <= rst_pclk_n;
+  end
+
   // transfer control, outputs answer from registers in the access phase
   assign setup = apb_psel && !apb_penable && !pready_q && !pending_q;
   assign complete = apb_psel && apb_penable && pready_q;
-  assign request_start = pending_q && rst_pclk_n && !request_req && request_idle;
+  assign request_start = pending_q && compute_live_q && !request_req && request_idle;
 
   always_ff @(posedge pclk) begin
     if (!presetn_pclk_n) begin
@@ -154,14 +161,14 @@ module pec_apb (
           pready_q <= 1'b1;
           pslverr_q <= !(hit_id || hit_scratch || hit_status) || (apb_pwrite && hit_read_only);
           prdata_q <= apb_pwrite ? 32'd0 : local_value;
-        end else if (!rst_pclk_n) begin
+        end else if (!compute_live_q) begin
           pready_q <= 1'b1;
           pslverr_q <= 1'b1;
           prdata_q <= '0;
         end else begin
           pending_q <= 1'b1;
         end
-      end else if (pending_q && !rst_pclk_n) begin
+      end else if (pending_q && !compute_live_q) begin
         // compute reset cut the access
         pending_q <= 1'b0;
         pready_q <= 1'b1;
@@ -181,15 +188,10 @@ module pec_apb (
   assign apb_pslverr = pslverr_q;
   assign apb_prdata = prdata_q;
 
-  // request fields
+  // request fields, taken from the bus as the request rises, need no reset
+  // since a reset must not change them while the other side may read them
   always_ff @(posedge pclk) begin
-    if (!crossing_pclk_rst_n) begin
-      target_q <= TARGET_INDEX;
-      write_q <= 1'b0;
-      row_q <= 1'b0;
-      index_q <= '0;
-      wdata_q <= '0;
-    end else if (setup && hit_compute) begin
+    if (request_start) begin
       target_q <= hit_index ? TARGET_INDEX : (hit_cmdcnt ? TARGET_CMDCNT : TARGET_ERR);
       write_q <= apb_pwrite;
       row_q <= apb_paddr[6];
@@ -219,10 +221,9 @@ module pec_apb (
   // compute-domain registers
   assign write_err = fire && write_q && target_q == TARGET_ERR;
 
+  // read data, held while the acknowledge is up, needs no reset for the same reason
   always_ff @(posedge clk) begin
-    if (!crossing_clk_rst_n) begin
-      rdata_q <= '0;
-    end else if (fire) begin
+    if (fire) begin
       case (target_q)
         TARGET_INDEX: rdata_q <= {8'd0, index_read[row_q]};
         TARGET_CMDCNT: rdata_q <= cmdcnt_q;

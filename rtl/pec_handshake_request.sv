@@ -11,7 +11,11 @@ module pec_handshake_request (
   logic req_q;
   logic ack_sync;
 
-  pec_sync u_ack_sync (
+  // the acknowledge is high while the other side is in reset, and the
+  // synchronizer starts from that level
+  pec_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_ack_sync (
     .clk(clk),
     .rst_n(rst_n),
     .async_in(ack_async),

@@ -7,29 +7,41 @@ module pec_handshake_response (
 );
 
   logic req_sync;
-  logic armed_q;
+  logic acked_q;
   logic ack_q;
+  logic acked_next;
 
-  pec_sync u_req_sync (
+  // after a reset this side acts as if it had just acknowledged, and its
+  // synchronizer starts high, so a request still up from before the reset is
+  // served only after it has been seen low
+  pec_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_req_sync (
     .clk(clk),
     .rst_n(rst_n),
     .async_in(req_async),
     .sync_out(req_sync)
   );
 
-  // after a reset a request is served only once it has been seen low, so a
-  // request left over from before the reset is never replayed; the reset
-  // also blocks the edge at which it is first seen, since the other side
-  // may already be clearing the request data
-  assign fire = req_sync && armed_q && !ack_q && rst_n;
+  // fire changes only on clk edges, since it enables clock gates
+  assign fire = req_sync && !acked_q;
+  assign acked_next = fire || (acked_q && req_sync);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed_q <= 1'b0;
-      ack_q <= 1'b0;
+      acked_q <= 1'b1;
     end else begin
-      armed_q <= armed_q || !req_sync;
-      ack_q <= fire || (ack_q && req_sync);
+      acked_q <= acked_next;
+    end
+  end
+
+  // the copy that crosses is set as soon as the reset asserts, so the other
+  // side cannot take a low acknowledge from before the reset as a sign of idle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_q <= 1'b1;
+    end else begin
+      ack_q <= acked_next;
     end
   end
 

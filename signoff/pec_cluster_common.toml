@@ -58,7 +58,7 @@ reason = "the APB reset asserts at once and releases through a two-flop synchron
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_request.req_q", "u_apb.u_response.ack_q"]
-reason = "request and acknowledge of the four-phase handshake between the APB slave and the compute-domain registers"
+reason = "request and acknowledge of the four-phase handshake between the APB slave and the compute-domain registers; either reset sets the acknowledge at once, and each synchronizer starts from the level that its line holds in reset, so a request from before a reset is never served and an acknowledge from before it never completes an access"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -68,12 +68,12 @@ reason = "STATUS register bits, each synchronized alone into the APB domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.target_q", "u_apb.write_q", "u_apb.row_q", "u_apb.index_q", "u_apb.wdata_q"]
-reason = "request fields held steady while the request is up; the compute side reads them only when the synchronized request fires"
+reason = "request fields, loaded from the bus only as the request rises and never reset, so they hold while the request or its acknowledge is up and through either reset; the compute side reads them only when the synchronized request fires"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.rdata_q"]
-reason = "read data held steady while the acknowledge is up; the APB side takes it only when the synchronized acknowledge completes the access"
+reason = "read data, loaded only when the synchronized request fires and never reset, so it holds while the acknowledge is up and through either reset; the APB side takes it only when the synchronized acknowledge completes the access"
 
 [[allow]]
 what = "constant_output"
@@ -107,6 +107,11 @@ fails = "bench:run/test=apb,seed=6,long_kernel"
 name = "index_write_no_wait"
 patch = "tests/cases/bench_index_write_no_wait.patch"
 fails = "bench:run/test=apb,seed=6,long_kernel"
+
+[[fault]]
+name = "apb_reset_replay"
+patch = "tests/cases/apb_reset_replay.patch"
+fails = "bench:run/test=resets,cases=isa_mimd,simd_stall,mailbox_mimd,seed=4"
 
 # the locked bench holds revision 2 of the APB slave (interface, Revisions) and must fail on revision 1
 [[fault]]

@@ -938,6 +938,53 @@ module pec_cluster_tb;
     wait_case(third_case);
     stop_background();
     end_case_checks(third_case);
+    if (run_over)
+      return;
+
+    short_reset_sweep(spare_row, spare_index);
+  endtask
+
+  // rst_n pulses shorter than a clk cycle, each while an apb write to an index entry waits for its
+  // acknowledge; pclk runs at eight clk periods here, since the clocks need no frequency relation
+  task automatic short_reset_sweep(input bit row, input logic [3:0] index);
+    real saved_period;
+    real delay;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit error;
+    int wait_states;
+    bit aborted;
+    string where;
+
+    saved_period = pclk_period;
+    pclk_period = 8.0 * clk_period;
+    pclk_edges(2);
+    for (int step = 0; step < 16; step++) begin
+      delay = step * clk_period / 8.0 + 0.03;
+      value = {8'd0, 24'(next_random(random_state) | 1)};
+      where = $sformatf("after an rst_n pulse %0.3f ns after the request of an index write", delay);
+      @(posedge pclk);
+      #(pclk_period / 4.0);
+      fork
+        apb_transfer(1, entry_address(row, index), value, read_data, error, wait_states, aborted);
+        begin
+          // the setup phase is taken on the first edge and the request rises on the second
+          pclk_edges(2);
+          #(delay);
+          assert_compute_reset();
+          #(clk_period / 4.0);
+          rst_n = 1'b1;
+          compute_release_time = $realtime;
+        end
+      join
+      if (aborted || !error)
+        report_error($sformatf("%s: the write ended with apb_pslverr %0d, aborted %0d, expected an error", where, error, aborted));
+      clk_edges(10);
+      pclk_edges(6);
+      apb_expect(0, entry_address(row, index), '0, 32'h0, '1, 0, where);
+    end
+    pclk_period = saved_period;
+    pclk_edges(2);
   endtask
 
   localparam logic [10:0] R1 = ADDR_R0 + 11'd1;
