@@ -1,13 +1,15 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] timing.tcl]
-read_libraries SS
+# one corner a session, since with several loaded the fast view took the slow delays
+set corner $::env(VIEW_CORNER)
+read_libraries $corner
 read_verilog $::env(VIEW_NETLIST)
 link_design pec_cluster
 read_spef $::env(VIEW_SPEF)
 check_annotation
 
 set mode $::env(VIEW_MODE)
-signoff_variables SS $mode
+signoff_variables $corner $mode
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set written $::env(VIEW_WORK)/[file rootname [file tail $::env(VIEW_OUT)]]_raw.sdc
@@ -23,9 +25,9 @@ proc clock_arrival {pin clock} {
 }
 
 # Each delay that counts from a register's clock pin is put in time from the
-# clock's edge at its port, by the arrival at that pin at the slow corner: the
-# late arrival for -max and the early one for -min, on inputs and outputs
-# alike, as the timer takes them.
+# clock's edge at its port, by the arrival at that pin at the session's corner:
+# the late arrival for -max and the early one for -min, on inputs and outputs
+# alike, as the timer takes them. The file holds at that corner only.
 set channel [open $written]
 set lines [split [string trimright [read $channel]] \n]
 close $channel
@@ -76,7 +78,7 @@ foreach pattern {-reference_pin {^\s*source\s} _arrival /opt/signoff} {
 }
 
 set channel [open $::env(VIEW_OUT) w]
-puts $channel "# $mode mode, port delays in time from the clock's edge at its port, at SS"
+puts $channel "# $mode mode at $corner, port delays in time from the clock's edge at its port"
 dict for {pin arrival} $references {
   puts $channel [format "# clock arrival at %s: %.1f early, %.1f late" $pin {*}$arrival]
 }
