@@ -31,11 +31,11 @@ views_run = mkdir -p $(VIEWS_WORK)/logs; $(1) > $(VIEWS_WORK)/logs/$(2).log 2>&1
 view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 VIEWS_TILE = $(addprefix $(VIEWS)/pec_tile,.gds .lef .v _SS.spef _FF.spef _slow.lib _typical.lib _fast.lib)
-VIEWS_CLUSTER = $(addprefix $(VIEWS)/pec_cluster,.gds .lef .v _SS.spef _FF.spef _func.sdc _shift.sdc \
-  _slow.lib _typical.lib _fast.lib)
+VIEWS_CLUSTER = $(addprefix $(VIEWS)/pec_cluster,.gds .lef .v _SS.spef _FF.spef _func_SS.sdc _func_FF.sdc \
+  _shift_SS.sdc _shift_FF.sdc _slow.lib _typical.lib _fast.lib)
 VIEWS_READ = $(addprefix $(VIEWS_WORK)/read/,pec_tile_gds pec_tile_slow pec_tile_typical pec_tile_fast pec_tile_access \
   pec_tile_SS pec_tile_FF pec_cluster_gds pec_cluster_slow pec_cluster_typical pec_cluster_fast pec_cluster_access \
-  pec_cluster_func pec_cluster_shift pec_cluster_FF)
+  pec_cluster_func_SS pec_cluster_func_FF pec_cluster_shift_SS pec_cluster_shift_FF)
 
 .PHONY: views-grade views-only views-fails
 
@@ -111,15 +111,22 @@ $(VIEWS)/pec_cluster_%.lib: $(VIEWS_MODEL) $(VIEWS_WORK)/pec_cluster/6_final.odb
 	  VIEW_SPEF=$(VIEWS)/pec_cluster_SS.spef VIEW_SDC=$(CLUSTER_SDC) VIEW_TOP=pec_cluster \
 	  VIEW_LIB=$@ VIEW_WORK=$(VIEWS_WORK) $(VIEWS_MACROS) $(VIEWS_PNR) $<,pec_cluster_$*)
 
-# Constraints of each mode, resolved at the slow corner by the timer that
-# sign-off uses: laypnr's timer chose other reference registers and read some
-# pclk paths 10 ps apart from it. The slacks at the ports go to the read-back.
-$(VIEWS)/pec_cluster_%.sdc: $(VIEWS_FLOW)/constraints.tcl $(VIEWS_FLOW)/libraries.tcl $(VIEWS_FLOW)/timing.tcl \
-    $(VIEWS)/pec_cluster.v $(VIEWS)/pec_cluster_SS.spef constraints/$(CLUSTER_LEVEL)_%.sdc \
+# Constraints of each mode at SS and at FF, each resolved from its own
+# corner's clock arrivals by the timer that sign-off uses: laypnr's timer chose
+# other reference registers and read some pclk paths 10 ps apart from it. The
+# slacks at the ports go to the read-back.
+VIEWS_SDC = $(VIEWS_FLOW)/constraints.tcl $(VIEWS_FLOW)/libraries.tcl $(VIEWS_FLOW)/timing.tcl $(VIEWS)/pec_cluster.v
+views_sdc = $(call views_run,VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_NETLIST=$(VIEWS)/pec_cluster.v \
+  VIEW_SPEF=$(VIEWS)/pec_cluster_$(1).spef VIEW_SDC=constraints/$(CLUSTER_LEVEL)_$(2).sdc VIEW_OUT=$(3) \
+  VIEW_WORK=$(VIEWS_WORK) $(VIEWS_MACROS) $(VIEWS_STA) $(VIEWS_FLOW)/constraints.tcl,pec_cluster_$(2)_$(1)_sdc)
+
+$(VIEWS)/pec_cluster_%_SS.sdc: $(VIEWS_SDC) $(VIEWS)/pec_cluster_SS.spef constraints/$(CLUSTER_LEVEL)_%.sdc \
     $(VIEWS)/pec_tile_slow.lib $(SRAM_LIB_SLOW)
-	$(call views_run,VIEW_MODE=$* VIEW_NETLIST=$(VIEWS)/pec_cluster.v VIEW_SPEF=$(VIEWS)/pec_cluster_SS.spef \
-	  VIEW_SDC=constraints/$(CLUSTER_LEVEL)_$*.sdc VIEW_OUT=$@ VIEW_WORK=$(VIEWS_WORK) $(VIEWS_MACROS) \
-	  $(VIEWS_STA) $<,pec_cluster_$*_sdc)
+	$(call views_sdc,SS,$*,$@)
+
+$(VIEWS)/pec_cluster_%_FF.sdc: $(VIEWS_SDC) $(VIEWS)/pec_cluster_FF.spef constraints/$(CLUSTER_LEVEL)_%.sdc \
+    $(VIEWS)/pec_tile_fast.lib $(SRAM_LIB_FAST)
+	$(call views_sdc,FF,$*,$@)
 
 # read-back, each step's lines of result kept beside its log; a step without them fails
 views_read = mkdir -p $(VIEWS_WORK)/read; rm -f $(VIEWS_WORK)/read/$(2); \
@@ -157,25 +164,29 @@ $(addprefix $(VIEWS_WORK)/read/,pec_tile_SS pec_tile_FF): $(VIEWS_WORK)/read/pec
 	@$(call views_read,VIEW_CORNER=$* VIEW_NETLIST=$(VIEWS)/pec_tile.v VIEW_TOP=pec_tile VIEW_PERIOD=$(GRADE_PERIOD) \
 	  VIEW_SPEF=$(VIEWS)/pec_tile_$*.spef $(VIEWS_STA) $<,pec_tile_$*)
 
-$(VIEWS_WORK)/read/pec_cluster_FF: $(VIEWS_TIMING) $(VIEWS)/pec_cluster.v $(VIEWS)/pec_cluster_FF.spef \
-    $(VIEWS)/pec_cluster_func.sdc $(VIEWS)/pec_tile_fast.lib $(SRAM_LIB_FAST)
-	@$(call views_read,VIEW_CORNER=FF VIEW_NETLIST=$(VIEWS)/pec_cluster.v VIEW_TOP=pec_cluster \
-	  VIEW_SPEF=$(VIEWS)/pec_cluster_FF.spef VIEW_SDC=$(VIEWS)/pec_cluster_func.sdc $(VIEWS_MACROS) \
-	  $(VIEWS_STA) $<,pec_cluster_FF)
+# each corner's constraints against the project's own at that corner
+views_read_sdc = VIEW_CORNER=$(1) VIEW_NETLIST=$(VIEWS)/pec_cluster.v VIEW_TOP=pec_cluster \
+  VIEW_SPEF=$(VIEWS)/pec_cluster_$(1).spef VIEW_SDC=$(2) VIEW_BASELINE=$(3) $(VIEWS_MACROS) \
+  $(VIEWS_STA) $(VIEWS_FLOW)/read_timing.tcl
 
-$(addprefix $(VIEWS_WORK)/read/,pec_cluster_func pec_cluster_shift): $(VIEWS_WORK)/read/pec_cluster_%: \
-    $(VIEWS_TIMING) $(VIEWS)/pec_cluster.v $(VIEWS)/pec_cluster_SS.spef $(VIEWS)/pec_cluster_%.sdc \
+$(addprefix $(VIEWS_WORK)/read/pec_cluster_,func_SS shift_SS): $(VIEWS_WORK)/read/pec_cluster_%_SS: \
+    $(VIEWS_TIMING) $(VIEWS)/pec_cluster.v $(VIEWS)/pec_cluster_SS.spef $(VIEWS)/pec_cluster_%_SS.sdc \
     $(VIEWS)/pec_tile_slow.lib $(SRAM_LIB_SLOW)
-	@$(call views_read,VIEW_CORNER=SS VIEW_NETLIST=$(VIEWS)/pec_cluster.v VIEW_TOP=pec_cluster \
-	  VIEW_SPEF=$(VIEWS)/pec_cluster_SS.spef VIEW_SDC=$(VIEWS)/pec_cluster_$*.sdc \
-	  VIEW_BASELINE=$(VIEWS_WORK)/pec_cluster_$* $(VIEWS_MACROS) $(VIEWS_STA) $<,pec_cluster_$*)
+	@$(call views_read,$(call views_read_sdc,SS,$(VIEWS)/pec_cluster_$*_SS.sdc,$(VIEWS_WORK)/pec_cluster_$*_SS),pec_cluster_$*_SS)
+
+$(addprefix $(VIEWS_WORK)/read/pec_cluster_,func_FF shift_FF): $(VIEWS_WORK)/read/pec_cluster_%_FF: \
+    $(VIEWS_TIMING) $(VIEWS)/pec_cluster.v $(VIEWS)/pec_cluster_FF.spef $(VIEWS)/pec_cluster_%_FF.sdc \
+    $(VIEWS)/pec_tile_fast.lib $(SRAM_LIB_FAST)
+	@$(call views_read,$(call views_read_sdc,FF,$(VIEWS)/pec_cluster_$*_FF.sdc,$(VIEWS_WORK)/pec_cluster_$*_FF),pec_cluster_$*_FF)
 
 # The read-back must stop on a damaged copy of a view: an abstract whose SIZE
-# no longer matches the GDS, and a Liberty model cut short.
+# no longer matches the GDS, a Liberty model cut short, and at each corner the
+# constraints resolved from the other corner's clock arrivals.
 VIEWS_FAILS = $(VIEWS_WORK)/fails
 
 views-fails: scripts/views_gds.py $(VIEWS_FLOW)/read_model.tcl $(VIEWS)/pec_tile.gds $(VIEWS)/pec_tile.lef \
-    $(VIEWS)/pec_tile_slow.lib
+    $(VIEWS)/pec_tile_slow.lib $(VIEWS_TIMING) $(VIEWS)/pec_cluster_func_SS.sdc $(VIEWS)/pec_cluster_func_FF.sdc \
+    $(VIEWS)/pec_tile_fast.lib $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
 	@rm -rf $(VIEWS_FAILS)
 	@mkdir -p $(VIEWS_FAILS)
 	@sed -E 's/^(  SIZE [0-9.]+ BY )[0-9.]+ ;/\1100.000 ;/' $(VIEWS)/pec_tile.lef > $(VIEWS_FAILS)/pec_tile.lef
@@ -191,4 +202,13 @@ views-fails: scripts/views_gds.py $(VIEWS_FLOW)/read_model.tcl $(VIEWS)/pec_tile
 	  echo "the model read-back passed a Liberty file cut short"; exit 1; \
 	fi
 	grep -E 'STA-0164.*pec_tile_slow.lib line [0-9]+, syntax error' $(VIEWS_FAILS)/liberty.log
-	@echo "views-fails: both damaged views stopped their read-back"
+	@for pair in SS:FF FF:SS; do \
+	  corner=$${pair%%:*}; other=$${pair#*:}; \
+	  if $(call views_read_sdc,$$corner,$(VIEWS)/pec_cluster_func_$$other.sdc,$(VIEWS_WORK)/pec_cluster_func_$$corner) \
+	      > $(VIEWS_FAILS)/func_$$corner.log 2>&1; then \
+	    echo "the $$corner read-back passed the constraints resolved at $$other"; exit 1; \
+	  fi; \
+	  grep -E '^Error: .* (hold|setup) slack -?[0-9.]+, was -?[0-9.]+ with a reference spread' \
+	    $(VIEWS_FAILS)/func_$$corner.log || exit 1; \
+	done
+	@echo "views-fails: every damaged view stopped its read-back"
