@@ -204,8 +204,9 @@ so the chip must balance ``pclk`` against its APB master in the same way as
 
 ``clk`` and ``pclk`` need no frequency or phase relation. Registers that the
 compute side uses are kept in the ``clk`` domain and reached through a
-four-phase request and acknowledge handshake, so an access to them takes four
-to eight ``pclk`` cycles at the stated clocks (interface, APB registers).
+four-phase request and acknowledge handshake, so an access to them answers
+in four to eight ``pclk`` cycles from the setup phase to the cycle in which
+``apb_pready`` is high, at the stated clocks (interface, APB registers).
 
 ========================================= ====================================
 Crossing                                  Scheme
@@ -228,15 +229,20 @@ Resets
 ``rst_n`` resets the compute domain and ``presetn`` the APB domain, both
 active low. Each asserts asynchronously and releases through a two-flop
 synchronizer in both domains, so the chip can drive either from any source
-without synchronizing it. Every other flop has a synchronous reset, so the
-domain's clock must run while its reset is asserted. The constraints bound
-each reset's spread inside the cluster to 1,250 ps and leave removal to the
-synchronizers. SRAM contents and the tiles' kernel buffers are not reset.
+without synchronizing it, as long as the APB master starts its first access
+after ``presetn`` no earlier than stated below. Every other flop has a
+synchronous reset, so the domain's clock must run while its reset is
+asserted. The exceptions are in the APB crossing: its acknowledge is set at
+once by either reset, and its request fields and read data are not reset. The constraints bound each reset's spread inside the cluster to
+1,250 ps and leave removal to the synchronizers. SRAM contents and the tiles'
+kernel buffers are not reset.
 
 Either reset can be asserted alone at any time, and the releases need no
-order. No minimum width is specified. The bench (CI run of aa2910d) holds
-``rst_n`` for 12 or more ``clk`` cycles and ``presetn`` for 3 or more ``pclk``
-cycles, and shorter resets were not simulated. From all-X with both resets asserted, every output
+order. No minimum width is specified. The bench holds ``rst_n`` for 12 or
+more ``clk`` cycles and ``presetn`` for 3 or more ``pclk`` cycles, and it
+cuts an APB index write with ``rst_n`` pulses of a quarter ``clk`` period at
+16 moments across the two ``clk`` cycles after the request rises, with
+``pclk`` at eight ``clk`` periods. Other short resets were not simulated. From all-X with both resets asserted, every output
 is known from the third edge of each clock on (own checks, reset from all-X).
 
 ================================ ========================================= ====================================
@@ -255,8 +261,11 @@ Port                             While ``rst_n`` is asserted               While
 ================================ ========================================= ====================================
 
 After ``rst_n`` is released, ``net_in_ready`` rises on the ``clk`` edge after
-the synchronized release. After ``presetn`` is released, the slave answers an
-access that starts on the first ``pclk`` edge after its synchronized release.
+the synchronized release. The first APB access after ``presetn`` may start its
+setup phase on the third ``pclk`` edge after ``presetn`` rises, the first edge
+after the synchronized release (``apb_psel`` high and ``apb_penable`` low at
+that edge). An access that starts earlier is not answered, so a master that
+leaves reset with the same ``presetn`` and starts at once hangs the bus.
 A compute-domain write that was not acknowledged when ``presetn`` asserted is
 applied whole or not at all. The full effect of each reset is in the
 specification (Resets).
@@ -331,7 +340,8 @@ with ``scan_en`` at the centre of the north edge. ``scan_en`` is also the
 test enable of every clock gate. Every stage of a chain inverts, because
 ASAP7's scan flops have only an inverted output, so a chain's polarity at
 ``scan_out`` is its length's parity. The eight flops of the reset
-synchronizers are on no chain, and no chain ends on a synchronizer's first
+synchronizers and the APB crossing's acknowledge, which have an asynchronous
+clear or set, are on no chain, and no chain ends on a synchronizer's first
 stage.
 
 ============ ============================== ======== ========================= =====================
@@ -340,8 +350,8 @@ Chains       Flops                          Clock    Length                    R
 0 to 111     chain ``k`` of                 ``clk``  353 or 354                tile layout (Scan)
              ``u_tile_r<r>c<c>`` is chain
              ``14 (4 r + c) + k``
-112          the APB slave's                ``pclk`` 122 at placement          placement record
-113 to 123   the top's other flops          ``clk``  354 to 363 at placement   placement record
+112          the APB slave's                ``pclk`` 123 at placement          placement record
+113 to 123   the top's other flops          ``clk``  359 to 364 at placement   placement record
 all          43,682 flops                                                      own checks
 ============ ============================== ======== ========================= =====================
 
@@ -489,8 +499,10 @@ File                                         Contents
 ``pec_cluster.v``                            netlist, each tile an instance of ``pec_tile``
 ``pec_cluster_SS.spef``,                     parasitics at the slow and fast extraction
 ``pec_cluster_FF.spef``                      corners
-``pec_cluster_func.sdc``,                    functional and shift constraints, written by the
-``pec_cluster_shift.sdc``                    timer with every port reference resolved
+``pec_cluster_func_SS.sdc``,                 functional and shift constraints at SS and at
+``pec_cluster_func_FF.sdc``,                 FF, written by the timer with every port
+``pec_cluster_shift_SS.sdc``,                reference resolved at that corner
+``pec_cluster_shift_FF.sdc``
 ``pec_cluster_slow.lib``,                    timing models at SS, TT and FF
 ``pec_cluster_typical.lib``,
 ``pec_cluster_fast.lib``
@@ -504,12 +516,21 @@ File                                         Contents
 
 The project's own constraints take the mean clock arrival from a helper of
 the sign-off tool. The delivered ones are written by the timer after that
-helper has run, with every port delay resolved to an absolute time at SS, so
-they stand alone and read in any timer. At FF the clock arrives earlier (a
-mean of 237 ps against 386 ps for ``clk``), so the port times are
-conservative there. In the shift mode, the bounds between clocks on the
+helper has run, one file for each mode at SS and at FF, with every port delay
+resolved to an absolute time from the clock arrivals at that corner, in a
+session with only that corner's libraries loaded. The files stand alone and
+read in any timer. Each holds at its own corner only and must be timed with
+that corner's libraries. The clock arrives earlier at FF, so the SS file
+timed at FF would overstate the input hold and output setup slack of the
+``net_*``, ``apb_*`` and scan ports by the difference in arrival. Each file's
+header names its reference registers with their early and late clock
+arrival, and each file carries its own corner's SRAM derate (specification,
+Timing budgets). ``make views`` reads every file back at its corner and
+compares the slack at every port and endpoint with the project's constraints
+timed at that corner. In the shift mode, the bounds between clocks on the
 scan ports, which count from one clock's arrival, read up to that arrival
-apart from the project's constraints. The parasitics come from one
+apart from the project's constraints, so the read-back of the shift files
+would not notice a wrong corner on those ports alone. The parasitics come from one
 extraction, since the kit's rules hold one RC corner, which sign-off uses at
 both SS and FF. The cluster's SPEF covers the top's nets, and the tile's its
 own. The commit and the run that made these views are named in the release

@@ -48,7 +48,9 @@ Command packets
 ---------------
 
 A packet is a header beat followed by ``count`` payload beats. Fields that a
-command does not use must be zero.
+command does not use must be zero. Bits 123:122 of a header carry no field in
+any command, and the front end does not read them. Payload bits above a
+payload's listed range are ignored.
 
 =========== =========== =====================================================
 Bits        Field       Use
@@ -140,6 +142,8 @@ Response         Contents
 ``FENCE``        header only
 ================ ===========================================================
 
+Every bit that no response field names is zero.
+
 A row's played cycles are length x repeat plus every cycle in which
 ``stall_q`` held the row while its kernel SRAM output held a bundle of the
 kernel. ``stall_q`` rises only while a tile of a playing row holds a bundle
@@ -151,45 +155,47 @@ column, and no thread start for a running thread precedes it on its row. For
 other runs the count depends on when the awaited words arrive, and the
 command stream does not fix it.
 
-Bits 123:120 and 95:64 of every response beat are zero: no response field
-uses them. Bits 123:122 of a command beat carry no field in any command, and
-the front end does not read them.
-
 Responses go out in the order in which they become ready. The completion of a
 kernel run can fall between other responses, and the header of one response
 never breaks into the beats of another. When the completion of a kernel run
 and another response become ready on one edge, the kernel run's goes first.
 Back pressure on the outbound link holds the command that is producing a
 response, and so the commands behind it, but never a playing kernel.
-``COL_READ`` streams its rows at the link's rate: once its first row beat
-has left, and while ``net_out_ready`` stays high, the next row beat leaves on
-every following edge until the last.
+``COL_READ`` streams its rows at the link's rate. Once its first row beat
+has left, the next row beat leaves on every following edge at which
+``net_out_ready`` is high, until the last.
 
 APB registers
 -------------
 
 ``pclk``-domain registers answer in the access phase with no wait state.
 Compute-domain registers answer after the handshake, in four to eight
-``pclk`` cycles. An address that no register decodes completes with
-``apb_pslverr`` and reads 0.
+``pclk`` cycles from the setup phase to the cycle in which ``apb_pready`` is
+high (four to eight wait states). An address that no register decodes is
+unmapped, and an access to it completes with ``apb_pslverr`` and reads 0. An
+address that is not word-aligned is unmapped.
 
-====== =========== ====== ======= =========================================================
+====== =========== ====== ======= ==========================================================
 Addr   Name        Access Domain  Contents
-====== =========== ====== ======= =========================================================
+====== =========== ====== ======= ==========================================================
 0x000  ``ID``      RO     pclk    0x5045_43 in [31:8], the slave's revision in [7:0]
 0x004  ``SCRATCH`` RW     pclk    32 bits, reset 0
-0x008  ``STATUS``  RO     pclk    [0] compute domain in reset, [9:2] tiles with a running
-                                  thread, [11:10] rows playing; each bit synchronized alone
-0x100  ``IDX0_0``  RW     clk     row 0 index table entry 0, laid out as ``entry``;
- ...                              entries 1 to 15 at 0x104 to 0x13C
-0x140  ``IDX1_0``  RW     clk     row 1 index table entries 0 to 15, at 0x140 to 0x17C
+0x008  ``STATUS``  RO     pclk    [0] compute domain in reset, [9:2] the tiles that the
+                                  ``STATUS`` response's [7:0] shows (tile 4r + c at bit
+                                  2 + 4r + c), [11:10] rows playing (row r at bit 10 + r),
+                                  other bits read 0; each bit synchronized alone
+0x100  ``IDX0_0``  RW     clk     row 0 index table entry 0, [23:0] laid out as ``entry``,
+                                  [31:24] read 0 and ignore writes
+ ...                              entries 1 to 15 of row 0 at 0x104 to 0x13C, laid out alike
+0x140  ``IDX1_0``  RW     clk     row 1 index table entries 0 to 15 at 0x140 to 0x17C, laid
+                                  out alike
 0x180  ``CMDCNT``  RO     clk     commands completed since reset, modulo 2^32
-0x184  ``ERR``     RW1C   clk     [0] unknown command seen
-====== =========== ====== ======= =========================================================
+0x184  ``ERR``     RW1C   clk     [0] unknown command seen, other bits read 0
+====== =========== ====== ======= ==========================================================
 
 A write to a read-only register leaves it unchanged, and whether the write
 completes with ``apb_pslverr`` depends on the revision of the slave (see
-below). An address in the index range that is not word-aligned is unmapped.
+below).
 ``CMDCNT`` counts each known command once: a ``KERNEL_RUN`` when its
 completion is queued, a ``COL_READ``, ``STATUS`` or ``FENCE`` when its last
 beat is queued, any other command when its last action is issued. Unknown

@@ -125,23 +125,24 @@ Code   Name      Effect
 ====== ========= ===========================================================
 
 Any other opcode is a ``NOP``. The MAC slot writes only registers. A MAC slot
-destination outside 8 to 15 is discarded.
+destination outside 8 to 15 is discarded and never waits.
 
 Bundle semantics
 ~~~~~~~~~~~~~~~~
 
 Both slots of a bundle read their sources before either writes. When both
-slots read one mailbox, the word is taken once and both get it. When both
-slots write one register, the MAC slot's value is kept. A bundle that makes a
-blocking access waits, whole, until every blocking access of the bundle can
-complete. A blocking read waits for its mailbox to be full, takes the word and
-empties it. A blocking write waits for the receiving mailbox to be empty and
+slots, or both sources of one slot, read one mailbox, the word is taken once
+and both get it. When both slots write one register, the MAC slot's value is
+kept. A bundle that makes a blocking access waits, whole, until every blocking
+access of the bundle can complete. A blocking read waits for its mailbox to be
+full, takes the word and empties it. A blocking write waits for the receiving mailbox to be empty and
 fills it. A non-blocking read of an empty mailbox (or of an empty thread-0
 column FIFO) returns the newest word it held, which is zero after reset, and
 leaves the mailbox empty. A non-blocking read of a full mailbox
 takes the word and empties it. A non-blocking write fills the mailbox and
 overwrites a word that is still there. The blocking flag of a slot applies to
-every mailbox address among that slot's sources and destination.
+every mailbox address among that slot's sources, and in the ALU slot to its
+destination as well.
 
 A PE at the cluster edge has no neighbor on that side. An access toward a
 missing neighbor never blocks, its reads return 0 and its writes are
@@ -350,7 +351,17 @@ assert asynchronously and release through two-flop synchronizers. Each reset
 is also synchronized into the other domain, and both halves of every crossing
 are reset by either reset. Every other flop has a synchronous reset, and the
 synchronized reset is ORed into the enable of every clock gate whose
-registers have a reset value. SRAM contents are not reset.
+registers have a reset value. Because a synchronized reset asserts at any
+phase of its clock, it reaches the data or enable input of a register, or the
+enable of a clock gate, only where it clears that register. The APB slave
+takes the compute reset into its response logic through a register clocked by
+``pclk``. Three groups of flops in the APB crossing differ. The acknowledge
+that crosses into the ``pclk`` domain is set at once by either reset. The
+request fields and the read data have no reset, so that neither reset changes
+them while the other half can still read them. After either reset the ``clk``
+half serves a request only once it has seen the request low, and the ``pclk``
+half starts one only once it has seen the acknowledge low, so a request from
+before the reset is never served. SRAM contents are not reset.
 
 ========================= ======================================================
 Reset                     Effect
@@ -360,6 +371,7 @@ Reset                     Effect
                           the kernel buffer is not defined until loaded), the row and column
                           controllers, the front end and its link buffers, the
                           index tables and the compute-domain APB registers.
+                          Every result area starts at row 0.
                           ``net_in_ready`` and ``net_out_valid`` are low while it
                           is asserted. An APB access to a compute-domain register
                           that is pending or arrives while ``rst_n`` is asserted,
@@ -373,16 +385,21 @@ Reset                     Effect
 Both                      Everything above.
 ========================= ======================================================
 
-After either reset ends, its ports take a transfer in the first cycle:
-``net_in_ready`` rises on the ``clk`` edge after the synchronized release,
-and the APB slave answers an access that starts on the first ``pclk`` edge
-after its synchronized release.
+After ``rst_n`` ends, ``net_in_ready`` rises on the ``clk`` edge after the
+synchronized release, so the inbound link takes a beat in the first cycle.
+The first APB access after ``presetn`` may start its setup phase on the third
+``pclk`` edge after ``presetn`` rises, the first edge after the synchronized
+release (``apb_psel`` high and ``apb_penable`` low at that edge). An access
+that starts earlier is not answered.
 
 Programming rules
 -----------------
 
 Software must keep these rules. The reference model rejects a program that
-breaks them.
+breaks rule 1, 2, 5 or 6. It does not check the other rules, but it also
+rejects any program that deadlocks, or whose results differ, under the
+schedules that it runs, such as one with a two-way exchange (rule 3) or with
+a row command ahead of the data that its own row's kernel needs (rule 4).
 
 1. In SIMD mode, the bundle right after one whose MAC slot executes
    ``MUL``, ``MAC`` or ``MSU`` must not read ``ACC``, nor the register that
@@ -398,21 +415,34 @@ breaks them.
    group. A two-way exchange within one bundle deadlocks, since a fill
    commits only when its bundle leaves E.
 4. All column data, and all words from outside, on which a running kernel
-   depends must precede the next command for that row (kernel SRAM write,
-   index table write, kernel-buffer load, thread start or kernel run) on the
-   inbound link, since that command waits for the kernel to end and holds the
-   link behind it.
+   depends must precede the next command for that row, or for the other row
+   while both play, on the inbound link (a kernel SRAM write, index table
+   write, kernel-buffer load, thread start or kernel run). That command waits
+   for its row's kernel to end and holds the link behind it, and rows that
+   play at the same time stall together on ``stall_q``.
 5. A kernel-buffer entry must not be loaded while a thread of that PE can
    fetch it.
 6. A blocking access of bundle ``k`` in a group must never wait for a word
-   written by a later bundle of the group. Rows started by different
-   ``KERNEL_RUN`` commands must not pass words to each other while both play.
+   written, or a mailbox emptied, by a later bundle of the group. Rows started
+   by different ``KERNEL_RUN`` commands must not pass words to each other
+   while both play.
 7. Result words need blocking writes, unless the PE is known to have no
    result word pending, because a non-blocking result write that finds no
    room is dropped.
 8. A thread's program must not read its column mailbox without a stream that
-   fills it; a blocking read of an empty mailbox that nothing fills waits
-   forever, as does a blocking write to a mailbox that nothing empties.
+   fills it, and a stream must not carry more rows than its threads read. A
+   blocking read of an empty mailbox that nothing fills waits forever, as does
+   a blocking write to a mailbox that nothing empties. Rows that no thread
+   reads stay in the column mailboxes, and once those are full the stream
+   stays active and a ``FENCE`` waits for it.
+9. Rows that play at the same time must take the words of one column through
+   one stream with both lanes, since a second stream on that column waits for
+   the first.
+10. A stream to a MIMD thread must have ended before a kernel that reads the
+    same column starts on its row, since the kernel pauses the thread.
+11. The readers of a stream with both lanes must not wait for each other
+    between its words, since the stream delivers a row only when both lanes
+    have room.
 
 Floorplan
 ---------
