@@ -11,6 +11,7 @@ include checks/checks.mk
 include checks/eco.mk
 include checks/census.mk
 include checks/diagnosis.mk
+include checks/reset_paths.mk
 include eco/eco.mk
 include tools/eco.mk
 
@@ -35,6 +36,7 @@ ci-flow:
 	$(STEP) cases-check $(MAKE) --no-print-directory cases-check
 	$(STEP) model-test $(MAKE) --no-print-directory model-test
 	$(STEP) xcheck $(MAKE) --no-print-directory xcheck
+	$(STEP) reset-paths $(MAKE) --no-print-directory reset-paths reset-paths-fails
 	$(STEP) own-checks-fail $(MAKE) --no-print-directory flat-timing-fails flat-endpoint-setup-fails flat-endpoint-hold-fails flat-shift-hold-fails clock-arrival-fails clock-insertion-fails clock-link-fails clock-link-early-fails clock-neighbours-fails clock-stall-fails vt-mix-fails cluster-floorplan-fails spare-cells-fails spare-cells-eco-fails xcheck-fails eco-layers-fails eco-drc-windows-fails power-split-fails hold-census-fails grade-diagnosis-fails
 	$(STEP) place-tile $(MAKE) --no-print-directory place-tile
 	$(STEP) check-floorplan $(MAKE) --no-print-directory check-floorplan

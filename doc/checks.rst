@@ -48,6 +48,11 @@ Target                  Inputs                                Rule
 ``hold-census``         final netlists of both levels, the    every hold buffer classed by the endpoint it
                         LEFs                                  serves, and the top's at most 3,214 in count and
                                                               259.349 um2 in area
+``reset-paths``         cluster RTL, the tile taken as a      no path through logic alone from the output of a
+                        black box                             reset synchronizer to the data or enable of a
+                                                              register that the same reset does not clear, or
+                                                              to the enable of a clock gate whose registers it
+                                                              does not clear; the ports reached are listed
 ======================= ===================================== ====================================================
 
 Flat timing
@@ -274,6 +279,25 @@ finds each chain's length and polarity from what arrives at its
 ``scan_out``. Every stage of a chain inverts, so the polarity is the length's
 parity, unless a port buffer inverts too.
 
+Reset paths
+~~~~~~~~~~~
+
+A synchronized reset asserts at any phase of its clock, so where it reaches a
+register through logic, the register's input can change inside its setup
+window. A register that the same reset clears is cleared again on the next
+edge. Any other register, or the clock gate of one, can be left with a mixed
+value or a runt clock. ``scripts/reset_paths.py`` elaborates the cluster's
+RTL, with the tile as a black box, and follows each reset synchronizer's
+output through combinational cells to the data and enable inputs of
+registers, the enables of clock gates and the output ports. It decides
+whether the reset clears a register by forcing the reset low and folding the
+register's next-state logic to a constant, with every clock gate on its clock
+open. Each path to a register or clock gate that the reset does not clear
+fails the check, and a cell that it cannot fold on such a path fails it too.
+The ports reached (``apb_pready``, ``net_in_ready`` and ``net_out_valid``,
+which the specification holds low while their reset is asserted) and the
+tiles' ``rst_n`` pins are listed, not judged.
+
 Inputs
 ------
 
@@ -406,4 +430,7 @@ Target                         Bad input                                    Expe
                                on a copy of the RTL
 ``scan-shift-fails``           ``tests/cases/scan_broken_chain.sed`` on a   the cut chain in each of the eight tiles
                                copy of the tile netlist
+``reset-paths-fails``          ``tests/cases/reset_paths``, a register      the register, and not the counter beside
+                               loaded through an AND with a reset that      it that the same reset clears
+                               does not clear it
 ============================== ============================================ ==========================================
