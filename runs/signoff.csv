@@ -1,32 +1,32 @@
 name,figure,value
 pec_cluster,bench_simd_macs_per_cycle,8
-pec_cluster,cell_area_um2,3080.87
+pec_cluster,cell_area_um2,3059.74
 pec_cluster,core_area_um2,74595.9
 pec_cluster,die_area_um2,75834.7
 pec_cluster,excepted_endpoints,4036
 pec_cluster,exceptions,14
-pec_cluster,hold_slack_ns,0.010127
+pec_cluster,hold_slack_ns,0.009794
 pec_cluster,max_delays_ns,11.25
 pec_cluster,period_ns,1.25
-pec_cluster,power_mw,60.0781
-pec_cluster,setup_slack_ns,0.081533
-pec_cluster,synth_cells,12877
-pec_cluster,timed_endpoints,22694
-pec_cluster,wire_length_um,392430
+pec_cluster,power_mw,59.9627
+pec_cluster,setup_slack_ns,0.156417
+pec_cluster,synth_cells,12879
+pec_cluster,timed_endpoints,22698
+pec_cluster,wire_length_um,387712
 pec_cluster_900,bench_simd_macs_per_cycle,8
-pec_cluster_900,cell_area_um2,3145.55
+pec_cluster_900,cell_area_um2,3023.67
 pec_cluster_900,core_area_um2,74595.9
 pec_cluster_900,die_area_um2,75834.7
 pec_cluster_900,excepted_endpoints,4036
 pec_cluster_900,exceptions,14
-pec_cluster_900,hold_slack_ns,0.001861
+pec_cluster_900,hold_slack_ns,0.009795
 pec_cluster_900,max_delays_ns,11.111
 pec_cluster_900,period_ns,1.111
-pec_cluster_900,power_mw,67.1884
-pec_cluster_900,setup_slack_ns,0.074268
-pec_cluster_900,synth_cells,12847
-pec_cluster_900,timed_endpoints,22694
-pec_cluster_900,wire_length_um,373889
+pec_cluster_900,power_mw,67.0322
+pec_cluster_900,setup_slack_ns,0.089875
+pec_cluster_900,synth_cells,12876
+pec_cluster_900,timed_endpoints,22698
+pec_cluster_900,wire_length_um,374655
 pec_tile,bench_simd_macs_per_cycle,8
 pec_tile,cell_area_um2,3621.88
 pec_tile,core_area_um2,5422.65
