@@ -194,8 +194,9 @@ Scan
 
 Every DFFHQN of the top is replaced by the SDFH of the same drive and flavour
 after the floorplan, with ``SE`` on ``scan_en``. Both have only an inverted
-output, so every stage of a chain inverts. The reset synchronizers' flops have
-an asynchronous clear and no scan twin, and stay out of the chains.
+output, so every stage of a chain inverts. The reset synchronizers' flops and
+the APB crossing's acknowledge have an asynchronous clear or set and no scan
+twin, and stay out of the chains.
 
 After global placement the chains are stitched by place. The number of chains
 in a tile, ``T``, is read from the tile's abstract (fourteen at five threads).

@@ -118,26 +118,24 @@ latest is the late arrival, which carries the 5% derate.
 Corner                Top's registers, Top's registers, Link output       Run
                       mean             latest           registers
 ===================== ================ ================ ================= ==================
-SS (0.63 V, 100 C)    405.5 ps         450.7 ps         390.3 to 399.5    insertion report
-                                                        ps, latest 426.6
-TT                    299.0 ps         336.6 ps         287.6 to 293.0    insertion report
-                                                        ps, latest 312.5
-FF                    238.6 ps         272.4 ps         229.0 to 232.7    insertion report
-                                                        ps, latest 247.9
+SS (0.63 V, 100 C)    391.6 ps         438.6 ps         379.1 to 394.4    insertion report
+                                                        ps, latest 422.8
+TT                    288.1 ps         321.4 ps         278.9 to 290.3    insertion report
+                                                        ps, latest 309.3
+FF                    228.9 ps         260.1 ps         221.0 to 231.5    insertion report
+                                                        ps, latest 246.4
 ===================== ================ ================ ================= ==================
 
-These are release 1.3's figures. Release 1.3 clocks the top's registers
-within 15 ps of releases 1.1 and 1.2 (396.3, 294.6 and 236.5 ps at SS, TT and
-FF): 9.2, 4.4 and 2.1 ps later. A chip balanced to release 1.2's insertion
-keeps its balance within those figures; its links to the cluster gain that
-much hold on the inbound side and lose it on setup, and the other way round
-on the outbound side. The first build of release 1.3 (baa30cc), which was not
-released, clocked them 15.8, 12.5 and 10.0 ps earlier than 1.2.
+These are release 1.5's figures. They lie within 15 ps of releases 1.1 and
+1.2 (396.3, 294.6 and 236.5 ps at SS, TT and FF), 4.7, 6.5 and 7.6 ps
+earlier. A chip balanced to release 1.2's insertion keeps its balance within
+those figures; its links to the cluster lose that much hold on the inbound
+side and gain it on setup, and the other way round on the outbound side.
 
 Over all 43,564 clocked registers of ``clk``, both levels timed flat, the
-skew is 35.4 ps at SS and 29.2 ps at FF, and the latest register is reached
-at 424.0 ps and 256.2 ps, without the derate (own checks). The tiles' clock
-pins lie within 3.5 ps of each other at SS and 2.4 ps at FF. A tile's own
+skew is 44.8 ps at SS and 26.3 ps at FF, and the latest register is reached
+at 411.7 ps and 245.2 ps, without the derate (own checks). Neighbouring
+tiles' clock pins lie within 1.0 ps of each other at SS and 0.7 ps at FF. A tile's own
 insertion is 177.5 ps at SS, 130.0 ps at TT and 102.9 ps at FF (tile
 sign-off), which the cluster's figures include. The 356 spare flip-flops of
 both levels have their clock pins tied and are not counted.
@@ -150,21 +148,21 @@ Its figures come from the same report on the 900 MHz cluster's sign-off.
 Corner                Top's registers, Top's registers, Link output       Run
 (900 MHz)             mean             latest           registers
 ===================== ================ ================ ================= ==================
-SS (0.63 V, 100 C)    417.2 ps         468.4 ps         403.1 to 415.7    insertion report,
-                                                        ps, latest 444.5  900 MHz
-TT                    306.2 ps         343.0 ps         297.4 to 304.5    insertion report,
-                                                        ps, latest 325.0  900 MHz
-FF                    243.2 ps         274.9 ps         237.4 to 240.8    insertion report,
-                                                        ps, latest 256.8  900 MHz
+SS (0.63 V, 100 C)    404.3 ps         461.5 ps         398.8 to 412.4    insertion report,
+                                                        ps, latest 440.4  900 MHz
+TT                    297.5 ps         353.7 ps         293.3 to 302.2    insertion report,
+                                                        ps, latest 322.2  900 MHz
+FF                    236.5 ps         291.8 ps         232.6 to 238.3    insertion report,
+                                                        ps, latest 253.8  900 MHz
 ===================== ================ ================ ================= ==================
 
-These are 20.9, 11.6 and 6.7 ps later than release 1.2 at SS, TT and FF, and
-11.7, 7.2 and 4.6 ps later than the 800 MHz grade. A chip balanced to release
+These are 8.0, 2.9 and 0.0 ps later than release 1.2 at SS, TT and FF, and
+12.7, 9.4 and 7.6 ps later than the 800 MHz grade. A chip balanced to release
 1.2's insertion takes the 900 MHz grade with its links that much off: the
 inbound links gain it on hold and lose it on setup, the outbound links the
-other way round. The 900 MHz tiles' clock pins lie within 1.8 ps of each
-other at SS and 1.1 ps at FF, and the skew over every register is 49.0 ps at
-SS and 34.3 ps at FF (own checks, 900 MHz).
+other way round. The 900 MHz grade's neighbouring tiles' clock pins lie
+within 3.4 ps of each other at SS and 2.7 ps at FF, and the skew over every
+register is 61.3 ps at SS and 53.2 ps at FF (own checks, 900 MHz).
 
 The port budgets of the cluster count from the mean clock arrival at its
 registers, not from the ``clk`` pin. The constraints refer every port delay
@@ -182,12 +180,12 @@ Ports                             Budget outside          Assumed inside
 
 The chip's tree must therefore balance each copy's ``clk`` pin against the
 blocks at the other end of its links with the cluster's insertion counted,
-so that those blocks are clocked with the cluster's registers (406 ps after
-the pin at SS, 299 ps at TT and 239 ps at FF, insertion report). A tree that balances the pin itself
+so that those blocks are clocked with the cluster's registers (392 ps after
+the pin at SS, 288 ps at TT and 229 ps at FF, insertion report). A tree that balances the pin itself
 against those blocks makes the inbound link lose that insertion on hold and
 the outbound link lose it on setup. The timing models give the insertion on
 the clock pin for the chip's tree builder, as the tile's views do for the
-cluster's. The port registers lie 15.6 ps off the mean at SS (cluster
+cluster's. The port registers lie 23.5 ps off the mean at SS (cluster
 sign-off), against the 62.5 ps that sign-off allows. Any skew between the
 cluster's mean and a link partner is the chip's, because the cluster's
 checks take the partner as clocked exactly at the mean.
@@ -212,9 +210,12 @@ in four to eight ``pclk`` cycles from the setup phase to the cycle in which
 Crossing                                  Scheme
 ========================================= ====================================
 ``rst_n`` and ``presetn``                 two-flop synchronizer in each domain
-Request and acknowledge                   two-flop synchronizers
+Request and acknowledge                   two-flop synchronizers, each reset to
+                                          the level that its line holds in
+                                          reset; the acknowledge is set at once
 Request fields and read data              held steady while their request or
-                                          acknowledge is up, then taken
+                                          acknowledge is up, then taken; not
+                                          reset
 ``STATUS`` bits                           each synchronized alone
 ========================================= ====================================
 
@@ -350,8 +351,8 @@ Chains       Flops                          Clock    Length                    R
 0 to 111     chain ``k`` of                 ``clk``  353 or 354                tile layout (Scan)
              ``u_tile_r<r>c<c>`` is chain
              ``14 (4 r + c) + k``
-112          the APB slave's                ``pclk`` 123 at placement          placement record
-113 to 123   the top's other flops          ``clk``  359 to 364 at placement   placement record
+112          the APB slave's                ``pclk`` 123                       Release 1.5 (Layout)
+113 to 123   the top's other flops          ``clk``  359 to 364                Release 1.5 (Layout)
 all          43,682 flops                                                      own checks
 ============ ============================== ======== ========================= =====================
 
@@ -372,8 +373,8 @@ Item                            Shift mode
                                 the mean arrival of each chain's clock
 Links and APB                   their functional delays
 Between ``clk`` and ``pclk``    at most 10 ns, no hold check
-Result                          setup +1.07 ns at the reset synchronizers,
-                                hold +10.1 ps (cluster sign-off)
+Result                          setup +1.12 ns at the reset synchronizers
+                                (own checks), hold +9.8 ps (cluster sign-off)
 =============================== ================================================
 
 No separate capture mode is constrained. Capture with ``scan_en`` low is
@@ -409,11 +410,12 @@ group's tie net ``spare_gNN_tie``.
 Level       Groups Cells Share of the cell area    Register to nearest group
 =========== ====== ===== ========================= ==========================
 pec_tile    40     560   1.45%                     10.9 um at most
-pec_cluster 36     504   1.53%                     19.1 um at most
+pec_cluster 36     504   1.53%                     20.8 um at most
 =========== ====== ===== ========================= ==========================
 
-The figures are those of the spare report on the routed 1.3 build (Release
-1.3 record). Twelve of the top's groups stand inside fences (the APB slave's,
+The figures are those of the spare report on the routed 800 MHz build of
+release 1.5 (Release 1.5 record). The 900 MHz grade's registers lie within
+10.6 um of a group in the tile and 19.2 um at the top. Twelve of the top's groups stand inside fences (the APB slave's,
 the repeaters' and the stall registers'), as members of the fence's region. The tile's groups sit in every copy, so the cluster carries 356
 groups. ``build/checks/spares`` lists each group's centre and the registers it
 serves.
@@ -487,9 +489,11 @@ routed cluster. Both carry revision 2 of the APB slave: ``ID`` reads
 0x5045_4302, and a write to ``ID``, ``STATUS`` or ``CMDCNT`` completes with
 ``apb_pslverr`` (interface, Revisions). Views built from release 1.0 or 1.1
 carry revision 1. The cluster's abstract is the same file in 1.1 and 1.2.
-The abstract of release 1.3 is again the same file as 1.2's (``make views``
-compares its checksum), so a chip floorplanned to 1.2 keeps its pins. The
-tile's views and the timing models of both levels change with release 1.3.
+The abstracts of releases 1.3 to 1.5 are again the same file as 1.2's
+(``make views`` compares its checksum), so a chip floorplanned to 1.2 keeps
+its pins. Release 1.5's views carry the APB crossing as the Resets section
+describes it. Its tiles' views are release 1.4's, and the cluster's netlist,
+parasitics, models and constraints are those of its own routed top.
 
 ============================================ ==================================================
 File                                         Contents
@@ -560,29 +564,22 @@ Records
 ==================== ============================================= ==============================
 Name                 Record                                        Run
 ==================== ============================================= ==============================
-cluster sign-off,    Release 1.4 (Sign-off)                        whole run of pec_cluster_900
-900 MHz                                                            with --record on the files of
-                                                                   a281a25, and with the release
-                                                                   bars by make signoff in a
-                                                                   clean clone of it
-own checks, 900 MHz  Release 1.4 (Clock, Power)                    make checks GRADE=900 on the
-                                                                   build of a281a25
-insertion report,    Release 1.4 (Clock)                           make insertion-report
-900 MHz                                                            GRADE=900 on the 900 MHz
-                                                                   cluster's sign-off outputs of
-                                                                   a281a25
-cluster sign-off     Release 1.3 (Sign-off)                        whole run with --record on the
-                                                                   files of 266999e, and with the
-                                                                   release bars by make signoff in
-                                                                   a clean clone of it
-tile sign-off        Release 1.3 (Sign-off)                        the same, for the tile
-own checks           Release 1.3 (Clock, Timing)                   make checks on the build of
-                                                                   266999e
-insertion report     Release 1.3 (Clock)                           scripts/report_insertion.tcl
-                                                                   on the cluster's sign-off
-                                                                   outputs of 266999e
-spare record         Release 1.3 (Kept)                            make spare-cells on the routed
-                                                                   DEFs of 266999e
+cluster sign-off     Release 1.5 (Sign-off)                        whole runs of pec_cluster and
+                                                                   pec_cluster_900 with --record
+                                                                   on the files of 1523215, and
+                                                                   with the release bars by make
+                                                                   signoff in a clean clone of it
+tile sign-off        Release 1.3 (Sign-off)                        whole run with --record on the
+                                                                   files of 266999e; releases 1.4
+                                                                   and 1.5 rebuild the same figures
+own checks           Release 1.5 (Own checks and views)            make checks and make checks
+                                                                   GRADE=900 on the build of
+                                                                   1523215
+insertion report     Release 1.5 (Own checks and views)            make insertion-report in both
+                                                                   grades on the cluster's
+                                                                   sign-off outputs of 1523215
+spare record         Release 1.5 (Own checks and views)            the spare report of make checks
+                                                                   on the routed DEFs of 1523215
 supply feed          Cluster supply feed and static IR drop        recorded in 45b8ac6
 clock-tree record    Cluster clock tree: tile views and SRAM       an earlier routed cluster,
                      clocks                                        recorded in 45b8ac6
