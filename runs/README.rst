@@ -14,7 +14,8 @@ and FF) timed the SRAMs on the kit's typical view with a 10% derate.
 from a whole run of each level (the tile's on the files of baa30cc and again
 on those of 266999e with the same figures, the cluster's on the files of
 266999e, release 1.3; ``pec_tile_900`` and ``pec_cluster_900`` on the files
-of a281a25, release 1.4), and later runs compare their main figures with
+of a281a25, release 1.4, and the clusters of both grades again on the files
+of 1523215, release 1.5), and later runs compare their main figures with
 it.
 
 .. list-table::
@@ -630,3 +631,43 @@ it.
      - n/a
      - n/a
      - release_1_4
+   * - pec_cluster
+     - release 1.5 (1523215), the top respun with the mended APB crossing
+     - sign-off
+     - +156.4
+     - 0
+     - +9.8 (FF)
+     - n/a
+     - 0
+     - 3,059.7
+     - release_1_5
+   * - pec_cluster
+     - release 1.5 (1523215), flat across the hierarchy, functional and shift modes
+     - own checks at SS and FF
+     - +67.3
+     - 0
+     - +9.2
+     - n/a
+     - n/a
+     - n/a
+     - release_1_5
+   * - pec_cluster_900
+     - release 1.5 (1523215), the top respun with the mended APB crossing
+     - sign-off
+     - +89.9
+     - 0
+     - +9.8 (FF)
+     - n/a
+     - 0
+     - 3,023.7
+     - release_1_5
+   * - pec_cluster_900
+     - release 1.5 (1523215), flat across the hierarchy, functional and shift modes
+     - own checks at SS and FF
+     - +44.7
+     - 0
+     - +9.0
+     - n/a
+     - n/a
+     - n/a
+     - release_1_5

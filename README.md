@@ -24,30 +24,89 @@ sustains eight multiply-accumulates per cycle.
 | 1.2 | dc4c96c | 1.1's tile and base, with revision 2 of the APB slave made in metal alone on 1.1's routed cluster: 11 spare gates, 30 nets rerouted, no cell added, moved or resized (interface, Revisions) | SIGNOFF PASS, 27 passed (tile unchanged) | base SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed |
 | 1.3 | 266999e | revision 2 in the RTL with the locked testbench; both levels respun on the locked outlines: spare flip-flops' clocks tied, the tiles on a clock tree of their own, hold repaired on a 5 ps margin, the top's scan flops RVT where setup allows, 1.2's pin places kept | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 30 passed |
 | 1.4 | a281a25 | the 800 MHz grade as 1.3 (the same layouts), and a 900 MHz grade (`pec_tile_900`, `pec_cluster_900`) from the same RTL and testbench on the same outlines and abstract: its own constraints and build, the tile mapped for 1,250 ps and closed at 1,111 ps, its output port registers hooked ahead of the mean | 800 MHz and 900 MHz: SIGNOFF PASS, 27 passed each | 800 MHz and 900 MHz: SIGNOFF PASS, 30 passed each |
+| 1.5 | 1523215 | the APB crossing mended under either reset (no request from before a reset is served, no asynchronously asserting reset steers a register that it does not clear), the top of both grades laid out again, the hand-off constraints written at SS and at FF; the tiles as 1.4 | 800 MHz and 900 MHz: SIGNOFF PASS, 28 passed each | 800 MHz and 900 MHz: SIGNOFF PASS, 30 passed each |
 
-| Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4, 800 MHz | 1.4, 900 MHz |
-| --- | --- | --- | --- | --- | --- | --- |
-| tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps | as 1.1 | +30.0 ps, +7.5 ps | as 1.3 | +28.8 ps, +9.0 ps |
-| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps | +121.9 ps, +9.9 ps | +81.5 ps, +10.1 ps | as 1.3 | +74.3 ps, +1.9 ps |
-| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps | +39.7 ps, +6.8 ps | +67.3 ps, +9.2 ps | as 1.3 | +44.7 ps, +1.9 ps |
-| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW | 3.20 mW, 61.3 mW | 3.07 mW, 60.1 mW | as 1.3 | 3.39 mW, 67.2 mW |
-| top's own power (cluster less tiles and SRAMs) | 5.45 mW | 5.53 mW | 5.53 mW | 5.35 mW | as 1.3 | 5.97 mW |
-| top's hold buffers, count and area | 3,214, 259.3 um2 | 5,345, 427.6 um2 | as 1.1 | 2,020, 159.8 um2 | as 1.3 | 1,586, 126.4 um2 |
-| flat register skew at SS and FF | 41.6 ps, 27.3 ps | 57.9 ps, 61.6 ps | as 1.1 | 35.4 ps, 29.2 ps | as 1.3 | 49.0 ps, 34.3 ps |
-| neighbouring tiles' clock pins at SS and FF | | 16.0 ps, 34.9 ps | as 1.1 | 3.5 ps, 2.4 ps | as 1.3 | 1.8 ps, 1.1 ps |
-| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 | as 1.1 | 21,826 and 21,890 | as 1.3 | 20,689 and 21,926 |
-| spare groups, tile and top | none | 40 and 36 | 40 and 36, 11 gates of 5 top groups used | 40 and 36, flip-flops' clocks tied; worst register 10.9 and 19.1 um away | as 1.3 | 40 and 36, flip-flops' clocks tied; worst register 10.6 and 19.5 um away |
-| APB slave | revision 1 | revision 1 | revision 2 | revision 2 | revision 2 | revision 2 |
+| Figure | 1.0 | 1.1 | 1.2 | 1.3 | 1.4, 800 MHz | 1.4, 900 MHz | 1.5, 800 MHz | 1.5, 900 MHz |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| tile setup at SS, hold at FF | +31.3 ps, +9.0 ps | +26.0 ps, +9.3 ps | as 1.1 | +30.0 ps, +7.5 ps | as 1.3 | +28.8 ps, +9.0 ps | as 1.4 | as 1.4 |
+| cluster setup at SS, hold at FF | +81.6 ps, +8.5 ps | +123.5 ps, +9.9 ps | +121.9 ps, +9.9 ps | +81.5 ps, +10.1 ps | as 1.3 | +74.3 ps, +1.9 ps | +156.4 ps, +9.8 ps | +89.9 ps, +9.8 ps |
+| flat over every endpoint: setup at SS, hold at FF | +71.3 ps, +8.1 ps | +39.7 ps, +6.6 ps | +39.7 ps, +6.8 ps | +67.3 ps, +9.2 ps | as 1.3 | +44.7 ps, +1.9 ps | +67.3 ps, +9.2 ps | +44.7 ps, +9.0 ps |
+| power (TT, workload), tile and cluster | 3.09 mW, 60.4 mW | 3.20 mW, 61.3 mW | 3.20 mW, 61.3 mW | 3.07 mW, 60.1 mW | as 1.3 | 3.39 mW, 67.2 mW | 3.07 mW, 60.0 mW | 3.39 mW, 67.0 mW |
+| top's own power (cluster less tiles and SRAMs) | 5.45 mW | 5.53 mW | 5.53 mW | 5.35 mW | as 1.3 | 5.97 mW | 5.31 mW | 5.83 mW |
+| top's hold buffers, count and area | 3,214, 259.3 um2 | 5,345, 427.6 um2 | as 1.1 | 2,020, 159.8 um2 | as 1.3 | 1,586, 126.4 um2 | 1,971, 155.5 um2 | 1,688, 134.1 um2 |
+| flat register skew at SS and FF | 41.6 ps, 27.3 ps | 57.9 ps, 61.6 ps | as 1.1 | 35.4 ps, 29.2 ps | as 1.3 | 49.0 ps, 34.3 ps | 44.8 ps, 26.3 ps | 61.3 ps, 53.2 ps |
+| neighbouring tiles' clock pins at SS and FF | | 16.0 ps, 34.9 ps | as 1.1 | 3.5 ps, 2.4 ps | as 1.3 | 1.8 ps, 1.1 ps | 1.0 ps, 0.7 ps | 3.4 ps, 2.7 ps |
+| placed cells, tile and top | 21,496 and 23,022 | 22,416 and 25,111 | as 1.1 | 21,826 and 21,890 | as 1.3 | 20,689 and 21,926 | 21,826 and 21,924 | 20,689 and 21,153 |
+| spare groups, tile and top | none | 40 and 36 | 40 and 36, 11 gates of 5 top groups used | 40 and 36, flip-flops' clocks tied; worst register 10.9 and 19.1 um away | as 1.3 | 40 and 36, flip-flops' clocks tied; worst register 10.6 and 19.5 um away | 40 and 36, flip-flops' clocks tied; worst register 10.9 and 20.8 um away | 40 and 36, flip-flops' clocks tied; worst register 10.6 and 19.2 um away |
+| APB slave | revision 1 | revision 1 | revision 2 | revision 2 | revision 2 | revision 2 | revision 2, crossing mended under either reset | revision 2, crossing mended under either reset |
 
 A release is built from its commit alone. In a clean clone with an empty
 `build/`, check out the commit and run `make signoff` (with
 `SIGNOFF_FLAGS=--release` for the release bars), then `make views`. Release
 1.0 is built that way from dd333c1, as its record (`runs/release_1_0.rst`)
 shows, release 1.1 from fdec6cf, release 1.2 from dc4c96c, release 1.3
-from 266999e and release 1.4 from a281a25, whose `make signoff` and `make
-views` build both speed grades. The commits of 1.0 and 1.1 build revision 1 and their own
+from 266999e, release 1.4 from a281a25 and release 1.5 from 1523215, whose
+`make signoff` and `make views` build both speed grades. The commits of 1.0 and 1.1 build revision 1 and their own
 views. The commit of 1.2 also builds the metal-only change on 1.1's routed
 cluster, signs it off, and writes the cluster's views from it.
+
+## Release 1.5
+
+Release 1.5 is commit 1523215. It mends the top's APB slave and its
+handshake under either reset, in both grades, and writes the hand-off
+constraints at each corner. The tiles' RTL and layouts are release 1.4's.
+The top of each grade was laid out again from the mended RTL by the
+unchanged flow. The release record is `runs/release_1_5.rst`, with the
+faults, the reset paths before and after, and the figures of both grades.
+
+- A short `rst_n` pulse during an APB index write let the compute half of
+  the handshake serve the request again after its reset, into the cleared
+  table. After a reset, each half now starts from the level that the other
+  half's line holds in reset: the compute half serves a request only after
+  seeing it low, and the acknowledge that crosses is set at once by the
+  reset. The locked testbench's new case fails on release 1.4's RTL (three
+  `resets` runs, 12 errors each) and passes at RTL and on the netlists of
+  both grades. The planted fault `apb_reset_replay` must fail it.
+- An asynchronously asserting reset reached, through logic, the index
+  tables' clock-gate enables and `err_q` (through `fire`) and the APB
+  response registers, none of which it clears. `fire` is now made of
+  registers, the compute reset reaches the `pclk` side through a register,
+  and the request fields and read data have no reset. `make reset-paths`
+  finds 41 such endpoints in release 1.4's RTL and none now, and runs in CI.
+- `make views` writes `pec_cluster_{func,shift}_{SS,FF}.sdc`, each resolved
+  from its own corner's clock arrivals and read back at that corner. The
+  single SS file of 1.4 overstated input hold at FF by 149.1 ps on the
+  links and 24.4 ps on the APB ports.
+- The specification and interface description state the programming rules
+  that the stall and stream mechanisms need (rules 4, 6 and 8 widened, rules
+  9 to 11 new), which rules the reference model checks, when the first APB
+  access after `presetn` may start, and behaviour they left open (unnamed
+  response bits, ignored payload bits, register bits, wait states). The RTL
+  already did what they now state.
+
+| Level | Run | Verdict |
+| --- | --- | --- |
+| `pec_tile`, `pec_tile_900` | `signoff run signoff/NAME.toml` on the files of 1523215 | SIGNOFF PASS, 28 passed each, record compared: release 1.4's figures |
+| `pec_cluster` | `signoff run signoff/pec_cluster.toml --record` | SIGNOFF PASS, 30 passed: 59.963 mW, setup +156.4 ps, hold +9.8 ps, faults 4 of 4 |
+| `pec_cluster_900` | `signoff run signoff/pec_cluster_900.toml --record` | SIGNOFF PASS, 30 passed: 67.032 mW, setup +89.9 ps, hold +9.8 ps, faults 4 of 4 |
+| both grades | own checks (`make checks`, `make checks GRADE=900`) | every check passed in both grades |
+| views | `make views`, `make views-fails` | every view of both grades written and read back at its corner; both cluster abstracts are release 1.2's file; each damaged view stopped its read-back |
+
+In a clean clone of 1523215 with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--release` and `make views` (87 min 51 s together) gave
+SIGNOFF PASS at all four levels (27, 30, 27 and 30 passed, the record
+compared at each), every own check of both grades passed, and both cluster
+abstracts equal release 1.2's. The four routed DEFs equal the working
+checkout's. CI on the same commit passed (18 of 18, 13 min 14 s). `signoff
+lock` passes, and `signoff/pending` is empty. The commits after 1523215 add
+only documents, run records and the pictures.
+
+The top's mean insertion is now 391.6, 288.1 and 228.9 ps at SS, TT and FF
+at 800 MHz and 404.3, 297.5 and 236.5 ps at 900 MHz, within 15 ps of release
+1.2's in both grades, which release 1.4's 900 MHz grade was not at SS. The
+scripts of release 1.2's metal-only change stay in the tree, outside `make
+signoff` and CI, and run at dc4c96c, whose `eco/` holds that change's
+patches and checksums.
 
 ## Release 1.4
 
@@ -247,63 +306,62 @@ fix may use.
 ## Targets and open items
 
 Targets of the requirements against the measured results of the 800 MHz
-grade. Every figure comes from the build of release 1.3 (266999e), whose
-layouts release 1.4 (a281a25) builds again unchanged, unless its row says
-otherwise; the 900 MHz grade's results are under Release 1.4 above. The
-release records (`runs/release_1_3.rst`, `runs/release_1_4.rst`) give the
+grade. Every figure comes from the build of release 1.5 (1523215), whose
+tile is release 1.3's, unless its row says otherwise; the 900 MHz grade's
+figures are in the release table above and in `runs/release_1_5.rst`. The
+release records (`runs/release_1_3.rst`, `runs/release_1_5.rst`) give the
 report lines.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| 800 MHz, setup at SS with 40 ps uncertainty and 5% OCV | tile +30.0 ps, cluster +81.5 ps; flat over every endpoint +67.3 ps | sign-off of each level; own flat timing |
-| hold at SS and FF with 10 ps uncertainty | tile +28.2 and +7.5 ps, cluster +38.0 and +10.1 ps; flat +28.2 and +9.2 ps | sign-off of each level; own flat timing |
-| SRAM paths at SS setup and SS and FF hold, with SRAM views scaled from the kit's cells | every SRAM path met; thinnest +10.1 ps, FF hold into a column memory's write data (1.1: +14.9 ps) | cluster sign-off; SRAM path report |
-| the stall in two cycles and the issue loop in one, flat, SS and FF | stall +547.0 ps setup and +21.1 ps hold, issue loop +414.2 ps setup and +88.9 ps hold, worst of both corners | own flat timing |
-| scan shift at 100 MHz | flat over every endpoint in the shift mode: setup +1,066.3 ps at SS, hold +28.2 ps at SS and +9.2 ps at FF | own flat timing |
+| 800 MHz, setup at SS with 40 ps uncertainty and 5% OCV | tile +30.0 ps, cluster +156.4 ps; flat over every endpoint +67.3 ps | sign-off of each level; own flat timing |
+| hold at SS and FF with 10 ps uncertainty | tile +28.2 and +7.5 ps, cluster +36.9 and +9.8 ps; flat +28.2 and +9.2 ps | sign-off of each level; own flat timing |
+| SRAM paths at SS setup and SS and FF hold, with SRAM views scaled from the kit's cells | every SRAM path met; thinnest +12.4 ps, FF hold into a column memory's write data (1.1: +14.9 ps) | cluster sign-off; SRAM path report |
+| the stall in two cycles and the issue loop in one, flat, SS and FF | stall +459.8 ps setup and +20.5 ps hold, issue loop +417.1 ps setup and +90.7 ps hold, worst of both corners | own flat timing |
+| scan shift at 100 MHz | flat over every endpoint in the shift mode: setup +1,117.4 ps at SS, hold +28.2 ps at SS and +9.2 ps at FF | own flat timing |
 | APB at 200 MHz, asynchronous | every crossing listed with its scheme | cluster sign-off |
-| network links 500 ps in, 550 ps out, south edge | output setup +339.1 ps (`net_out_valid`); link output registers within 14.3 ps of the registers' mean at SS and 10.9 ps at FF (window 62.5 ps) | timer session on the cluster's sign-off outputs; own clock arrival (a281a25) |
+| network links 500 ps in, 550 ps out, south edge | output setup +215.6 ps over every output; link output registers within 16.9 ps of the registers' mean at SS and 10.9 ps at FF (window 62.5 ps) | cluster sign-off; own clock arrival |
 | tile near-square, 62% utilization, M1 to M6 | 79.704 x 72.090 um (1.11 to 1), 62% at floorplan, 67.3% with the tree, repair and spares | tile sign-off |
 | top about 2 to 1, channels at most 8 um, signals to M7, power on M8 and M9 | 371.52 x 204.12 um (1.82 to 1), channels 7.782 to 7.848 um, no net above M7, M8 and M9 power only | cluster sign-off; own floorplan check |
 | outline frozen with the RTL | tile 5,745.9 um2 (limit 5,746.0), cluster 75,834.7 um2 (limit 75,835.0) | sign-off goals |
-| compute-clock skew within 100 ps, insertion at most 595 ps | flat over every register: 35.4 ps skew and 424.0 ps latest at SS, 29.2 ps and 256.2 ps at FF | own clock arrival |
+| compute-clock skew within 100 ps, insertion at most 595 ps | flat over every register: 44.8 ps skew and 411.7 ps latest at SS, 26.3 ps and 245.2 ps at FF | own clock arrival |
 | static IR drop within 3% per rail (1% tile, 2% top) | tile 0.13%, cluster 1.50% on its worst rail | sign-off of each level |
-| SLVT at most 25% of cells | tile 5.6%, top 0.3%, whole cluster 5.0% | own Vt check |
-| chains of at most 400 flops | 124 chains, 354 flops at most in a tile and 363 at the top | own scan-shift check |
+| SLVT at most 25% of cells | tile 5.6%, top 0.1%, whole cluster 5.0% | own Vt check |
+| chains of at most 400 flops | 124 chains, 354 flops at most in a tile and 364 at the top | own scan-shift check |
 | 8 MACs per cycle in SIMD | 8 | bench `workload` |
 | tile about 24,000 cells, `NUM_THREADS` 2 to 5 | 5 threads: 16,334 cells synthesized, 21,826 placed | tile sign-off |
-| top about 14,000 cells of its own | 12,877 synthesized, 21,890 placed with scan, spares, tree and repair buffers | cluster sign-off |
+| top about 14,000 cells of its own | 12,879 synthesized, 21,924 placed with scan, spares, tree and repair buffers | cluster sign-off |
 | mutants at least 85%, coverage 90% | tile 90% and 100% of lines and branches; cluster 93.3% and 100% of lines and branches | sign-off of each level |
-| power | tile 3.07 mW, cluster 60.1 mW (TT, workload) | sign-off of each level |
+| power | tile 3.07 mW, cluster 60.0 mW (TT, workload) | sign-off of each level |
 
 What is open:
 
-- The 900 MHz grade clocks the top's registers 20.9 ps later than release
-  1.2 at SS (11.6 ps at TT, 6.7 ps at FF), over the 15 ps that a chip
-  balanced to 1.2 can take unchanged; the integration notes give the
-  figures. Its tile's tree differs, and the register tree is held back to
-  meet the tiles' registers.
-- The 900 MHz cluster's hold at FF is +1.9 ps, on a scan input between two
-  top registers, against +10.1 ps at 800 MHz; the routed repair's 5 ps
-  margin is read on the router's extraction.
+- The flat register skew grew with release 1.5's tops, to 44.8 ps at SS at
+  800 MHz (35.4 ps before) and 61.3 and 53.2 ps at SS and FF at 900 MHz
+  (49.0 and 34.3 ps), within the 100 ps limit. It was not worked on.
+- The APB slave takes the asynchronously asserting compute reset into the
+  `pclk` domain through one register (`compute_live_q`), which has a `pclk`
+  period less its logic to settle after a reset that asserts near its edge.
+- `apb_pready`, `net_in_ready` and `net_out_valid` fall at any phase when
+  their reset asserts, as the specification asks, so a partner that is not
+  reset with the cluster sees an edge at any phase (`make reset-paths`
+  lists them).
+- The read-back of the shift-mode constraint files would pass a wrong
+  corner on the scan ports that two clocks time, if only those were wrong.
 - The 900 MHz tile's port-clock hooks judge the placement's estimate. On the
   routed tile the worst output path's register is clocked 3.4 ps after the
   register that its budget counts from, as in release 1.3 (3.3 ps), so that
   cause is removed on the estimate only; the tile meets +28.8 ps.
-- The reset synchronizer stays on the register tree; the reset closes by
-  its spread's sizing and Vt (+74.3 ps at 900 MHz, +81.5 ps at 800 MHz).
+- The reset synchronizer stays on the register tree; the reset's spread
+  closes by its sizing and Vt and is no longer the cluster's worst path.
 - The tile's setup is +30.0 ps against 1.0's +31.3 ps after three attempts.
   The worst path is a mailbox fill register to its output pin, whose clock
   arrives 3.3 ps after the register that the output budget counts from.
-- The cluster's setup is +81.5 ps, 40.4 ps under 1.2's and 0.1 ps under
-  1.0's. The worst path is the reset from its synchronizer to a tile's
-  `rst_n`; the routed repair of the register tree made the synchronizer's
-  branch 18 ps later. It was not worked on further.
-- The flat register skew at FF is 29.2 ps, 1.9 ps over the release's aim of
-  1.0's 27.3 ps (the limit is 100 ps).
-- The thinnest SRAM path is +10.1 ps of FF hold, against 1.1's +14.9 ps, since
-  the routed hold repair works to a 5 ps margin from this release on.
-- The top's registers are clocked 9.2 ps (SS), 4.4 ps (TT) and 2.1 ps (FF)
-  later than in 1.2; the integration notes give the figures.
+- The thinnest SRAM path is +12.4 ps of FF hold at 800 MHz, against 1.1's
+  +14.9 ps, since the routed hold repair works to a 5 ps margin.
+- The top's registers are clocked 4.7 ps (SS), 6.5 ps (TT) and 7.6 ps (FF)
+  earlier than in 1.2 at 800 MHz and 8.0, 2.9 and 0.0 ps later at 900 MHz;
+  the integration notes give the figures.
 - Six surviving mutants stay, four in the tile and two in the top. Each was
   traced, and none can reach a port or a response (`runs/pec_bench_faults.rst`).
   The sign-off's equivalence proof of the cluster's survivors did not finish,
@@ -332,7 +390,8 @@ What is open:
 `make views` builds every view of both levels from the routed results of
 each grade, into `build/views/` (800 MHz) and `build/900/views/` (900 MHz)
 under the same names, and reads each one back with an open tool; `make views-fails`
-shows the read-back stopping on a damaged abstract and a cut Liberty file.
+shows the read-back stopping on a damaged abstract, a cut Liberty file and
+each corner's constraints read at the other corner.
 The integration notes (`doc/integration.rst`) describe them.
 
 | View | Cluster | Tile |
@@ -341,7 +400,7 @@ The integration notes (`doc/integration.rst`) describe them.
 | LEF abstract | `pec_cluster.lef` | `pec_tile.lef` |
 | Netlist | `pec_cluster.v`, the tile as a module | `pec_tile.v` |
 | SPEF, slow and fast extraction | `pec_cluster_SS.spef`, `pec_cluster_FF.spef` | `pec_tile_SS.spef`, `pec_tile_FF.spef` |
-| SDC, resolved by the timer | `pec_cluster_func.sdc`, `pec_cluster_shift.sdc` | |
+| SDC, resolved by the timer at each corner | `pec_cluster_func_SS.sdc`, `pec_cluster_func_FF.sdc`, `pec_cluster_shift_SS.sdc`, `pec_cluster_shift_FF.sdc` | |
 | Liberty | `pec_cluster_slow.lib`, `_typical.lib`, `_fast.lib` | `pec_tile_slow.lib`, `_typical.lib`, `_fast.lib` |
 
 ## Documents
@@ -368,12 +427,13 @@ and only its `SIGNOFF PASS` signs a level off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: reference model and cases, bench and mutants at both levels, the own checks' failure tests, the grades' constraints, the tile of each grade through placement with its floorplan check, equivalence of the placed tile, early sign-off of all four levels |
+| `make ci` | the test command: reference model and cases, bench and mutants at both levels, the reset-path check and its failure test, the own checks' failure tests, the grades' constraints, the tile of each grade through placement with its floorplan check, equivalence of the placed tile, early sign-off of all four levels |
 | `make model` | the Murphi models (outside CI, needs the `rumur` package) |
 | `make signoff` | both levels of both grades from a clean checkout to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars (`--record` is for a single level's run) |
 | `make signoff-grade GRADE=900`, `make checks GRADE=900` | one grade alone; any target takes `GRADE=800` (the default) or `GRADE=900`, whose outputs go to `build/900` |
 | `make grade-constraints`, `make grade-constraints-check` | each grade's constraints and the 900 MHz design descriptions written from `constraints/templates` and `constraints/grades.toml`, or compared with them |
 | `make grade-diagnosis` | release 1.3's routed layouts timed at 1,111 ps, with the failing endpoints by class (`runs/diagnosis_1_3_at_1111.txt`) |
+| `make reset-paths` | every path through logic from a reset synchronizer's output to a register or clock gate that the reset does not clear, in the cluster's RTL (`build/reset_paths/report.txt`); it fails on any |
 | `make insertion-report`, `make sram-paths` | the clock insertion at SS, TT and FF and the SRAM path groups, on the grade's cluster sign-off |
 | `make gds-eco`, `make eco-stages` | a metal-only change alone, once `eco/` holds its patches and its base's checksums: patch, edits, route, splice, final database and GDS (`eco-stages` again without looking at file dates) |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars of one level, after `make signoff` |
