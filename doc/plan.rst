@@ -435,14 +435,15 @@ a row command ahead of the data that its own row's kernel needs (rule 4).
    a blocking write to a mailbox that nothing empties. Rows that no thread
    reads stay in the column mailboxes, and once those are full the stream
    stays active and a ``FENCE`` waits for it.
-9. Rows that play at the same time must take the words of one column through
-   one stream with both lanes, since a second stream on that column waits for
-   the first.
+9. Two rows may read one column while both play only as one group (one
+   ``KERNEL_RUN`` naming both rows) whose kernels read it in the same bundles,
+   through one stream with both lanes. A second stream on that column waits
+   for the first, and a stream with both lanes delivers a row only when both
+   lanes have room, so rows that read it at different points stop each other.
 10. A stream to a MIMD thread must have ended before a kernel that reads the
     same column starts on its row, since the kernel pauses the thread.
 11. The readers of a stream with both lanes must not wait for each other
-    between its words, since the stream delivers a row only when both lanes
-    have room.
+    between its words, for the reason in rule 9.
 
 Floorplan
 ---------
